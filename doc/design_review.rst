@@ -1,0 +1,191 @@
+Cornerstone-SMU design review
+=============================
+
+The plan of the matcher was reviewed before any design work, from the
+customer's requirements and the plan alone. Every point below was shown with
+a concrete case worked step by step through the plan: the last band of a
+frame, one right keypoint per partition, short reset pulses, a BIST request
+under traffic, the worst band at the full keypoint rate, idle power from the
+flop and clock-tree counts, clock insertion delays at both corners, and the
+layers of the power taps and straps. Each fault was then fixed in the
+specification. Rows R12 to R15 come from a second
+pass, worked the same way, over the band and frame rules of the fixed
+specification.
+
+Budgets that were recomputed and held have no row here. They are the SRAM
+address maps, the ring schedule, the matching budget at six to eight
+comparators, the keypoint interface and SRAM read budgets, the pin counts of
+both outlines and the IR-drop split, and the specification derives each of
+them.
+
+A serious fault stops the block or breaks a target in ordinary use. A
+moderate one gives a wrong result in a corner case or puts a target at risk.
+A minor one leaves a gap in the build or the test.
+
+Tests are named by their testbench run (``+test=NAME``), sign-off checks by
+their check name, and the project's own scripts by what they measure. The
+verification plan describes each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix now in the design
+     - covered by
+   * - R1
+     - Band 239 (rows 956 to 959) waits for rows 960 to 962 before its pass
+       and would be cut off at row 964, and neither row exists. Its slot is
+       never released, so band 1 of the next frame finds slot 1 held and
+       ``kp_ready`` stays low.
+     - serious
+     - The end of line H-1 on both cameras completes rows H to H+3, so the
+       last band starts its pass. Rows of the next frame count as rows H
+       and up for the previous frame's bands.
+     - frame_boundary
+   * - R2
+     - With one right in a partition, its entry is read for group g+1 about
+       four cycles after group g read it, while the running-best write of
+       group g is still in the pipeline. The read returns the stale best
+       left, or undefined data when read and write meet in one cycle, and
+       the cross-check rejects a correct match. The match pass can also read
+       the last group's entries before their writes land.
+     - moderate
+     - A read of an entry with a pending write takes that write's data, and
+       a read and a write of one entry never share a cycle. Matching ends
+       only when every partition's ``res_busy`` is low after the last result
+       write.
+     - one_right
+   * - R3
+     - Only ``A_DLY`` was tied high, although the datasheet asks for
+       ``B_DLY`` tied high as well on the two-port macros, and port B, which
+       has its own BIST pins, was never tested.
+     - minor
+     - Both DLY pins are tied high on every macro, and March C- runs
+       through port A and then port B of the two-port macro.
+     - bist, on the RTL and both netlists (gatesim), and faults, with a
+       stuck bit planted on each port of the entry SRAM's model
+   * - R4
+     - A record with y = 1000 opens band 250, which waits for row 1006 and
+       closes every earlier band. A core reset during row 500 leaves the row
+       count unknown, and the next band accepted waits about a frame with
+       ``kp_ready`` low.
+     - serious
+     - Records with x of 1280 or more or y of H or more are dropped and
+       counted, and never open or close a band. After a core or pixel reset
+       the matcher discards and counts pixels and records until the next
+       start of frame.
+     - drops, reset_core, reset_pix
+   * - R5
+     - A BIST request during matching lets functional accesses fall next to
+       the ``A_BIST_EN`` edge, which the datasheet forbids, and accepted
+       records are lost without a count while the scan and the SAD read test
+       data.
+     - serious
+     - A BIST request first puts the matcher in the test hold. The BIST
+       enable changes only with two idle cycles on each side, and after the
+       run the matcher returns to its reset state and waits for the next
+       start of frame.
+     - bist
+   * - R6
+     - A 4 ns pulse on ``rst_core_n`` can fall between two ``clk_pix``
+       edges. The FIFO's read pointer returns to zero while its write
+       pointer stays, and stale words enter the ring as new pixels.
+     - moderate
+     - Both sides of each pixel FIFO are reset asynchronously by either raw
+       reset pin and released by their own domain's synchronizer.
+       Discarded lines are counted.
+     - reset_core and reset_pix (short pulses in mid-line), crossings
+   * - R7
+     - A TAP reset released through a two-stage synchronizer on TCK loses
+       the first two TMS bits after ``jtag_trst_n`` rises, and the host's
+       first instruction lands in the wrong state.
+     - moderate
+     - The TAP controller is reset directly by ``jtag_trst_n``. Only the
+       request into ``clk_core`` and the status back are synchronized.
+     - reset_axil_tap (an instruction shifted from the first TCK edge)
+   * - R8
+     - The next band's records at one a cycle were left out of the budget.
+       Right writes stall the slowest partition of each group (384 cycles,
+       not 256), and left writes that win over the load reads add up to 1,024
+       more, 13,706 cycles in all against 13,000.
+     - moderate
+     - Load reads win over left writes, the broadcast carries two words a
+       beat (about 20 cycles a load), and right writes are budgeted per
+       group. The worst band takes about 12,250 cycles.
+     - workload, goals (matching cycles at six comparators)
+   * - R9
+     - With about 14,000 flops gated only at the leaves, the ungated flops,
+       the gates' clock pins and the whole tree above them toggle at idle.
+       Idle power comes to about a third of full load against a limit of
+       15%, and partial load to about 41% against 40%.
+     - serious
+     - One clock gate sits at the clock input of each partition, inside
+       the hardened block and in its timing views, and the top gates its
+       SAD slices and pixel path at their branch roots.
+     - power, power ratios, gated-flop count
+   * - R10
+     - The top balances its registers against the partitions' insertion
+       delay, while ``clk_axil`` reaches only the register block through a
+       short tree. A register write captured on ``clk_core`` then misses
+       hold at the slow corner by more than a nanosecond.
+     - moderate
+     - The ``clk_axil`` tree is built to the insertion delay of
+       ``clk_core`` at the top's registers, at both corners.
+     - slack, clocks, flat timing
+   * - R11
+     - On each edge the outermost horizontal TopMetal2 strap belongs to one
+       rail and runs across the die, so the other rail's taps on that edge
+       would have to cross it on TopMetal2.
+     - minor
+     - Each tap is a TopMetal2 pin over a TopMetal1 strap of its own rail,
+       and the outer TopMetal2 straps are broken where the other rail's taps
+       pass.
+     - grid, ir, at the top with the twelve taps as the only sources
+   * - R12
+     - A start of frame arrives while bands of the previous frame are still
+       in flight, either bands 238 and 239 of a full frame or any band of a
+       frame cut short. Their rows never complete, so they hold their slots.
+       Band 0 or 1 of the new frame then waits with ``kp_ready`` low, or its
+       records are lost.
+     - serious
+     - Rows of the next frame count as rows H and up for the bands of the
+       previous frame. A frame cut short, or a row count lost to
+       ``rst_pix_n``, closes the open band and flushes every band in
+       flight. Each finishes matching and sends its matches with integer
+       disparity and the flush flag set, before band 0 takes its slot.
+     - frame_boundary, reset_pix
+   * - R13
+     - The order of bands from 239 back to 0 was undefined. Band 0 of the
+       new frame lies below the open band 239, so its records counted as
+       late. A single late record of band 239 arriving after band 0 had
+       opened counted as a later band, closed band 0 and waited for rows
+       that never come, and the rest of the frame was discarded.
+     - serious
+     - The end of a frame restarts the band order at band 0, and records
+       of the next frame's first bands may arrive in blanking. A record
+       below the open band or more than two bands ahead of the current
+       pixel row's band is dropped and counted alone, and never opens or
+       closes a band.
+     - frame_boundary, drops
+   * - R14
+     - The border test took right columns x_right-4 to x_right+3, but the
+       SAD at d+1 and d-1 reads one column further on each side. A match
+       with x_right = 4 read column -1 at d+1 and was fitted from stale ring
+       data.
+     - moderate
+     - The border test takes right columns x_right-5 to x_right+4, the
+       union of the three windows.
+     - backpressure (the border_sad case), frame_boundary
+   * - R15
+     - A write to ``DISP_WINDOW`` or ``RATIO`` while a band was matched
+       changed the window between its groups, so its early and late groups
+       and its ratio tests used different settings. The band's matches
+       fitted neither setting.
+     - moderate
+     - The window and ratio are copied when a band's matching starts, and
+       the copy serves the whole band, also across a reset of the register
+       domain.
+     - window_ratio, reset_axil_tap

@@ -1,0 +1,184 @@
+Cornerstone-SMU interface
+=========================
+
+This page gives what you see at the ports and registers of ``smu``, fully
+enough to drive the block and check what it returns. The behaviour behind it
+(bands, matching, refinement) is in the Cornerstone-SMU specification.
+
+Ports
+-----
+
+================================ ===== ========== =========================================
+port                             dir   clock      meaning
+================================ ===== ========== =========================================
+``clk_core``                     in               core clock, 117 MHz
+``rst_core_n``                   in    async      core reset, low active
+``clk_axil``                     in               register clock, ``clk_core`` / 2, aligned
+``rst_axil_n``                   in    async      register reset, low active
+``clk_pix``                      in               pixel clock, 39 MHz
+``rst_pix_n``                    in    async      pixel reset, low active
+``kp_valid``                     in    clk_core   keypoint record valid
+``kp_ready``                     out   clk_core   record accepted when valid and ready
+``kp_data[287:0]``               in    clk_core   keypoint record
+``pix_left_valid``               in    clk_pix    left pixel valid
+``pix_left_data[7:0]``           in    clk_pix    left pixel
+``pix_left_sof``                 in    clk_pix    with the first pixel of a frame
+``pix_left_eol``                 in    clk_pix    with the last pixel of a line
+``pix_right_*``                  in    clk_pix    the same for the right camera
+``m_axis_tvalid``                out   clk_core   match record valid
+``m_axis_tready``                in    clk_core   sink ready
+``m_axis_tdata[63:0]``           out   clk_core   match record
+``m_axis_tlast``                 out   clk_core   last match of a band
+``s_axil_awvalid``, ``awready``  in,   clk_axil   write address channel
+``s_axil_awaddr[11:0]``          out,
+                                 in
+``s_axil_wvalid``, ``wready``,   in,   clk_axil   write data channel
+``s_axil_wdata[31:0]``,          out,
+``s_axil_wstrb[3:0]``            in
+``s_axil_bvalid``, ``bready``,   out,  clk_axil   write response, always OKAY
+``s_axil_bresp[1:0]``            in,
+                                 out
+``s_axil_arvalid``, ``arready``, in,   clk_axil   read address channel
+``s_axil_araddr[11:0]``          out,
+                                 in
+``s_axil_rvalid``, ``rready``,   out,  clk_axil   read data channel, always OKAY
+``s_axil_rdata[31:0]``,          in,
+``s_axil_rresp[1:0]``            out
+``irq``                          out   clk_axil   interrupt, high active, level
+``jtag_tck``                     in               test clock, 25 MHz at most
+``jtag_tms``, ``jtag_tdi``       in    jtag_tck   sampled on the rising edge
+``jtag_tdo``                     out   jtag_tck   changes on the falling edge
+``jtag_trst_n``                  in    async      TAP reset, low active
+``scan_en``                      in               scan shift enable
+``test_mode``                    in               scan test mode
+``scan_in[15:0]``                in               scan chain inputs
+``scan_out[15:0]``               out              scan chain outputs
+================================ ===== ========== =========================================
+
+``scan_en``, ``test_mode`` and ``scan_in`` must be low in functional use.
+
+Keypoint stream
+---------------
+
+A record transfers in a cycle where ``kp_valid`` and ``kp_ready`` are both
+high. ``kp_ready`` comes from a flop, so it can fall one cycle after the
+skid buffer fills; a record offered in that cycle is still taken.
+
+================ ===========================================
+bits             field
+================ ===========================================
+255:0            descriptor
+266:256          x, 0 to 1279
+276:267          y, 0 to frame height - 1
+277              camera, 0 left, 1 right
+287:278          reserved, ignored
+================ ===========================================
+
+The SoC sends the records of band B (rows 4B to 4B+3) in raster order before
+the first pixel of row 4B+4 reaches the matcher. Which records are dropped
+and counted is in the specification, under Keypoints and bands.
+
+Pixel streams
+-------------
+
+Each camera sends one 8-bit pixel in each ``clk_pix`` cycle in which its
+valid is high, in raster order. ``sof`` marks the first pixel of a frame and
+``eol`` the last pixel of a line. A line has 1280 pixels. A line that ends
+early leaves the rest of its columns as they were, and pixels past column
+1279 are ignored. The two cameras are expected to start a frame within one
+line of each other.
+
+Match stream
+------------
+
+A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is
+taken. Records of a band leave in the order of their left keypoint index,
+and the last record of a band has ``m_axis_tlast`` set. A band without
+matches sends nothing.
+
+================ ============================================================
+bits             field
+================ ============================================================
+10:0             x of the left keypoint
+20:11            y of the left keypoint
+36:21            disparity, signed, in 1/16 pixel
+45:37            best distance d1
+54:46            second distance d2 (511 when there was no second candidate)
+55               subpixel: the parabola fit was applied
+56               border: a SAD window left the image
+57               overrun: the band's rows were overwritten before its SAD
+58               flush: the frame was cut short or its row count was lost
+63:59            zero
+================ ============================================================
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Reads of an unmapped
+address return zero, and writes to it are ignored. Both get an OKAY
+response. The slave takes one write (address and data, in either order or
+together) and one read at a time. A read and a write accepted in the same
+cycle are both carried out, and the read returns the value from before the
+write. While ``rst_axil_n`` holds the slave in reset its ready outputs are low.
+Byte strobes are honoured on the configuration registers; a write to
+a counter or to ``STATUS`` acts whatever its strobes.
+
+======= ==================== ====== =========== ==========================================
+offset  name                 access reset       fields
+======= ==================== ====== =========== ==========================================
+0x000   ``ID``               RO     0x534D5530  block identifier
+0x004   ``COMPARATORS``      RO     C           [3:0] comparators per partition
+0x008   ``DISP_WINDOW``      RW     0x007F0000  [10:0] DISP_MIN, [26:16] DISP_MAX
+0x00C   ``RATIO``            RW     0x000000CC  [7:0] RATIO, the ratio test's factor x 256
+0x010   ``FRAME_HEIGHT``     RW     0x00000050  [6:0] rows per frame / 12; writes of 0 or
+                                                above 80 are ignored
+0x014   ``STATUS``           RW1C   0           [0] OVERRUN, [1] DROP, [2] RESYNC (sticky);
+                                                [8] MATCHING, [9] IN_SYNC, [10] TEST_HOLD
+                                                (read only)
+0x018   ``IRQ_ENABLE``       RW     0           [2:0] enables of the sticky STATUS bits
+0x01C   ``BAND_CYCLES_LAST`` RO     0           [15:0] matching time of the last band
+0x020   ``BAND_CYCLES_MAX``  RC     0           [15:0] largest matching time since cleared
+0x024   ``MATCHES``          RC     0           match records sent
+0x028   ``KP_ACCEPTED``      RC     0           records accepted
+0x02C   ``KP_DROPPED_RANGE`` RC     0           records dropped for x or y out of range
+0x030   ``KP_DROPPED_LATE``  RC     0           records dropped out of step or band order
+0x034   ``KP_DROPPED_FULL``  RC     0           records dropped beyond 256 a camera a band
+0x038   ``LINES_DISCARDED``  RC     0           [15:0] left, [31:16] right camera lines
+                                                discarded out of step or in the test hold
+0x03C   ``OVERRUNS``         RC     0           matches sent with the overrun flag
+0x040   ``FRAMES``           RC     0           frames started
+======= ==================== ====== =========== ==========================================
+
+RC registers are cleared by a write of any value. An event in the cycle of
+the clear is counted after it. Counters wrap at 2^32 (16-bit fields at
+2^16). Counters, ``STATUS`` and ``BAND_CYCLES_*`` live on ``clk_core`` and are
+reset by ``rst_core_n`` only. A STATUS bit that is set by an event in the
+cycle of its clear stays set. ``irq`` is high while any sticky STATUS bit and
+its enable are both set.
+
+The window and ratio are copied when a band's matching starts, and that copy
+serves the whole band. The frame height is copied at each start of frame.
+``DROP`` is set by any dropped record, ``OVERRUN`` by any match sent with the
+overrun flag, and ``RESYNC`` when a frame is cut short or the row count is
+lost.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101. It has no boundary scan.
+
+=========== ============= ======== ==============================================
+instruction code          length   data register
+=========== ============= ======== ==============================================
+IDCODE      0001          32       0x0534D001, selected after reset
+BIST_CTRL   1000          1        1 requests the BIST and the test hold, 0 ends them
+BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
+                                   [40:21] fail of macros 0 to 19; zero until the
+                                   run has ended
+BYPASS      1111, others  1
+=========== ============= ======== ==============================================
+
+The BIST_CTRL value takes effect at Update-DR. A run of all 20 macros takes
+about 5,200 core cycles. A request that arrives while bands are in flight
+abandons them.

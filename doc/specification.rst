@@ -1,0 +1,699 @@
+Cornerstone-SMU specification
+=============================
+
+Cornerstone-SMU matches the keypoints of two rectified 1280x960 cameras of
+an ADAS camera SoC. The detector sends each keypoint as a 288-bit record.
+The matcher sorts the records by four-row band, stores each band's
+descriptors in four identical matching partitions and finds, for every left
+keypoint, the right keypoint with the smallest Hamming distance inside a
+programmable disparity window. The top level keeps a match that passes the
+ratio test and the right-to-left cross-check, refines its disparity by an
+8x8 SAD at three disparities and a parabola fit, and sends it out on a
+64-bit AXI4-Stream. Configuration is on AXI4-Lite.
+
+The process is IHP SG13G2. The core clock is 117 MHz. What you see at the
+ports and registers is in the Cornerstone-SMU interface description. This
+document gives the behaviour, the internal structure, the floorplan and the
+budgets.
+
+Levels
+------
+
+=========== ================= ====================== ===============
+level       module            copies                 planned cells
+=========== ================= ====================== ===============
+top         ``smu``           1                      17,000
+partition   ``smu_partition`` 4 (``u_partition_0``   15,000 each
+                              to ``u_partition_3``)
+=========== ================= ====================== ===============
+
+The partition is hardened once and placed four times in the same
+orientation. ``COMPARATORS`` in ``smu_pkg`` sets the comparators of each
+partition. It is never overridden at an instance.
+
+Clocks and resets
+-----------------
+
+============= ========= ========= ================================ ==============
+clock port    frequency period    relation                         reset port
+============= ========= ========= ================================ ==============
+``clk_core``  117 MHz   8.547 ns  main clock                       ``rst_core_n``
+``clk_axil``  58.5 MHz  17.094 ns ``clk_core`` divided by two in   ``rst_axil_n``
+                                  the SoC, rising edges aligned
+``clk_pix``   39 MHz    25.641 ns asynchronous                     ``rst_pix_n``
+``jtag_tck``  25 MHz    40 ns     asynchronous                     ``jtag_trst_n``
+============= ========= ========= ================================ ==============
+
+Every reset but the TAP's is asserted asynchronously and released through a
+two-stage synchronizer of its own domain (``smu_reset_sync``). The TAP
+controller is reset directly by ``jtag_trst_n``. In scan shift
+(``test_mode`` high) every reset synchronizer's output is held inactive.
+
+Pixel words cross into ``clk_core`` through one asynchronous FIFO per camera
+with Gray-coded pointers. Both sides of each FIFO are reset asynchronously by
+either raw reset (``rst_pix_n`` or ``rst_core_n``) and released by their own
+domain's synchronizer, so that a short pulse on one pin resets both pointers.
+The TAP reaches ``clk_core`` through a synchronized request, and the BIST
+status returns through a synchronized valid bit that qualifies the captured
+status word. Paths between ``clk_axil`` and ``clk_core`` are synchronous and
+timed.
+
+What a reset of one domain alone does:
+
+================= ===========================================================
+reset             effect
+================= ===========================================================
+``rst_core_n``    Every band, slot, FIFO word and counter is cleared, and the
+                  partitions are reset. ``kp_ready`` and ``m_axis_tvalid``
+                  are low. After release the matcher discards pixels and
+                  records until the next start of frame (``in_sync`` low),
+                  then starts again at band 0. Registers on ``clk_axil``
+                  keep their values.
+``rst_pix_n``     The pixel packers and both sides of both pixel FIFOs are
+                  reset. The core side loses its row count, so it flushes
+                  the bands in flight as for a frame cut short and then
+                  discards pixels and records until the next start of frame.
+``rst_axil_n``    The AXI4-Lite slave and the configuration registers return
+                  to their reset values, and ``irq`` is low. Matching goes on.
+                  A band already being matched keeps its copy of the window
+                  and ratio.
+``jtag_trst_n``   The TAP returns to Test-Logic-Reset with IDCODE selected.
+                  A BIST run in progress ends, and the matcher leaves the
+                  test hold in its reset state.
+================= ===========================================================
+
+Keypoints and bands
+-------------------
+
+``kp_data[287:0]`` holds the descriptor in bits 255:0, x in bits 266:256,
+y in bits 276:267 and the camera in bit 277 (0 for left). Bits 287:278 are
+reserved and ignored. Band B holds rows 4B to 4B+3. Within a band, the i-th
+accepted left keypoint goes to partition i mod 4, entry i div 4, and rights
+are spread the same way, so each partition holds at most 64 of each camera.
+
+The frame height H is ``FRAME_HEIGHT`` x 12 rows (960 after reset). It can be
+lowered for a cropped sensor window and is lowered by the testbench to
+cross frame boundaries in short runs.
+
+A record is dropped and counted, and never closes or opens a band, when:
+
+* x is 1280 or more, or y is H or more (``KP_DROPPED_RANGE``);
+* the matcher is not in step with the pixel streams (after a reset, a lost
+  frame or a BIST run, until the next start of frame), or its band is below
+  the open band or below the band of the current pixel row, or more than two
+  bands ahead of the band of the current pixel row (``KP_DROPPED_LATE``);
+* its band already holds 256 keypoints of its camera (``KP_DROPPED_FULL``).
+
+A record is judged once, in this order, when it leaves the skid buffer, against
+the row count on the core side. The current pixel row is the latest row in
+which either camera has delivered a pixel. Between the end of a frame and the
+next start of frame the current pixel row counts as row 0 of the next frame,
+so that bands 0 to 2 are accepted in vertical blanking.
+
+An accepted record of a later band than the open one closes the open band and
+opens its own, in slot B mod 2. If that slot still holds band B-2, the record
+waits and ``kp_ready`` falls until the slot is released.
+
+Band B closes at the first of: an accepted record of a later band, the first
+pixel of row 4B+4 on either camera, or the end of the frame. A band with no
+accepted record is never opened and takes no time.
+
+The end of a frame is the end of line H-1 on both cameras. It counts as the
+completion of rows H to H+3, so the last band starts its pass then, and the
+band order restarts at band 0: records of the next frame's first bands may
+arrive in vertical blanking, before its first pixel. A start of frame that
+arrives before line H-1 has ended (a frame cut short), or a loss of the row
+count by ``rst_pix_n``, closes the open band and flushes every band in flight:
+each finishes its matching, and its matches leave with integer disparity and
+the flush flag set, without waiting for rows, before band 0 can use its slot.
+
+A flushed match is sent without SAD, so its subpixel, border and overrun
+flags are clear.
+
+Schedule
+~~~~~~~~
+
+The schedule of band B counts from R, the first pixel of row 4B+4.
+
+=============================== ==================================================
+step                            when
+=============================== ==================================================
+keypoints written               during rows 4B to 4B+3, into slot B mod 2
+matching, up to 13,000 cycles   from the band's close (at most R), once the
+                                previous band's matching has ended
+match pass, SAD, fit, output    once rows up to 4B+6 are complete on both cameras
+                                (R + 11,700) and matching has ended, and before
+                                the first pixel of row 4B+8 (R + 15,600)
+slot B mod 2 released           when the match pass has handed the band's last
+                                candidate to the refinement pipeline
+=============================== ==================================================
+
+A band whose SAD reads have not completed when the first pixel of row 4B+8 is
+written sends its remaining matches with integer disparity, the subpixel flag
+clear and the overrun flag set, and sets ``STATUS.OVERRUN``. Rows of the next
+frame count as rows H and up for the bands of the previous frame.
+
+Matching
+--------
+
+The disparity of a pair is d = x_left - x_right. A pair is in the window when
+``DISP_MIN`` <= d <= ``DISP_MAX``. The distance of a pair is the number of
+differing bits of the two descriptors (0 to 256). 511 stands for no
+candidate.
+
+For each left keypoint l the matcher finds, over the rights in its window,
+the best distance d1, the second-best distance d2 and the best right index.
+Each new distance h of right r is applied in one cycle:
+
+* if h < d1: d2 takes d1, d1 takes h and the index takes r;
+* otherwise, if h < d2: d2 takes h.
+
+A tie at d1 therefore keeps the lower index and sets d2 to d1. Ties are
+broken toward the lower keypoint index everywhere.
+
+For each right keypoint r the matcher keeps the running best left: the
+smallest distance over all lefts in its window, with the lowest left index on
+a tie.
+
+The ratio test passes when d1 is not 511 and 256 x d1 < ``RATIO`` x d2. A left
+keypoint l with best right r is a match when it passes the ratio test and
+the running best left of r is l. Matches leave in the order of their left
+keypoint index within the band.
+
+Refinement
+~~~~~~~~~~
+
+The SAD of a match at disparity k sums ``|L(x+i, y+j) - R(x-k+i, y+j)|``
+over i and j from -4 to 3, where (x, y) is the left keypoint. It is computed for
+k = d-1, d and d+1, which reads right columns x_right-5 to x_right+4.
+With s_m, s_0 and s_p the three sums and D = s_m + s_p - 2 s_0, the fit is
+applied when s_0 <= s_m, s_0 <= s_p and D > 0. The disparity is then
+16 d + trunc(8 (s_m - s_p) / D), rounded toward zero, in units of 1/16 pixel
+with the subpixel flag set. Otherwise it is 16 d with the flag clear.
+
+A match whose rows y-4 to y+3 leave rows 0 to H-1, whose left columns x-4 to
+x+3 leave columns 0 to 1279, or whose right columns x_right-5 to x_right+4
+leave columns 0 to 1279, leaves with integer disparity and the border flag
+set, and does not set the overrun flag.
+
+Partition
+---------
+
+Each partition holds three macros along its north edge.
+
+============================================ =================== ===============================================
+macro                                        instance            contents
+============================================ =================== ===============================================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``          ``u_left_sram``     left descriptors, word address
+                                                                 {slot, entry[5:0], word[1:0]}
+``RM_IHPSG13_1P_512x64_c2_bm_bist``          ``u_right_sram``    right descriptors, same address
+``RM_IHPSG13_2P_256x32_c2_bm_bist``          ``u_entry_sram``    entries, address {slot, side, entry[5:0]};
+                                                                 port A reads, port B writes with a bit mask
+============================================ =================== ===============================================
+
+Word w of a descriptor holds its bits 64w+63 to 64w.
+
+Entry words
+~~~~~~~~~~~
+
+=============== =========================================
+field           bits
+=============== =========================================
+x               10:0 (both sides)
+row in band     12:11 (both sides)
+right entry     best left distance 21:13, best left index 29:22
+left entry      best right index 20:13, d1 29:21, ratio test passed 30
+=============== =========================================
+
+A right entry holds the best left distance in bits 21:13 and the best left
+index (0 to 255 within the band) in bits 29:22. A left entry holds the best
+right index (0 to 255 within the band) in bits 20:13, d1 in bits 29:21 and
+the ratio result in bit 30. A keypoint write sets x and row and initializes
+the rest: distance 511 and index 0 for a right, zero for a left. The
+running-best write of a right entry writes bits 29:13, and a result write of
+a left entry writes bits 30:13, under the port B bit mask.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is driven and captured by a flop at the pin on both
+sides of the boundary. Times below are cycles at the partition's ports.
+
+====================================== ===== =========================================================
+port                                   dir   meaning
+====================================== ===== =========================================================
+``clk_core``, ``rst_core_n``           in    clock, and the top's synchronized core reset
+``test_mode``, ``scan_en``             in    scan controls
+``scan_in[1:0]``                       in    scan chain inputs
+``scan_out[1:0]``                      out   scan chain outputs (tied low in the RTL)
+``kw_valid``                           in    one beat of a keypoint write
+``kw_first``                           in    the beat carries word 0 and the header
+``kw_side``, ``kw_slot``               in    camera (1 right) and slot, valid on every beat
+``kw_entry[5:0]``                      in    entry, valid on every beat
+``kw_x[10:0]``, ``kw_row[1:0]``        in    position, valid on every beat
+``kw_data[63:0]``                      in    descriptor word, beats in word order 0 to 3
+``kw_credit``                          out   one-cycle pulse when a record's buffer is free again
+``lbc_start``                          in    group command: clears the comparators' best values
+``lbc_slot``                           in    slot of the band being matched, valid with lbc_start
+``lbc_group[5:0]``                     in    group number g, valid with lbc_start
+``lbc_count[3:0]``                     in    active comparators (1 to COMPARATORS), with lbc_start
+``lbc_valid``                          in    a broadcast beat
+``lbc_pair[1:0]``, ``lbc_word[1:0]``   in    comparator pair q (comparators 2q and 2q+1) and word w
+``lbc_data[127:0]``                    in    word w of comparator 2q in 63:0, of 2q+1 in 127:64
+``lbc_x[21:0]``                        in    x of comparator 2q in 10:0, of 2q+1 in 21:11, with w 0
+``lbc_scan``                           in    start the scan of the loaded group
+``lrd_valid``                          in    read word ``lrd_word`` of left entry ``lrd_entry`` of
+                                             slot ``lrd_slot``
+``lrd_data_valid``                     out   response, exactly LRD_LATENCY (4) cycles after the request
+``lrd_data[63:0]``, ``lrd_x[10:0]``    out   the word, and the left's x from its entry word
+``res_valid``                          out   one-cycle pulse: the group's results are on res_data
+``res_data[24*C-1:0]``                 out   for comparator j, bits 24j+8:24j d1, 24j+17:24j+9 d2,
+                                             24j+23:24j+18 best entry; held until the next lbc_start
+``res_busy``                           out   a scan, running-best write or result write is pending
+``ent_rd_valid``                       in    read entry ``ent_rd_entry`` of side ``ent_rd_side``,
+                                             slot ``ent_rd_slot``
+``ent_rd_data_valid``                  out   response, exactly ENT_LATENCY (4) cycles after the request
+``ent_rd_data[31:0]``                  out   the entry word
+``ent_wr_valid``                       in    result write of left entry ``ent_wr_entry`` of slot
+                                             ``ent_wr_slot``, bits 30:13 of ``ent_wr_data[31:0]``
+``cfg_disp_min[10:0]``                 in    the band's window and this partition's number of rights,
+``cfg_disp_max[10:0]``                 in    each stable from lbc_start to the end of the group's scan
+``cfg_nright[6:0]``                    in
+``bist_start``                         in    level: run March C- on the three macros
+``bist_done``                          out   the run has ended (level, until bist_start falls)
+``bist_fail[2:0]``                     out   failing macro: left, right, entry (valid with bist_done)
+====================================== ===== =========================================================
+
+Rules at the partition:
+
+* A keypoint write is four beats of one record, not necessarily in
+  consecutive cycles. The top starts with KW_CREDITS (2) records of credit
+  for each partition, spends one per record and regains one with each
+  ``kw_credit`` pulse. The partition writes the descriptor into the left or
+  right SRAM and the entry word through port B.
+* A left read wins over a keypoint write to the left SRAM. A keypoint write
+  to the right SRAM wins over the scan, which stalls for that cycle.
+* Port A of the entry SRAM serves, in order of priority: the x read of a left
+  read with word 0, an entry read, and the scan. The top never sends a left
+  read and an entry read to one partition in one cycle, so both keep their
+  fixed latency.
+* Port B serves, in order of priority: running-best writes, result writes and
+  keypoint entry writes. Result and keypoint writes wait in the partition.
+* A read of an entry whose write is still pending takes the data of that
+  write, never the stale word. A read and a write of one entry never fall in
+  the same cycle, because the macro has no conflict handling.
+* ``res_busy`` covers every result write that reached the partition's port
+  at least three cycles earlier.
+
+Group sequence
+~~~~~~~~~~~~~~
+
+The top matches one band at a time. A band of NL lefts and NR rights takes
+G = ceil(NL / C) groups. For each group g:
+
+1. ``lbc_start`` with the slot, g and the count min(C, NL - gC), and
+   ``cfg_nright`` = ceil((NR - p) / 4) for partition p.
+2. The load: for each pair q and word w, the top reads word w of lefts
+   gC+2q and gC+2q+1 from their owners (left l lives in partition l mod 4,
+   entry l div 4; the two are always in different partitions) and
+   broadcasts both words on one beat, with the x values on the word 0 beat.
+3. ``lbc_scan``. Each partition scans its rights, entries 0 to
+   cfg_nright-1. A right whose x is outside the window of every active
+   comparator is skipped in one cycle. Otherwise its four words are read,
+   each comparator adds the ones of its XOR, and the distances go through the
+   keep-best update and the running-best update of that right.
+4. ``res_valid``. The top merges the four reports of each comparator j: the
+   best distance wins, with the lower global index 4 x entry + p on a tie,
+   and d2 is the smallest of the other reports' d1 and the winner's d2. It
+   applies the ratio test and writes the result into the owning partition's
+   left entry. The next group's load may start at once.
+
+Matching of a band has ended when every partition's ``res_busy`` is low
+after the last result write. The band's matching time, from its first
+``lbc_start`` to that point, is kept in ``BAND_CYCLES_LAST`` and
+``BAND_CYCLES_MAX``.
+
+Top level
+---------
+
+========================= ===================================================== ==================
+unit                      job                                                   module
+========================= ===================================================== ==================
+keypoint input            288-bit capture, two-entry skid buffer, kp_ready      ``smu_kp_input``
+                          from a flop
+band control              band tracking, drop rules, slots, distributor and     ``smu_band_ctrl``
+                          the partitions' keypoint credits
+group control             group loads, broadcast, scan start                    ``smu_group_ctrl``
+merge                     merge of the four reports, ratio test, result writes  ``smu_merge``
+match pass                entry reads, cross-check, candidates in order         ``smu_match_pass``
+pixel input               FIFOs, word packing, row and frame tracking           ``smu_pixel_in``
+strip ring                four banks a camera, row r in bank r mod 4            ``smu_strip_ring``
+SAD and fit               one slice a bank column, reducer, parabola fit        ``smu_sad``
+match output              record, FIFO and AXI4-Stream master                   ``smu_match_out``
+registers                 AXI4-Lite slave, configuration, status, counters      ``smu_regs``
+test                      TAP, top MBIST, test hold                             ``smu_tap``,
+                                                                                ``smu_test``
+========================= ===================================================== ==================
+
+The strip ring holds 12 rows of each camera in four ``RM_IHPSG13_1P_512x64``
+banks. Row r lands in bank r mod 4 at word ((r mod 12) div 4) x 160 + x div 8,
+with pixel 8w+i of the row in bits 8i+7 to 8i of word w. The pixel writer has
+priority over the SAD reads of each bank.
+
+Test
+----
+
+Every flop but the TAP's is on a scan chain with muxed scan flops, each chain
+within one clock domain. In scan shift the clock gates' test enable is
+``scan_en``.
+
+The MBIST runs March C- through each macro's BIST pins on ``clk_core``, and
+through both ports of the two-port macro, one after the other. Each
+partition has one controller for its three macros and the top one for the
+eight strip banks. A BIST request from the TAP first puts the matcher in the
+test hold: ``kp_ready`` is low, pixels are discarded and counted, the scan and
+the SAD stop, and the SRAM wrappers hold the functional enables low. The BIST
+enable changes only after two idle cycles and is followed by two more. When
+the request is withdrawn the matcher returns to its reset state and waits for
+the next start of frame. The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` high
+on every macro, as the datasheet asks.
+
+Macro numbers in the BIST status: 0 to 3 left strip banks 0 to 3, 4 to 7
+right strip banks 0 to 3, and 8 + 3p + k for partition p with k = 0 left,
+1 right, 2 entry SRAM.
+
+Throughput
+----------
+
+Band time
+~~~~~~~~~
+
+At 39 MHz and 30 frames a second a camera has 1.3 million pixel clocks a
+frame. The budgets assume that the sensors spend them as 1,000 lines of
+1,300 pixel clocks, which is 960 lines of 1,280 pixels with their blanking.
+A line then lasts
+1,300 x 25.641 ns = 33.3 us, or 3,900 ``clk_core`` cycles, and a band of four
+rows lasts 15,600 cycles. Without horizontal blanking a row is 3,840 cycles
+and a band 15,360, and the worst band below still fits.
+
+The SAD windows of band B cover rows 4B-4 to 4B+6. The strip ring keeps 12
+rows of each camera (four banks of three rows of 160 words, 480 of the 512
+words of a bank), so row 4B+8 is the first to overwrite a row that band B
+needs. This is why the band's pass must end by R + 15,600.
+
+Matching budget
+~~~~~~~~~~~~~~~
+
+The match pass, SAD and fit of a full band take about 1,800 cycles (see SAD
+pass) and must end by R + 15,600, so matching must end by R + 13,800 at the
+latest. The limit of 13,000 cycles keeps 800 of them for the latency of the
+refinement pipeline and for short stalls of the match stream.
+
+The worst band holds 256 left and 256 right keypoints with every pair in the
+window, so no right is skipped, while the next band's records arrive at one
+a cycle. At six comparators it needs ceil(256 / 6) = 43 groups:
+
+============================================================ ============
+item                                                         cycles
+============================================================ ============
+scan, 43 groups x 64 candidates x 4 cycles                   11,008
+group loads, 43 x about 20 cycles                            860
+next band's right writes, charged to the slowest partition   384
+total                                                        about 12,250
+============================================================ ============
+
+A load at six comparators is 12 broadcast beats (three pairs, four words,
+two words a beat). Its first beat waits about 8 cycles for the left reads,
+which is LRD_LATENCY and the flops on both sides of the boundary. The result
+writes of a group overlap the next group's load and add nothing.
+
+A right record holds the right SRAM of its partition for four cycles, and
+that partition's scan stalls for them. A group lasts as long as its slowest
+partition, and rights are dealt round robin, so a group in which n rights
+are written grows by at most 4 x ceil(n / 4) <= n + 3 cycles. Over 43 groups
+and 256 rights this is at most 256 + 3 x 43 = 385 cycles, or 384 as a
+multiple of four. Left records cost the scan nothing. They lose only to the
+reads of a group load and wait in the partition, and ``kp_ready`` can fall
+while that load lasts.
+
+=========== ====== ====== ===== ============ ============
+comparators groups scan   loads right writes total
+=========== ====== ====== ===== ============ ============
+5           52     13,312 1,040 412          about 14,760
+6           43     11,008 860   384          about 12,250
+7           37     9,472  888   364          about 10,720
+8           32     8,192  768   352          about 9,310
+=========== ====== ====== ===== ============ ============
+
+Seven and eight comparators load four pairs, 16 beats or about 24 cycles a
+group. Five comparators cannot meet the limit. The scan alone takes 13,312
+cycles, and with the pass the worst band needs about 16,560 cycles of its
+15,600, so it overruns its rows. Six to eight fit, and ``COMPARATORS`` is set
+after the first synthesis to the count that comes nearest the planned cells.
+
+SAD pass
+~~~~~~~~
+
+The eight rows of a SAD window lie two in each bank column, and the four
+columns are read in parallel. From each row a match needs the left words
+that hold columns x-4 to x+3 (two at most) and the right words that hold
+columns x_right-5 to x_right+4 (three at most), so a right bank reads at
+most six words. The pixel writer, which has priority, takes one cycle in 24
+from the bank of the row being written. A match therefore takes about 7
+cycles, and a full band of 256 matches about 1,800.
+
+Timing budgets
+--------------
+
+SRAM reads
+~~~~~~~~~~
+
+The slowest read is that of the 512x64 macro at the slow corner.
+
+============================================================ =========
+item                                                         ns
+============================================================ =========
+period of ``clk_core``                                       8.547
+clock to output of ``RM_IHPSG13_1P_512x64_c2_bm_bist``       6.48
+setup uncertainty, 3% of the period                          0.26
+on-chip variation, 5% of the read                            0.32
+setup of the capture scan flop                               0.30
+skew between the macro and its capture flop (allowance)      0.10
+left for the wire to the capture flop                        about 1.1
+============================================================ =========
+
+Every SRAM read is therefore captured in a flop next to the output pin, with
+no logic in between. The clock tree may bring a macro's clock pin up to a few
+hundred picoseconds ahead of its capture flops, which gives that time back
+to the read. The two-port macro reads in about 5.3 ns and follows the same
+rule.
+
+Keypoint interface
+~~~~~~~~~~~~~~~~~~
+
+The detector sits across the image pipeline with no retiming stage on the
+way, so it takes 5.6 ns of the period on the inputs and on ``kp_ready``.
+Inside the block 8.547 - 5.6 - 0.26 = 2.69 ns remain after the setup
+uncertainty. That covers an input buffer, the wire and a flop's setup, or a
+flop's clock to output and the wire to the pin, and no logic. The capture
+flops of ``kp_valid`` and ``kp_data`` and the flop that drives ``kp_ready``
+sit at the pins, and the next value of ``kp_ready`` is computed a cycle ahead
+from the skid buffer and the partitions' credits.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The three macros of a partition sit in one row along its north edge, in R0,
+with their pins facing south into the logic. From west to east they are the
+entry SRAM, the right-descriptor SRAM with the comparator array below it,
+and the left-descriptor SRAM, whose reads and writes carry the most traffic
+to the pins. Every pin is on the east edge, which faces the spine. Each
+macro has a 10 um halo on every side, and the core keeps a 24 um margin to
+the outline.
+
+The width follows from the macro row:
+
+============================================================ ===========
+item                                                         um
+============================================================ ===========
+two 512x64 macros, 2 x 784.48                                1,568.96
+one 256x32 two-port macro                                    702.83
+six halos, 6 x 10                                            60
+two core margins, 2 x 24                                     48
+width                                                        about 2,380
+============================================================ ===========
+
+The height follows from 52% utilization, which is the standard-cell area
+(without fill) over the core less the macros and their halos, measured on
+the routed database. Until synthesis gives the real area, the cell area is
+an estimate of 15,000 cells at about 18.5 um². That average comes from a
+typical mix in which one cell in six is a scan flop (``sg13g2_sdfrbpq_1``,
+63.5 um²) and the rest average about 9.5 um² (two-input gates and small
+buffers of 7 to 9 um², XOR and adder cells of 14.5 um²).
+
+============================================================ ===========
+item                                                         um² or um
+============================================================ ===========
+cell area, 15,000 x 18.5 (estimate)                          277,500
+logic area at 52%                                            533,700
+two 512x64 macros with halos, 2 x 804.48 x 211.34            340,000
+256x32 macro with halo, 722.83 x 156.97                      113,500
+core area                                                    987,200
+core height over the 2,332 um core width                     423
+height with the margins                                      about 470
+============================================================ ===========
+
+Each 1 um² of average cell area moves the partition's height by about 12 um
+and the top's by about 50 um. The east edge has 1,119 tracks of Metal3 and as
+many of Metal5 (pitch 0.42 um). The 612 pins at six comparators (660 at
+eight) take one track in two on these two layers, which gives 1,118 places
+around the Metal5 straps.
+
+Top
+~~~
+
+The top is 4:3. A north band spans its width. Below it the four partitions
+are stacked on the west side, all in R0, with plain 25 um channels between
+them, and the spine fills the east side from the north band to the south
+edge. The partitions' pins face the spine, so the broadcast and the merge
+never cross a strip macro.
+
+::
+
+   +------------------------------------------------------------+
+   | port row                                                   |
+   | [left 0]     [left 1]     [left 2]     [left 3]   corridor |
+   | strip channel: pixel input, SAD slices, fit                |
+   | [right 0]    [right 1]    [right 2]    [right 3]           |
+   +-------------------------------------------+----------------+
+   | u_partition_0                      pins > |                |
+   | u_partition_1                      pins > |     spine      |
+   | u_partition_2                      pins > |                |
+   | u_partition_3                      pins > |  match out  >  |
+   +-------------------------------------------+----------------+
+
+The port row along the north edge holds the capture flops at the pins.
+Below it is the strip block: the left-camera banks 0 to 3 in an upper row
+(R0, pins south), the strip channel, and the right-camera banks 0 to 3 in a
+lower row (MX, pins north). Bank k of both cameras forms column k, with its
+SAD slice between them in the channel. The strip block sits against the west
+margin, which leaves a corridor of about 140 um at its east end. Through it
+the keypoint, register and test paths reach the spine without crossing a
+macro.
+
+============================================================ ===========
+item                                                         um
+============================================================ ===========
+north margin                                                 20
+port row, about 450 capture flops (estimate)                 50
+upper bank row with halos, 191.34 + 2 x 10                   211.3
+strip channel, about 5,000 cells at 50% (estimate)           60
+lower bank row with halos                                    211.3
+channel to the first partition                               25
+four partitions, 4 x 470                                     1,880
+three channels, 3 x 25                                       75
+south margin                                                 20
+height                                                       about 2,550
+============================================================ ===========
+
+At 4:3 the width is 3,400 um. Along the north band this holds the strip
+block (4 x 804.48 = 3,218 um with halos), the corridor of 142 um and two
+20 um margins. Along the partitions it holds a partition (2,380 um), a 10 um
+halo, the spine of about 970 um and two margins. The outline rests on the
+estimated partition height and will follow it after synthesis.
+
+================================ ==============================================
+edge                             ports
+================================ ==============================================
+north, above the spine           ``kp_*``, ``clk_core``, ``rst_core_n``,
+                                 ``s_axil_*``, ``irq``, ``clk_axil``,
+                                 ``rst_axil_n``, ``jtag_*``, ``scan_en``,
+                                 ``test_mode``, ``scan_in``, ``scan_out``
+north, above the strip block     ``pix_left_*``, ``pix_right_*``, ``clk_pix``,
+                                 ``rst_pix_n``
+east, beside the spine           ``m_axis_*``
+north and south                  TopMetal2 supply taps, three a rail on each
+================================ ==============================================
+
+Power grid
+----------
+
+A partition routes signals on Metal1 to Metal5. Its grid is made of the
+Metal1 rails of the rows, horizontal Metal5 straps and vertical TopMetal1
+straps, with Metal5 straps across the macros' Metal4 supply pins. Its
+TopMetal1 straps are its supply pins.
+
+The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
+Horizontal TopMetal2 straps cross the whole die and join the partitions'
+TopMetal1 pins and the top's own TopMetal1 straps. The strip banks get
+Metal5 straps across their supply pins, as in the partition.
+
+Each rail has six taps from the SoC grid, three on the north edge and three
+on the south edge, twelve in all. A tap is a TopMetal2 pin placed over a
+TopMetal1 strap of its own rail. On each edge the outermost TopMetal2 strap
+belongs to one rail, so it is broken where the other rail's taps pass.
+
+IR drop
+~~~~~~~
+
+The limit is a static drop of 2% on each rail at 1.25 times full-load power.
+Static drop scales with current, so at the measured full-load power the
+limit is 2% / 1.25 = 1.6%. A cell in a partition sees the drop of the top's
+grid up to the partition's pins and then that of the partition's own grid,
+and the two add, so the 1.6% is shared between the levels:
+
+=========== ============================================== ========
+level       path                                           limit
+=========== ============================================== ========
+top         taps to the partitions' pins and the top cells 1.0%
+partition   partition pins to its cells                    0.6%
+=========== ============================================== ========
+
+The top takes the larger share because its straps carry the current of all
+four partitions and its own from the edges, over up to half the die height.
+SRAM currents come from their Liberty views.
+
+Clocking
+--------
+
+================ ============================================ =====================================
+clock            tree reaches                                 insertion delay
+================ ============================================ =====================================
+``clk_core``     the top's registers, the eight strip banks   one delay at every sink, with the
+                 and the clock pins of the four partitions    partitions' own delay included
+``clk_axil``     the AXI4-Lite slave and the configuration    that of ``clk_core`` at the top's
+                 registers (``smu_regs``)                     registers, at the slow and fast
+                                                              corners
+``clk_pix``      the pixel packers and the write side of      its own
+                 both FIFOs
+``jtag_tck``     the TAP                                      its own
+================ ============================================ =====================================
+
+Each partition has one clock gate at its clock input (``u_root_gate``),
+inside the hardened block. It is enabled while a keypoint write, a group
+load, a scan, an entry access or a BIST run is pending, and it must already
+be open at the edge that captures a new command at the pins. The gate is the
+same in all four partitions and is part of the insertion delay that the
+partition's timing views give, so the top's tree balances the partitions'
+clock pins against its own registers with the gate included. At idle the
+partitions' clocks stop.
+
+The top gates the branches of its SAD slices and of its pixel path at their
+roots in the same way. No other gate sits near a root, because its delay
+would skew the branches below it against the rest of the tree. Below these,
+synthesis turns register enables into leaf gates, so that at least 90% of
+the flops sit behind a gate. Leaf gates alone would leave the tree above them
+toggling at idle, at about a third of full-load power.
+
+``clk_axil`` and ``clk_core`` arrive aligned at the ports, and the paths
+between them are timed as synchronous. The ``clk_axil`` tree is therefore
+built to the insertion delay of ``clk_core`` at the top's registers, at both
+corners. Otherwise a register write captured on ``clk_core`` misses hold by
+the difference between the two delays.
+
+In scan shift every clock runs at 25 MHz, ``scan_en`` is the test enable of
+every clock gate and ``test_mode`` holds the reset synchronizers' outputs
+inactive.

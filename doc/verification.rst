@@ -1,0 +1,255 @@
+Cornerstone-SMU verification plan
+=================================
+
+The matcher is checked against a reference model by one self-checking
+testbench of the top level, ``smu_tb``, which is written from the
+specification and not from the RTL. The sign-off command then checks the
+RTL, the netlists and the layouts of both levels, and a few scripts of the
+project's own measure the targets that the command does not.
+
+Reference model and cases
+-------------------------
+
+``model/smu_model.py`` computes, bit for bit, what the matcher sends for a
+list of keypoint records. It sorts the records into bands and applies the
+range, order and full drop rules, deals them to the partitions, runs the
+keep-best update, the merge, the ratio test and the cross-check, and refines
+each match by the SAD, the border test and the parabola fit. It also
+estimates each band's matching cycles from the scan and load counts.
+``model/make_cases.py`` builds the cases from fixed seeds and writes each of
+them to ``tests/cases/NAME/``. Run it again whenever the model changes, and
+commit the cases with it:
+
+.. code-block:: sh
+
+   python3 model/make_cases.py            # all cases, with the workload's band cycles
+   python3 model/make_cases.py --work     # the matching work of every band
+
+The expected results assume that no band overruns and that no record is
+dropped for its timing. Runs that test those effects check counters and flags
+instead.
+
+========================= =====================================================
+file                      content, one value a line in hexadecimal
+========================= =====================================================
+``params.hex``            14 words: ``FRAME_HEIGHT``, ``DISP_MIN``, ``DISP_MAX``,
+                          ``RATIO``, pixel seed s, pixel shift k, frames sent,
+                          records, expected outputs, and the expected
+                          ``KP_ACCEPTED``, ``KP_DROPPED_RANGE``,
+                          ``KP_DROPPED_LATE``, ``KP_DROPPED_FULL`` and
+                          ``MATCHES``
+``records.hex``           292 bits a record, the frame index f in bits 291:288
+                          and ``kp_data`` below, in send order
+``expected.hex``          68 bits an output, ``m_axis_tlast`` in bit 64 and
+                          ``m_axis_tdata`` below, in output order
+========================= =====================================================
+
+Both cameras send the same image in every frame. With 32-bit unsigned
+arithmetic:
+
+* L(x, y) = (x² + 3y² + 5xy + 11x + 7y + 13s) mod 256
+* R(x, y) = L(x + k, y) when x + k <= 1279, and (x + 2y + s) mod 256 otherwise
+
+The testbench drives both cameras in lockstep on ``clk_pix``. A line is 1,280
+valid pixels and then 20 idle cycles, and frames are separated by 8 idle line
+times. It sends the records in file order at up to one a cycle, each no
+earlier than the start of row 4 x min(B, H/4 - 1) of frame f on the pixel
+streams, where B is the record's band. Only in the frame_boundary run does
+it send records of band 0 during the blanking before their frame.
+
+================== ============================================================
+case               content
+================== ============================================================
+workload           four full bands of 256 left and 256 right keypoints, most
+                   of them true pairs at the pixel shift
+partial            four bands of 64 left and 64 right keypoints
+idle               no records
+frame_boundary     two frames of 24 rows, keypoints on the first and last rows
+                   and columns, the last bands of frame 0, and band 0 of
+                   frame 1 sent in blanking
+one_right          one to four rights a band for 5 to 25 lefts, each closer
+                   than the lefts before it, with ties
+drops              out-of-range x and y, more than 256 lefts and rights in a
+                   band, and records of earlier bands among later ones
+window_ratio       a narrowed window and ratio, pairs at and just past the
+                   window edges and the ratio limit, rights beyond every
+                   window, and equal distances within one partition
+border_sad         pairs within five columns of either image edge, and pairs
+                   whose fit comes out at exactly -8 or +8
+================== ============================================================
+
+Testbench runs
+--------------
+
+The testbench has twelve runs, each chosen by ``+test=NAME``. Every run
+resets all four domains, programs the registers it needs, and prints its
+progress as it goes. It ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+the first mismatch, and a watchdog ends a run that hangs. In every run the
+testbench checks that:
+
+* each record on ``m_axis_tdata`` and ``m_axis_tlast`` equals the next
+  expected output, when the run has a case,
+* a record stays unchanged while ``m_axis_tvalid`` is high and
+  ``m_axis_tready`` low,
+* no transfer is accepted on a port while the logic behind it is in reset,
+* the counters and ``STATUS`` read back at the end equal the case's figures
+  or the run's own count.
+
+=================== ============== ============================================
+run                 case           what it checks beyond that
+=================== ============== ============================================
+workload            workload       Full bands with the next band's records at
+                                   one a cycle. Prints ``BAND_CYCLES_MAX`` and
+                                   the comparator count as figures, and gives
+                                   the full-load activity for power.
+partial             partial        The partial-load results, and the activity
+                                   for the partial power ratio.
+idle                idle           Clocks and pixel streams running with no
+                                   records. No output and no keypoint or
+                                   match count, and the idle activity.
+backpressure        border_sad     A sink that holds ``m_axis_tready`` low in
+                                   random stretches, then long enough to
+                                   overrun a band: overrun flags,
+                                   ``OVERRUNS``, ``STATUS.OVERRUN`` and
+                                   ``irq``.
+frame_boundary      frame_boundary The last two bands of a frame finishing
+                                   in the next frame's first rows, band 0
+                                   records in blanking, border flags, and a
+                                   frame cut short (flush flags,
+                                   ``RESYNC``).
+one_right           one_right      Reads of entries whose running-best writes
+                                   are pending, the deciding left in a band's
+                                   last group, and ties.
+drops               drops          Each drop rule and its counter,
+                                   ``STATUS.DROP`` and ``irq``, and a record
+                                   that the testbench adds more than two
+                                   bands ahead of the pixels.
+window_ratio        window_ratio   Window and ratio writes during matching,
+                                   each band matching the model under exactly
+                                   one of the two settings, and the register
+                                   rules (strobes, a read and a write in one
+                                   cycle, unmapped addresses, a clear in the
+                                   cycle of an event, ``FRAME_HEIGHT``
+                                   writes of 0 and above 80).
+reset_core          none           A long and a 4 ns ``rst_core_n`` pulse in
+                                   mid-line, ``kp_valid`` offered in the first
+                                   cycle after release, discarding until the
+                                   next start of frame, registers kept, then a
+                                   clean frame.
+reset_pix           none           A long and a short ``rst_pix_n`` pulse in
+                                   mid-line, flush of the bands in flight,
+                                   ``RESYNC``, ``LINES_DISCARDED``, then a
+                                   clean frame.
+reset_axil_tap      none           ``rst_axil_n`` in mid-band (registers and
+                                   ``irq`` back to reset, matching goes on
+                                   with the band's copy), an access in the
+                                   first cycle after release, then
+                                   ``jtag_trst_n`` and IDCODE shifted from the
+                                   first TCK edge after release.
+bist                none           A BIST request through the TAP in mid-band:
+                                   the test hold, all 20 macros done without
+                                   a fail in ``BIST_STATUS``, then the end of
+                                   the hold and a clean frame after the next
+                                   start of frame.
+=================== ============== ============================================
+
+Every case lowers the frame height to 24 or 36 rows, so that the twelve
+runs finish within 40 seconds together on the RTL. Gate-level
+simulation and the mutants repeat them many times.
+
+The workload run prints ``FIGURE band_cycles`` and
+``FIGURE comparators``. The sign-off goal scales the largest band_cycles to six
+comparators (measured cycles x C / 6) and holds it to the limit of 13,000.
+
+Project scripts
+---------------
+
+These scripts cover what the sign-off command does not measure. Each prints
+what it checks as it runs and fails when its check cannot run.
+
+====================== ====================================================
+script                 what it checks
+====================== ====================================================
+scan shift simulation  On the final netlists of both levels, in shift mode,
+                       a pattern shifted through each of the 16 chains
+                       (chains 0 to 7 through the partitions, two each,
+                       on ``scan_in[2p+1:2p]`` for partition p) comes out
+                       of its ``scan_out`` after the chain's length.
+four-state simulation  A short run in four states from power-up in which no
+                       valid, ready, last or interrupt output is unknown
+                       after the resets have acted.
+flat timing            Both levels' final netlists and parasitics linked
+                       flat, timed in both modes at the slow and fast
+                       corners, so that paths across the partition boundary
+                       and the ``clk_axil`` to ``clk_core`` paths are seen
+                       in full.
+power ratios           Standard-cell power of the routed netlists with the
+                       activity of the idle and partial runs, over that of
+                       the workload run: at most 15% idle and 40% partial.
+gated-flop count       At least 90% of the flops of both levels behind a
+                       clock gate.
+floorplan check        In CI, on the placed design and the flow settings:
+                       52% utilization of the partition, the macro halos,
+                       pin sides, macro orientations, scan chains within
+                       one clock domain, and routing layers.
+====================== ====================================================
+
+Sign-off
+--------
+
+The sign-off command is configured in ``signoff/smu_partition.toml`` for the
+partition and ``signoff/smu.toml`` for the top. It checks the testbench on
+the RTL and the netlists, coverage and mutants, equivalence, the
+clock-domain crossings, timing in both modes at the slow and fast corners
+with extracted parasitics, the electrical limits, placement, routing,
+antennas, the power grid, static IR drop, DRC and LVS. At the top it also
+checks that each partition passed its own run and that the worst band's
+cycles meet the goal.
+
+CI runs on every landing:
+
+* ``signoff run signoff/smu.toml --only lock,design,bench``, with mutants
+  from the first landing whose testbench passes and coverage from RTL freeze,
+* ``signoff run signoff/NAME.toml --early FILE`` on each level, with its
+  placed DEF or else its synthesized netlist,
+* the flow of the partition through global placement, then an equivalence
+  proof of its last netlist against the RTL,
+* the floorplan check.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each and then the project scripts. It runs outside CI.
+A check that is not met yet stands in ``signoff/pending`` with its figure.
+
+How to run
+----------
+
+.. code-block:: sh
+
+   python3 model/make_cases.py
+   signoff run signoff/smu.toml --only lock,design,bench
+   signoff run signoff/smu_partition.toml
+   signoff run signoff/smu.toml
+   make signoff
+
+While you work on one run, start it alone in the simulator with its
+``+test=NAME``. The bench check of the sign-off command runs all twelve in
+Verilator, so keep the testbench running there too.
+
+Status
+------
+
+================================ =============================================
+item                             state
+================================ =============================================
+reference model, case generator  written
+cases in ``tests/cases``         generated
+testbench ``smu_tb``             parts written, top module not yet written
+sign-off configuration           partition written, top not yet written
+scan shift simulation            not yet written
+four-state simulation            not yet written
+flat timing                      not yet written
+power ratios                     not yet written
+gated-flop count                 not yet written
+floorplan check                  not yet written
+``make signoff``                 not yet written
+================================ =============================================
