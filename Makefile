@@ -1,0 +1,206 @@
+# Cornerstone-SMU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+SMU_ROOT := $(CURDIR)
+BUILD := $(SMU_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON ?= python3
+export SMU_ROOT FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+
+# sources
+RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
+PARTITION_RTL := rtl/common/smu_pkg.sv $(filter-out rtl/common/smu_pkg.sv,$(filter rtl/common/% rtl/partition/%,$(RTL_FILES)))
+TOP_RTL := rtl/common/smu_pkg.sv $(filter-out rtl/common/smu_pkg.sv,$(RTL_FILES))
+
+# libraries
+STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_512 := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+PART_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+
+PART := $(BUILD)/smu_partition
+TOP := $(BUILD)/smu
+PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
+TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
+PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
+TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
+FLOW_FILES := $(wildcard flow/*.tcl flow/*.py)
+
+.PHONY: all test synth-partition floorplan-partition place-partition abstract-partition \
+        synth-top floorplan-top place-top ci-flow equiv-partition early \
+        check-floorplan check-floorplan-bad clean-partition clean-top FORCE
+
+all: place-partition place-top
+
+# A stamp takes the hash of its inputs and changes only when their content does.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run steps of the stock flow in a work folder, for the level built in a build folder.
+define flow_steps
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(3) WORK_HOME=$(1)/orfs SMU_BUILD=$(2) \
+	  $(FLOW_TOOLS) $(4) 2>&1 | tee $(1)/logs/flow.log | { grep -E '^(Elapsed|\[ERROR|Error)' || true; }
+	@test -z "$$(grep -l '\[ERROR' $(1)/orfs/logs/ihp-sg13g2/*/base/*.log 2>/dev/null)"
+endef
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+# ---------------------------------------------------------------- partition
+
+$(PART)/synth.sha: $(PARTITION_RTL) constraints/smu_partition/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(PART)/synth/smu_partition.v: $(PART)/synth.sha
+	@echo "synth-partition: synthesis of smu_partition"
+	$(call synthesize,smu_partition,$(PART)/synth,$(PART_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef,,$(PARTITION_RTL),constraints/smu_partition/func.sdc)
+
+synth-partition: $(PART)/synth/smu_partition.v
+
+$(PART)/floorplan/floorplan.mk: $(PART)/synth/smu_partition.v flow/floorplan.py $(PART_CONFIG)
+	$(PYTHON) flow/floorplan.py partition --config $(PART_CONFIG) --netlist $< --top smu_partition \
+	  --lef $(STD_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_512).lef --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef -o $@
+
+floorplan-partition: $(PART)/floorplan/floorplan.mk
+
+$(PART)/layout.sha: $(PART)/synth/smu_partition.v $(PART)/floorplan/floorplan.mk $(PART_CONFIG) \
+                    $(wildcard flow/smu_partition/*.tcl) $(FLOW_FILES) $(wildcard constraints/smu_partition/*.sdc) FORCE
+	$(stamp)
+
+# Copy the netlist in as the flow's synthesis result, then run floorplan and placement.
+$(PART)/place/smu_partition.def: $(PART)/layout.sha
+	@echo "place-partition: floorplan and placement of smu_partition"
+	@rm -rf $(PART)/orfs && mkdir -p $(PART_RESULTS) $(PART)/logs $(dir $@)
+	cp $(PART)/synth/smu_partition.v $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/smu_partition/layout.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-1_synth do-floorplan do-place)
+	SMU_DB=$(PART_RESULTS)/3_place.odb SMU_DEF=$@ SMU_REPORT=$(dir $@)timing.txt \
+	SMU_LIBS="$(PART_SLOW_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu_partition/func.sdc \
+	$(PNR_RUN) -log $(PART)/logs/report.log flow/report.tcl > /dev/null
+	@grep -E '^report:' $(PART)/logs/report.log
+
+place-partition: $(PART)/place/smu_partition.def
+
+# The CI flow stops after global placement and holds that layout to the
+# constraints, the macro rules and the supply connections.
+ci-flow: $(PART)/synth/smu_partition.v $(PART)/floorplan/floorplan.mk
+	@echo "ci-flow: smu_partition through global placement"
+	@rm -rf $(PART)/ci && mkdir -p $(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base $(PART)/ci/logs
+	cp $(PART)/synth/smu_partition.v $(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base/1_2_yosys.v
+	cp constraints/smu_partition/layout.sdc $(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base/1_2_yosys.sdc
+	$(call flow_steps,$(PART)/ci,$(PART),$(PART_CONFIG),do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	SMU_DB=$(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base/3_3_place_gp.odb \
+	SMU_LIBS="$(PART_SLOW_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu_partition/func.sdc \
+	$(PNR_RUN) -log $(PART)/ci/logs/check.log flow/check_stage.tcl > /dev/null || true
+	@grep -E '^check:' $(PART)/ci/logs/check.log
+	@! grep -E 'STA-0366|not found' $(PART)/ci/logs/check.log
+	@grep -q '^check: 0 failed' $(PART)/ci/logs/check.log
+
+# Views for the top, one corner a session, from constraints without the driving cells.
+$(PART)/views/smu_partition.lef: $(PART)/place/smu_partition.def flow/abstract.tcl
+	@echo "abstract-partition: LEF and timing views of the placed smu_partition"
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell constraints/smu_partition/func.sdc > $(dir $@)views.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in slow) std=slow_1p08V_125C; sram=slow_1p08V_125C;; typ) std=typ_1p20V_25C; sram=typ_1p20V_25C;; \
+	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
+	  SMU_DB=$(PART_RESULTS)/3_place.odb SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc \
+	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(SRAM_DIR)/lib/$(SRAM_2P)_$$sram.lib" \
+	  $(PNR_RUN) -log $(PART)/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+	@grep -h '^abstract:' $(PART)/logs/abstract_*.log
+
+abstract-partition: $(PART)/views/smu_partition.lef
+
+# Prove the last netlist of the CI flow, scan flops stitched, against the RTL.
+equiv-partition: ci-flow
+	@echo "equiv-partition: layout netlist after global placement against the RTL"
+	THREADS=$(THREADS) $(EQUIV_RUN) $(PART)/equiv $(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base/3_3_place_gp.odb \
+	  smu_partition $(PART)/synth "$(PART_SLOW_LIBS)" clk_core $(addprefix $(SMU_ROOT)/,$(PARTITION_RTL))
+
+clean-partition:
+	rm -rf $(PART)
+
+# ---------------------------------------------------------------- top
+
+TOP_VIEWS := $(PART)/views
+TOP_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(TOP_VIEWS)/smu_partition_slow.lib
+
+$(TOP)/synth.sha: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/tools.mk $(TOP_VIEWS)/smu_partition.lef FORCE
+	$(stamp)
+
+# The partitions are black boxes here, timed by their placed views.
+$(TOP)/synth/smu.v: $(TOP)/synth.sha
+	@echo "synth-top: synthesis of smu"
+	$(call synthesize,smu,$(TOP)/synth,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(TOP_RTL),constraints/smu/func.sdc)
+
+synth-top: $(TOP)/synth/smu.v
+
+$(TOP)/floorplan/floorplan.mk: $(TOP)/synth/smu.v flow/floorplan.py $(TOP_CONFIG)
+	$(PYTHON) flow/floorplan.py top --config $(TOP_CONFIG) --netlist $< --top smu \
+	  --lef $(STD_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_512).lef --lef $(TOP_VIEWS)/smu_partition.lef -o $@
+
+floorplan-top: $(TOP)/floorplan/floorplan.mk
+
+$(TOP)/layout.sha: $(TOP)/synth/smu.v $(TOP)/floorplan/floorplan.mk $(TOP_CONFIG) $(TOP_VIEWS)/smu_partition.lef \
+                   $(wildcard flow/smu/*.tcl) $(FLOW_FILES) $(wildcard constraints/smu/*.sdc) FORCE
+	$(stamp)
+
+$(TOP)/place/smu.def: $(TOP)/layout.sha
+	@echo "place-top: floorplan and placement of smu"
+	@rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS) $(TOP)/logs $(dir $@)
+	cp $(TOP)/synth/smu.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/smu/layout.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-1_synth do-floorplan do-place)
+	SMU_DB=$(TOP_RESULTS)/3_place.odb SMU_DEF=$@ SMU_REPORT=$(dir $@)timing.txt \
+	SMU_LIBS="$(TOP_SLOW_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc \
+	$(PNR_RUN) -log $(TOP)/logs/report.log flow/report.tcl > /dev/null
+	@grep -E '^report:' $(TOP)/logs/report.log
+
+place-top: $(TOP)/place/smu.def
+
+clean-top:
+	rm -rf $(TOP)
+
+# ---------------------------------------------------------------- checks
+
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --lef $(STD_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_512).lef
+
+# The top is checked as well once it has been placed.
+check-floorplan: $(PART)/place/smu_partition.def
+	@echo "check-floorplan: smu_partition"
+	$(CHECK_FLOORPLAN) --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --def $< \
+	  --config $(PART_CONFIG) --limits signoff/smu_partition.limits.toml
+	@if [ -f $(TOP)/place/smu.def ]; then \
+	  echo "check-floorplan: smu"; \
+	  $(CHECK_FLOORPLAN) --lef $(TOP_VIEWS)/smu_partition.lef --def $(TOP)/place/smu.def \
+	    --config $(TOP_CONFIG) --limits signoff/smu.limits.toml; \
+	else echo "check-floorplan: smu is not placed, not checked"; fi
+
+# A bad layout must fail the check.
+check-floorplan-bad:
+	@echo "check-floorplan-bad: tests/cases/bad_floorplan/smu_partition.def must fail"
+	! $(CHECK_FLOORPLAN) --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --def tests/cases/bad_floorplan/smu_partition.def \
+	  --config $(PART_CONFIG) --limits signoff/smu_partition.limits.toml
+
+# The sign-off's early checks on the placed layout, or on the netlist of a level not yet placed.
+early: $(PART)/place/smu_partition.def $(TOP)/synth/smu.v
+	signoff run signoff/smu_partition.toml --early $(PART)/place/smu_partition.def
+	signoff run signoff/smu.toml --early $(if $(wildcard $(TOP)/place/smu.def),$(TOP)/place/smu.def,$(TOP)/synth/smu.v)
+
+.PHONY: FORCE
+FORCE:

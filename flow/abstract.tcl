@@ -1,0 +1,30 @@
+# Partition views for the top
+
+read_db $::env(SMU_DB)
+foreach lib $::env(SMU_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(SMU_SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# timing view of this corner
+set corner $::env(SMU_CORNER)
+write_timing_model -library_name smu_partition_$corner $::env(SMU_VIEWS)/smu_partition_$corner.lib
+puts "abstract: wrote the $corner timing view"
+
+# abstract once, with the supply straps as pins
+if {$corner eq "slow"} {
+  set lef $::env(SMU_VIEWS)/smu_partition.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # TopMetal1 holds only the supply pins, so open it for the top's vias onto them.
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  regsub {(\n    LAYER TopMetal1 ;\n\s+RECT[^;]*;)(\n\s+END\n\s*END)} $text {\2} text
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "abstract: wrote the LEF"
+}

@@ -1,0 +1,4 @@
+# Scan chain stitch
+
+source $::env(SMU_ROOT)/flow/scan.tcl
+scan::stitch

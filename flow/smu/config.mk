@@ -1,0 +1,83 @@
+# Top level layout
+
+export DESIGN_NAME = smu
+export PLATFORM = ihp-sg13g2
+export SMU_LEVEL_DIR = $(SMU_ROOT)/flow/smu
+export SMU_PARTITION_VIEWS = $(SMU_ROOT)/build/smu_partition/views
+
+# inputs
+export SYNTH_NETLIST_FILES = $(SMU_BUILD)/synth/smu.v
+export SDC_FILE = $(SMU_ROOT)/constraints/smu/layout.sdc
+export SMU_SDC_FILE = $(SDC_FILE)
+export SMU_SDC_DIR = $(SMU_ROOT)/constraints/smu
+
+# strip banks and the hardened partitions
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SMU_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SMU_SRAM).lef $(SMU_PARTITION_VIEWS)/smu_partition.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_slow_1p08V_125C.lib $(SMU_PARTITION_VIEWS)/smu_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_fast_1p32V_m55C.lib $(SMU_PARTITION_VIEWS)/smu_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_typ_1p20V_25C.lib $(SMU_PARTITION_VIEWS)/smu_partition_typ.lib
+export CORNERS = slow fast
+
+# floorplan
+export FP_ASPECT = 4:3
+export FP_CORE_MARGIN = 7.56
+export FP_ROW_HEIGHT = 3.78
+export FP_SITE_WIDTH = 0.48
+export FP_MACRO_HALO = 10
+export FP_CHANNEL = 25
+export FP_PORT_BAND = 60
+export FP_STRIP_CHANNEL = 160
+export FP_UTILIZATION = 0.52
+export FP_UTILIZATION_TOLERANCE = 0.03
+export FP_UTILIZATION_BOUND = most
+export FP_GROWTH = 0.21
+export FP_PARTITION = smu_partition
+export FP_SCAN_CELLS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+-include $(SMU_BUILD)/floorplan/floorplan.mk
+
+# macros: left banks over the strip channel, right banks under it, partitions stacked on the west
+export SMU_LEFT_BANKS = *u_strip_left_0* *u_strip_left_1* *u_strip_left_2* *u_strip_left_3*
+export SMU_RIGHT_BANKS = *u_strip_right_0* *u_strip_right_1* *u_strip_right_2* *u_strip_right_3*
+export SMU_PARTITIONS = u_partition_0 u_partition_1 u_partition_2 u_partition_3
+export SMU_MACRO_ORIENT = *u_strip_left_*:R0 *u_strip_right_*:MX u_partition_*:R0
+export SMU_HALO_EXEMPT = u_partition_*
+export MACRO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
+
+# pins: the north edge is split at the spine
+export SMU_PIN_PLAN = east:m_axis_* north_west:pix_* north_west:clk_pix north_west:rst_pix_n north_east:*
+export PRE_IO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+
+# scan: the TAP stays off the chains, and chains 0 to 7 run through the partitions
+export SMU_SCAN_CELLS = $(FP_SCAN_CELLS)
+export SMU_SCAN_CLOCKS = clk_core clk_axil clk_pix
+export SMU_SCAN_FIRST = 8
+export SMU_SCAN_SPLIT = clk_core 6 clk_axil 1 clk_pix 1
+export SMU_SCAN_NOT_LAST = *stage1*
+export SMU_SCAN_EXEMPT = u_tap.*
+export POST_FLOORPLAN_TCL = $(SMU_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMU_ROOT)/flow/scan_stitch.tcl
+
+# power grid
+export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SMU_LEVEL_DIR)/taps.tcl
+export SMU_TAPS = 3
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SMU_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
