@@ -84,8 +84,8 @@ Pixel streams
 Each camera sends one 8-bit pixel in each ``clk_pix`` cycle in which its
 valid is high, in raster order. ``sof`` marks the first pixel of a frame and
 ``eol`` the last pixel of a line. A line has 1280 pixels. A line that ends
-early leaves the rest of its columns as they were, and pixels past column
-1279 are ignored. The two cameras are expected to start a frame within one
+early writes zeros into the rest of its last 8-pixel word and leaves the
+columns after that word as they were. Pixels past column 1279 are ignored. The two cameras are expected to start a frame within one
 line of each other.
 
 Match stream

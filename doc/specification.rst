@@ -127,8 +127,15 @@ count by ``rst_pix_n``, closes the open band and flushes every band in flight:
 each finishes its matching, and its matches leave with integer disparity and
 the flush flag set, without waiting for rows, before band 0 can use its slot.
 
-A flushed match is sent without SAD, so its subpixel, border and overrun
-flags are clear.
+A flushed match is sent without SAD, so its subpixel and overrun flags are
+clear. Its border flag is still set when one of its windows leaves the image.
+
+Each camera's rows are tracked on their own. The rows begun are the latest
+row begun on either camera, and the rows done are those completed on both.
+When one camera starts the next frame before the other has finished, the
+next frame's rows count on from H for the bands of the frame still open. A
+start of frame that arrives early on either camera cuts the frame short,
+and the other camera's words are discarded until its own start of frame.
 
 Schedule
 ~~~~~~~~
