@@ -157,20 +157,35 @@ module smu_mbist_march #(
 
   assign mem_din = {DATA_BITS{write_value}};
 
-  // Compare one cycle after the read edge, when the macro output has settled.
-  assign read_error = check_value ? !(&mem_dout) : (|mem_dout);
+  // Capture the macro output in a flop before the compare, because the read
+  // leaves too little of the period for a 64-bit reduction behind it.
+  logic [DATA_BITS-1:0] read_data;
+  logic compare_pending;
+  logic compare_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_pending <= 1'b0;
       check_value <= 1'b0;
+      compare_pending <= 1'b0;
+      compare_value <= 1'b0;
     end else begin
       check_pending <= mem_men & mem_ren & !start;
+      compare_pending <= check_pending & !start;
+      compare_value <= check_value;
       if (mem_men & mem_ren) begin
         check_value <= write_value;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (check_pending) begin
+      read_data <= mem_dout;
+    end
+  end
+
+  assign read_error = compare_value ? !(&read_data) : (|read_data);
 
   // flag the result with the last compare
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,10 +196,10 @@ module smu_mbist_march #(
       done <= 1'b0;
       fail <= 1'b0;
     end else begin
-      if (check_pending && read_error) begin
+      if (compare_pending && read_error) begin
         fail <= 1'b1;
       end
-      if (check_pending && !running) begin
+      if (compare_pending && !check_pending && !running) begin
         done <= 1'b1;
       end
     end

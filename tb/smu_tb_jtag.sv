@@ -1,0 +1,113 @@
+// JTAG driver
+module smu_tb_jtag
+  import smu_tb_pkg::*;
+(
+  input  logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo,
+  output logic trst_n
+);
+
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+  end
+
+  // Drive on the falling edge and sample on the rising edge, where the TAP moves.
+  task automatic step(bit mode_select, bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode_select;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic idle_cycles(int cycles);
+    bit unused;
+    repeat (cycles) step(1'b0, 1'b0, unused);
+  endtask
+
+  // go to Run-Test/Idle through Test-Logic-Reset
+  task automatic reset_by_tms();
+    bit unused;
+    repeat (5) step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // shift from Shift-IR or Shift-DR, leaving in Exit1
+  task automatic shift(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+  endtask
+
+  // load an instruction from Run-Test/Idle and return the captured bits
+  task automatic load_ir(logic [3:0] code, output logic [3:0] captured);
+    bit unused;
+    logic [63:0] shifted;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    shift(4, {60'd0, code}, shifted);
+    captured = shifted[3:0];
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // scan a data register from Run-Test/Idle
+  task automatic scan_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    shift(length, data_in, data_out);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift a one-bit value and wait in Pause-DR, so that a later update lands within two TCK cycles.
+  task automatic prepare_dr_bit(bit value);
+    bit unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, value, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // leave Pause-DR through Update-DR to Run-Test/Idle
+  task automatic update_paused_dr();
+    bit unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Release the TAP reset just after a falling edge with TMS already low, so that the
+  // very next rising edge leaves Test-Logic-Reset, and load an instruction from there.
+  task automatic release_and_load_ir(logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] shifted;
+    bit unused;
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    #5ns;
+    trst_n = 1'b1;
+    @(posedge tck);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    shift(4, {60'd0, code}, shifted);
+    captured = shifted[3:0];
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+endmodule
