@@ -72,6 +72,7 @@ module smu_band_ctrl
   logic [10:0] rows_done;
   logic [10:0] height;
   logic [8:0]  pixel_band;
+  logic [9:0]  pixel_ahead;
   logic        synced;
 
   logic        sync_lost;
@@ -129,6 +130,7 @@ module smu_band_ctrl
   logic [3:0]                  waiting;
   logic [3:0]                  credit_return;
   logic [3:0]                  write_start;
+  logic [3:0]                  write_seen;
   logic [1:0]                  writes_pending;
 
   // Scheduling
@@ -152,6 +154,7 @@ module smu_band_ctrl
       rows_done <= 11'd0;
       height <= 11'(IMAGE_HEIGHT);
       pixel_band <= 9'd0;
+      pixel_ahead <= 10'd2;
     end else begin
       in_sync <= frame_in_sync;
       in_sync_last <= in_sync;
@@ -162,6 +165,7 @@ module smu_band_ctrl
       rows_done <= frame_rows_done;
       height <= frame_height;
       pixel_band <= (frame_rows_begun == 11'd0) ? 9'd0 : 9'((frame_rows_begun - 11'd1) >> 2);
+      pixel_ahead <= (frame_rows_begun == 11'd0) ? 10'd2 : 10'(((frame_rows_begun - 11'd1) >> 2) + 11'd2);
     end
   end
 
@@ -194,7 +198,7 @@ module smu_band_ctrl
   assign late = !synced || !in_sync || test_hold
              || (record_band < order_band)
              || ({1'b0, record_band} < pixel_band)
-             || ({2'b0, record_band} > ({1'b0, pixel_band} + 10'd2));
+             || ({2'b0, record_band} > pixel_ahead);
   assign into_open = open_valid && (record_band == order_band);
   assign fill = record_side ? slot_rights[record_slot] : slot_lefts[record_slot];
   assign full = into_open && (fill == 9'(BAND_KEYPOINTS));
@@ -408,6 +412,7 @@ module smu_band_ctrl
       assigned[p] = accept && (target == 2'(p));
       waiting[p] = loaded[p] && !kw_valid[p];
       credit_return[p] = credit_seen[p] && !test_hold && (credits[p] != CREDITS_FULL);
+      write_seen[p] = kw_valid[p] && kw_first[p];
       write_start[p] = !test_hold
                     && ((credits[p] != '0) || credit_return[p])
                     && (assigned[p] || waiting[p]);
@@ -469,18 +474,30 @@ module smu_band_ctrl
     end
   end
 
+  // Select word 0 whenever the sender is free, so that the preload only
+  // gates the clock and does not steer the data.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       if (preload[p]) begin
-        kw_data[p] <= descriptor[63:0];
         rest[p] <= descriptor[255:64];
-      end else if (kw_valid[p] && (beat[p] != 2'd3)) begin
-        kw_data[p] <= rest[p][64*beat[p] +: 64];
+      end
+      if (preload[p] || (kw_valid[p] && (beat[p] != 2'd3))) begin
+        if (sender_free[p]) begin
+          kw_data[p] <= descriptor[63:0];
+        end else begin
+          case (beat[p])
+            2'd0: kw_data[p] <= rest[p][63:0];
+            2'd1: kw_data[p] <= rest[p][127:64];
+            default: kw_data[p] <= rest[p][191:128];
+          endcase
+        end
       end
     end
   end
 
-  // Track credits and the slot of each record in a partition's buffers
+  // Track credits and the slot of each record in a partition's buffers.
+  // A record is counted once its first beat is out, which is early enough
+  // because a sender never starts again within four cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_seen <= '0;
@@ -493,10 +510,9 @@ module smu_band_ctrl
           credits[p] <= CREDITS_FULL;
           inflight_slot[p] <= '0;
         end else begin
-          credits[p] <= credits[p] + CREDIT_BITS'(credit_return[p]) - CREDIT_BITS'(write_start[p]);
+          credits[p] <= credits[p] + CREDIT_BITS'(credit_return[p]) - CREDIT_BITS'(write_seen[p]);
           inflight_slot[p] <= next_inflight(inflight_slot[p], CREDITS_FULL - credits[p],
-                                            credit_return[p], write_start[p],
-                                            assigned[p] ? record_slot : kw_slot[p]);
+                                            credit_return[p], write_seen[p], kw_slot[p]);
         end
       end
     end

@@ -40,7 +40,11 @@ module smu_pixel_pack
           word_pixels[8*i +: 8] = held[i];
         end
       end
-      word_pixels[8*lane +: 8] = pix_data;
+      for (int i = 0; i < 8; i++) begin
+        if (3'(i) == lane) begin
+          word_pixels[8*i +: 8] = pix_data;
+        end
+      end
     end
   end
 
