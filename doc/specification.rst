@@ -229,13 +229,15 @@ field           bits
 x               10:0 (both sides)
 row in band     12:11 (both sides)
 right entry     best left distance 21:13, best left index 29:22
-left entry      best right index 20:13, d1 29:21, ratio test passed 30
+left entry      best right index 20:13, d2 29:21, ratio test passed 30
 =============== =========================================
 
 A right entry holds the best left distance in bits 21:13 and the best left
 index (0 to 255 within the band) in bits 29:22. A left entry holds the best
-right index (0 to 255 within the band) in bits 20:13, d1 in bits 29:21 and
-the ratio result in bit 30. A keypoint write sets x and row and initializes
+right index (0 to 255 within the band) in bits 20:13, d2 in bits 29:21 and
+the ratio result in bit 30. The record's d1 is read from the right entry of
+the best right, whose best left distance equals d1 whenever the cross-check
+passes. A keypoint write sets x and row and initializes
 the rest: distance 511 and index 0 for a right, zero for a left. The
 running-best write of a right entry writes bits 29:13, and a result write of
 a left entry writes bits 30:13, under the port B bit mask.
@@ -346,7 +348,7 @@ Top level
 ========================= ===================================================== ==================
 unit                      job                                                   module
 ========================= ===================================================== ==================
-keypoint input            288-bit capture, two-entry skid buffer, kp_ready      ``smu_kp_input``
+keypoint input            278-bit capture, one skid register, kp_ready          ``smu_kp_input``
                           from a flop
 band control              band tracking, drop rules, slots, distributor and     ``smu_band_ctrl``
                           the partitions' keypoint credits
@@ -382,7 +384,9 @@ test hold: ``kp_ready`` is low, pixels are discarded and counted, the scan and
 the SAD stop, and the SRAM wrappers hold the functional enables low. The BIST
 enable changes only after two idle cycles and is followed by two more. When
 the request is withdrawn the matcher returns to its reset state and waits for
-the next start of frame. The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` high
+the next start of frame. A keypoint write whose first beat has gone out
+finishes its beats, so that no partition is left with half a record, and
+records still in the skid register are dropped and counted as late. The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` high
 on every macro, as the datasheet asks.
 
 Macro numbers in the BIST status: 0 to 3 left strip banks 0 to 3, 4 to 7
