@@ -164,7 +164,8 @@ Matching
 --------
 
 The disparity of a pair is d = x_left - x_right. A pair is in the window when
-``DISP_MIN`` <= d <= ``DISP_MAX``. The distance of a pair is the number of
+``DISP_MIN`` <= d <= ``DISP_MAX``. Both bounds are unsigned (0 to 2047), and d is
+signed, so that a negative d is never in the window. The distance of a pair is the number of
 differing bits of the two descriptors (0 to 256). 511 stands for no
 candidate.
 
@@ -313,6 +314,15 @@ Rules at the partition:
   the same cycle, because the macro has no conflict handling.
 * ``res_busy`` covers every result write that reached the partition's port
   at least three cycles earlier.
+* A left read or a scan of a band's rights starts only after the credits of
+  that band's records have returned, because words still in a record buffer
+  are not forwarded.
+* An entry read in the cycle of a record's first beat returns the old entry
+  word, and from the next cycle the new one. An entry read in the cycle of a
+  result write to that entry returns the written data.
+* After a BIST run the data outputs (``res_data``, ``lrd_data``,
+  ``ent_rd_data``) keep their last values, and every valid and busy output
+  returns to its reset state.
 
 Group sequence
 ~~~~~~~~~~~~~~
@@ -377,7 +387,9 @@ within one clock domain. In scan shift the clock gates' test enable is
 ``scan_en``.
 
 The MBIST runs March C- through each macro's BIST pins on ``clk_core``, and
-through both ports of the two-port macro, one after the other. Each
+through both ports of the two-port macro, one after the other. A
+controller marches its macros in parallel, port B of the two-port macro
+after port A, so a run takes about 5,140 cycles. Each
 partition has one controller for its three macros and the top one for the
 eight strip banks. A BIST request from the TAP first puts the matcher in the
 test hold: ``kp_ready`` is low, pixels are discarded and counted, the scan and

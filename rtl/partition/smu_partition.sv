@@ -234,7 +234,7 @@ module smu_partition
     end
   end
 
-  // pin fields, loaded under their valid
+  // pin fields under their valid
   always_ff @(posedge clk_core) begin
     if (kw_valid) begin
       kw_first_q <= kw_first;
@@ -319,7 +319,7 @@ module smu_partition
     .busy(write_busy)
   );
 
-  // left macro: reads win over keypoint writes
+  // left reads win over keypoint writes
   assign left_read = lrd_valid_q && !hold;
   assign left_write = left_request && !left_read && !hold;
   assign left_enable = left_read || left_write;
@@ -340,7 +340,8 @@ module smu_partition
     .bist_din(left_bist_din)
   );
 
-  // The 512x64 read arrives late in the cycle, so each macro output goes straight into a flop.
+  // Capture each macro output with no logic in front, because the 512x64 read arrives
+  // late in the cycle.
   always_ff @(posedge core_clk) begin
     left_rdata_q <= left_rdata;
     right_rdata_q <= right_rdata;
@@ -363,7 +364,7 @@ module smu_partition
     end
   end
 
-  // right macro: keypoint writes win over the scan
+  // keypoint writes win over the scan
   assign right_write = right_request && !hold;
   assign right_read = scan_read_request && !right_request && !hold;
   assign right_addr = right_request ? word_addr : scan_read_addr;

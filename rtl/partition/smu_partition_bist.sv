@@ -119,15 +119,15 @@ module smu_partition_bist (
     .mem_dout(entry_b_dout)
   );
 
-  // An engine has no stop input, so a withdrawn request leaves it running unseen:
-  // its memory enables are cut until the next start restarts it.
+  // Cut the engines' memory enables outside the run. An engine has no stop input and
+  // keeps running after a withdrawn request until the next start restarts it.
   assign left_men = engine_men[0] && state == RUN;
   assign right_men = engine_men[1] && state == RUN;
   assign entry_a_men = engine_men[2] && state == RUN;
   assign entry_b_men = engine_men[3] && state == RUN;
 
-  // The done level of an engine stays up from its previous run until the cycle after
-  // its start, so it only counts once the start has gone.
+  // Count an engine's done only after its start pulse, because the level stays up from
+  // the previous run until then.
   assign finished = engine_started & ~engine_start & engine_done;
   assign all_finished = finished[0] && finished[1] && finished[3];
 

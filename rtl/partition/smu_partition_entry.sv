@@ -6,7 +6,7 @@ module smu_partition_entry
   input  logic                         rst_n,
   input  logic                         hold,
 
-  // port A: x of a left read, entry read, scan prefetch
+  // port A reads
   input  logic                         x_read,
   input  logic                         x_slot,
   input  logic [5:0]                   x_entry,
@@ -22,7 +22,7 @@ module smu_partition_entry
   output logic [10:0]                  fetch_x,
   output logic [8:0]                   fetch_stored,
 
-  // port B: running best, results, keypoint entries
+  // port B writes
   input  logic                         best_valid,
   input  logic                         best_slot,
   input  logic [5:0]                   best_entry,
@@ -167,8 +167,8 @@ module smu_partition_entry
     end
   end
 
-  // The macro has no read-write conflict handling, so a write that meets a read of
-  // its own entry waits a cycle and reaches that read through the bypass instead.
+  // Hold back a write that meets a read of its own entry, because the macro has no
+  // read-write conflict handling. The read takes the write's data through the bypass.
   assign conflict = read_enable && read_addr == select_addr;
   assign write_enable = select_valid && !conflict && !hold;
   assign write_addr = select_addr;
@@ -185,7 +185,7 @@ module smu_partition_entry
   assign best_issue = write_enable && select_kind == WRITE_BEST;
   assign keypoint_grant = write_enable && select_kind == WRITE_FULL;
 
-  // find a pending write of the entry being read, a result arriving in this cycle included
+  // find a pending write of the entry being read
   always_comb begin
     bypass_hit = 1'b0;
     bypass_kind = WRITE_FULL;

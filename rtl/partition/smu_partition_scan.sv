@@ -116,12 +116,12 @@ module smu_partition_scan
     for (int j = 0; j < COMPARATORS; j++) begin
       disparity = $signed({1'b0, left_x[j]}) - $signed({1'b0, fetch_x});
       in_window[j] = active[j]
-                  && disparity >= $signed({disp_min[10], disp_min})
-                  && disparity <= $signed({disp_max[10], disp_max});
+                  && disparity >= $signed({1'b0, disp_min})
+                  && disparity <= $signed({1'b0, disp_max});
     end
   end
 
-  // consume the queue head: skip it, or read its four words
+  // skip the queue head or read its four words
   assign head_valid = queue_count != 3'd0;
   assign skip = scanning && head_valid && queue_mask[queue_head] == '0;
   assign read_request = scanning && head_valid && queue_mask[queue_head] != '0;
@@ -229,8 +229,8 @@ module smu_partition_scan
   assign sum_enable = counted;
   assign sum_first = counted_first;
 
-  // Take the candidate when its last word is read. Its keep-best update falls four
-  // cycles later, no earlier than the next candidate's last read, so one copy is enough.
+  // Keep one copy of the candidate, taken at its last read. Its keep-best update comes
+  // four cycles later, no later than the next candidate's last read.
   always_ff @(posedge clk) begin
     if (read_issue && word == 2'd3) begin
       info_entry <= queue_entry[queue_head];
@@ -295,7 +295,7 @@ module smu_partition_scan
     end
   end
 
-  // end of the scan: every candidate compared and its write handed to port B
+  // end the scan once the last running-best write has gone to port B
   assign done = scanning && fetch_next == nright && in_flight == 3'd0 && queue_count == 3'd0
              && !read_pending && !captured && !counted && !summed_last
              && !minimum_valid && !best_valid;
