@@ -2,7 +2,7 @@
 package smu_pkg;
 
   // comparators per partition, set after the first synthesis
-  localparam int COMPARATORS = 6;
+  localparam int COMPARATORS = 8;
 
   // band and partition sizes
   localparam int PARTITIONS = 4;
