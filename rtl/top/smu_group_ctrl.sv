@@ -35,7 +35,7 @@ module smu_group_ctrl
   input  logic [3:0]          lrd_data_valid,
   input  logic [3:0][63:0]    lrd_data,
   input  logic [3:0][10:0]    lrd_x,
-  output logic [3:0]          load_reads,
+  output logic                load_reading,
 
   input  logic [3:0]          res_valid,
   input  logic [3:0]          res_busy,
@@ -95,6 +95,7 @@ module smu_group_ctrl
   logic        has_odd;
   logic        last_issue;
   logic [1:0]  read_word;
+  logic [3:0]  load_reads;
 
   // Captured partition outputs
   logic [3:0]       words_seen;
@@ -106,13 +107,14 @@ module smu_group_ctrl
   logic             results_in;
 
   // Broadcast
-  logic [1:0]  cast_pair;
-  logic [1:0]  cast_word;
-  logic [1:0]  cast_even;
-  logic [1:0]  cast_odd;
-  logic        cast_next_pair;
-  logic        cast_fire;
-  logic        cast_last;
+  logic [1:0]  broadcast_pair;
+  logic [1:0]  broadcast_word;
+  logic [1:0]  broadcast_even;
+  logic [3:0]  broadcast_waiting;
+  logic [1:0]  broadcast_odd;
+  logic        broadcast_next_pair;
+  logic        broadcast_now;
+  logic        broadcast_last;
 
   // Band time
   logic        counting;
@@ -158,6 +160,8 @@ module smu_group_ctrl
   assign has_odd = {1'b0, beat_pair, 1'b1} < beat_count;
   assign last_issue = (beat_word == 2'd3) && (({1'b0, beat_pair, 1'b0} + 4'd2) >= beat_count);
 
+  assign load_reading = issue_now;
+
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       load_reads[p] = issue_now
@@ -196,43 +200,49 @@ module smu_group_ctrl
   assign lrd_slot = {PARTITIONS{slot}};
   assign lrd_word = {PARTITIONS{read_word}};
 
-  // Broadcast each pair of words as it returns. cast_even holds the
-  // partition of the pair's even left.
-  assign cast_odd = cast_even + 2'd1;
-  assign cast_fire = (state == GROUP_LOAD) && words_seen[cast_even];
-  assign cast_next_pair = cast_word == 2'd3;
-  assign cast_last = cast_next_pair && (({1'b0, cast_pair, 1'b0} + 4'd2) >= count);
+  // Broadcast each pair of words as it returns. broadcast_even holds the
+  // partition of the pair's even left, and broadcast_waiting the same as one
+  // bit a partition, which keeps the wide select off the control path.
+  assign broadcast_odd = broadcast_even + 2'd1;
+  assign broadcast_now = (state == GROUP_LOAD) && ((words_seen & broadcast_waiting) != 4'd0);
+  assign broadcast_next_pair = broadcast_word == 2'd3;
+  assign broadcast_last = broadcast_next_pair && (({1'b0, broadcast_pair, 1'b0} + 4'd2) >= count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lbc_valid <= 1'b0;
       lbc_pair <= 2'd0;
       lbc_word <= 2'd0;
-      cast_pair <= 2'd0;
-      cast_word <= 2'd0;
-      cast_even <= 2'd0;
+      broadcast_pair <= 2'd0;
+      broadcast_word <= 2'd0;
+      broadcast_even <= 2'd0;
+      broadcast_waiting <= 4'd1;
     end else if (test_hold) begin
       lbc_valid <= 1'b0;
     end else begin
-      lbc_valid <= cast_fire;
+      lbc_valid <= broadcast_now;
       if (starting) begin
-        cast_pair <= 2'd0;
-        cast_word <= 2'd0;
-        cast_even <= next_first[1:0];
-      end else if (cast_fire) begin
-        lbc_pair <= cast_pair;
-        lbc_word <= cast_word;
-        cast_pair <= cast_pair + {1'b0, cast_next_pair};
-        cast_word <= cast_word + 2'd1;
-        cast_even <= cast_even + {cast_next_pair, 1'b0};
+        broadcast_pair <= 2'd0;
+        broadcast_word <= 2'd0;
+        broadcast_even <= next_first[1:0];
+        broadcast_waiting <= 4'd1 << next_first[1:0];
+      end else if (broadcast_now) begin
+        lbc_pair <= broadcast_pair;
+        lbc_word <= broadcast_word;
+        broadcast_pair <= broadcast_pair + {1'b0, broadcast_next_pair};
+        broadcast_word <= broadcast_word + 2'd1;
+        broadcast_even <= broadcast_even + {broadcast_next_pair, 1'b0};
+        if (broadcast_next_pair) begin
+          broadcast_waiting <= {broadcast_waiting[1:0], broadcast_waiting[3:2]};
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cast_fire) begin
-      lbc_data <= {left_word[cast_odd], left_word[cast_even]};
-      lbc_x <= {left_x[cast_odd], left_x[cast_even]};
+    if (broadcast_now) begin
+      lbc_data <= {left_word[broadcast_odd], left_word[broadcast_even]};
+      lbc_x <= {left_x[broadcast_odd], left_x[broadcast_even]};
     end
   end
 
@@ -307,7 +317,7 @@ module smu_group_ctrl
           end
         end
         GROUP_LOAD: begin
-          if (cast_fire && cast_last) begin
+          if (broadcast_now && broadcast_last) begin
             state <= GROUP_SCAN;
           end
         end

@@ -14,7 +14,7 @@ module smu_match_pass
   input  logic             flush,
   output logic             release_slot,
 
-  input  logic [3:0]       load_reads,
+  input  logic             load_reading,
   output logic [3:0]       ent_rd_valid,
   output logic [3:0]       ent_rd_slot,
   output logic [3:0]       ent_rd_side,
@@ -116,14 +116,15 @@ module smu_match_pass
   assign push = left_answer && answer[30];
   assign queue_tail = queue_head + queue_count[1:0];
 
-  // Choose one read a cycle, right reads first, and never beside a left read of a group load
+  // Choose one read a cycle, right reads first. Entry reads pause in any
+  // cycle that issues left reads of a group load, which keeps the read
+  // choice off the load's partition decode.
   assign right_part = queue_right[queue_issue][1:0];
   assign left_part = next_left[1:0];
-  assign read_right = (queue_unread != 3'd0) && !load_reads[right_part];
-  assign read_left = !read_right && active
+  assign read_right = (queue_unread != 3'd0) && !load_reading;
+  assign read_left = !read_right && !load_reading && active
                   && (next_left < lefts)
-                  && (({1'b0, queue_count} + {1'b0, lefts_out}) < 4'(DEPTH))
-                  && !load_reads[left_part];
+                  && (({1'b0, queue_count} + {1'b0, lefts_out}) < 4'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

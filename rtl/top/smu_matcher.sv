@@ -113,7 +113,7 @@ module smu_matcher
   logic         pass_flush;
   logic         pass_release;
 
-  logic [3:0]   load_reads;
+  logic         load_reading;
 
   logic         merge_start;
   logic [7:0]   merge_first;
@@ -211,7 +211,7 @@ module smu_matcher
     .lrd_data_valid    (lrd_data_valid),
     .lrd_data          (lrd_data),
     .lrd_x             (lrd_x),
-    .load_reads        (load_reads),
+    .load_reading      (load_reading),
     .res_valid         (res_valid),
     .res_busy          (res_busy),
     .merge_start       (merge_start),
@@ -257,7 +257,7 @@ module smu_matcher
     .tag               (pass_tag),
     .flush             (pass_flush),
     .release_slot      (pass_release),
-    .load_reads        (load_reads),
+    .load_reading      (load_reading),
     .ent_rd_valid      (ent_rd_valid),
     .ent_rd_slot       (ent_rd_slot),
     .ent_rd_side       (ent_rd_side),
