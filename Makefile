@@ -37,7 +37,7 @@ PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.py)
 
-.PHONY: all test synth-partition floorplan-partition place-partition abstract-partition \
+.PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -59,6 +59,17 @@ endef
 
 test:
 	$(PYTHON) -m pytest -q tests
+
+# The sign-off's function checks of one level, each in its own folder.
+SIGNOFF_JOBS ?= 8
+signoff-function-%:
+	@echo "signoff: lock, design, bench and mutants of $*"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
+
+# Everything that runs on each landing.
+ci: test signoff-function-smu_partition signoff-function-smu ci-flow equiv-partition \
+    check-floorplan check-floorplan-bad early
+	@echo "ci: all checks passed"
 
 # ---------------------------------------------------------------- partition
 
@@ -199,8 +210,8 @@ check-floorplan-bad:
 
 # The sign-off's early checks on the placed layout, or on the netlist of a level not yet placed.
 early: $(PART)/place/smu_partition.def $(TOP)/synth/smu.v
-	signoff run signoff/smu_partition.toml --early $(PART)/place/smu_partition.def
-	signoff run signoff/smu.toml --early $(if $(wildcard $(TOP)/place/smu.def),$(TOP)/place/smu.def,$(TOP)/synth/smu.v)
+	signoff run signoff/smu_partition.toml --early $(PART)/place/smu_partition.def --out $(BUILD)/signoff/early_smu_partition
+	signoff run signoff/smu.toml --out $(BUILD)/signoff/early_smu --early $(if $(wildcard $(TOP)/place/smu.def),$(TOP)/place/smu.def,$(TOP)/synth/smu.v)
 
 .PHONY: FORCE
 FORCE:

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one layout run at the slow corner. Slack is setup unless the
+column says hold. Placed figures are read with ideal clocks before the clock
+tree, so their hold figure decides nothing. A record of each run that decided
+something stands beside this table.
+
+===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
+run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC       area (um2)  record
+===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
+01    smu_partition   placement  -0.033    -0.03     not read  not run    not run   1,184,526   01_first_synthesis
+01    smu             placement  -0.320    -1.44     not read  not run    not run   9,821,966   01_first_synthesis
+02    smu_partition   placement  +0.580    0.00      -0.462    not run    not run   1,355,458   02_eight_comparators
+02    smu             placement  -0.108    -0.13     -0.511    not run    not run   12,011,283  02_eight_comparators
+===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
+
+Area is the die area. Overflow and DRC counts come from global and detailed
+routing, which these runs did not reach.
+
+Function runs of the sign-off command:
+
+===== ======================================== ============================================== ==================
+run   command                                  result                                         record
+===== ======================================== ============================================== ==================
+03    ``--only bench`` at both levels          12 of 12 runs pass, worst band 9,595 cycles    02_eight_comparators
+03    ``--only mutants``, ``smu``              19 of 30 and 17 of 20 caught                   03_first_mutants
+03    ``--only mutants``, ``smu_partition``    21 of 30 and 7 of 20 caught                    03_first_mutants
+===== ======================================== ============================================== ==================
