@@ -306,7 +306,9 @@ def test_cases_are_reproduced(tmp_path):
             committed = CASES / name / file_name
             assert committed.exists(), f"{committed} is missing"
             assert committed.read_text() == generated, f"{committed} differs from the generator"
-    assert sorted(path.name for path in CASES.iterdir() if path.is_dir()) == sorted(make_cases.CASES)
+    # other checks keep their own inputs beside the model's cases
+    model_cases = [path.name for path in CASES.iterdir() if (path / "params.hex").exists()]
+    assert sorted(model_cases) == sorted(make_cases.CASES)
 
 
 @pytest.mark.parametrize("name", sorted(make_cases.CASES))
