@@ -6,7 +6,6 @@ package smu_pkg;
 
   // band and partition sizes
   localparam int PARTITIONS = 4;
-  localparam int ENTRIES = 64;
   localparam int BAND_KEYPOINTS = 256;
   localparam int IMAGE_WIDTH = 1280;
   localparam int IMAGE_HEIGHT = 960;
@@ -17,8 +16,7 @@ package smu_pkg;
   // one comparator's group result: entry, second distance, best distance
   localparam int RESULT_BITS = 24;
 
-  // fixed read latencies across the partition boundary, port to port
-  localparam int LRD_LATENCY = 4;
+  // fixed entry-read latency across the partition boundary, port to port
   localparam int ENT_LATENCY = 4;
 
   // keypoint write credits of one partition

@@ -128,9 +128,7 @@ module smu
   logic [3:0] bist_start;
   logic [3:0] bist_done;
   logic [3:0][2:0] bist_fail;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][1:0] partition_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // candidates
   logic cand_valid;
@@ -667,7 +665,8 @@ module smu
     .status(bist_status)
   );
 
-  // scan chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  // Bring the partitions' chains out on chains 0 to 7. The top's own chains
+  // 8 to 15 are stitched after placement.
+  assign scan_out = {8'd0, partition_scan_out};
 
 endmodule
