@@ -38,6 +38,7 @@ TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.py)
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
+        cts-partition route-partition gds-partition views-partition \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -53,7 +54,7 @@ endef
 # Run steps of the stock flow in a work folder, for the level built in a build folder.
 define flow_steps
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(3) WORK_HOME=$(1)/orfs SMU_BUILD=$(2) \
-	  $(FLOW_TOOLS) $(4) 2>&1 | tee $(1)/logs/flow.log | { grep -E '^(Elapsed|\[ERROR|Error)' || true; }
+	  $(FLOW_TOOLS) $(4) 2>&1 | tee $(1)/logs/$(or $(5),flow).log | { grep -E '^(Elapsed|\[ERROR|Error)' || true; }
 	@test -z "$$(grep -l '\[ERROR' $(1)/orfs/logs/ihp-sg13g2/*/base/*.log 2>/dev/null)"
 endef
 
@@ -146,6 +147,79 @@ equiv-partition: ci-flow
 clean-partition:
 	rm -rf $(PART)
 
+# ---------------------------------------------------------------- partition, clock tree to GDS
+
+PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
+                  $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
+PART_ROUTE_FILES := $(PART_CONFIG) flow/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl \
+                    $(wildcard constraints/smu_partition/*.sdc)
+
+# Time a stage's database at both corners: $(1) database, $(2) report, $(3) placement or extracted.
+define stage_report
+	SMU_DB=$(1) SMU_REPORT=$(2) SMU_PARASITICS=$(3) SMU_SLOW_LIBS="$(PART_SLOW_LIBS)" SMU_FAST_LIBS="$(PART_FAST_LIBS)" \
+	SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu_partition/func.sdc \
+	$(PNR_RUN) -log $(basename $(2)).log flow/stage_report.tcl > /dev/null
+	@grep -E '^stage:' $(basename $(2)).log
+endef
+
+$(PART)/cts.sha: $(PART)/place/smu_partition.def $(PART_ROUTE_FILES) FORCE
+	$(stamp)
+
+# Build the tree on the placed layout, then repair against port budgets that count from it.
+$(PART)/cts/smu_partition.odb: $(PART)/cts.sha
+	@echo "cts-partition: clock tree of smu_partition"
+	@mkdir -p $(dir $@)
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-cts,cts)
+	cp $(PART_RESULTS)/4_cts.sdc $(dir $@)smu_partition.sdc
+	$(call stage_report,$(PART_RESULTS)/4_cts.odb,$(dir $@)timing.txt,placement)
+	cp $(PART_RESULTS)/4_cts.odb $@
+
+cts-partition: $(PART)/cts/smu_partition.odb
+
+# Route globally with repair and antenna diodes, then in detail, and fill the rows.
+$(PART)/route/smu_partition.odb: $(PART)/cts/smu_partition.odb
+	@echo "route-partition: global and detailed routing of smu_partition"
+	@mkdir -p $(dir $@)
+	cp $(PART)/cts/smu_partition.odb $(PART_RESULTS)/4_cts.odb
+	cp $(PART)/cts/smu_partition.sdc $(PART_RESULTS)/4_cts.sdc
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-route,route)
+	cp $(PART_RESULTS)/5_route.sdc $(dir $@)smu_partition.sdc
+	cp $(PART)/orfs/reports/ihp-sg13g2/smu_partition/base/congestion.rpt $(dir $@) 2>/dev/null || true
+	$(call stage_report,$(PART_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted)
+	cp $(PART_RESULTS)/5_route.odb $@
+
+route-partition: $(PART)/route/smu_partition.odb
+
+# Write the final DEF, netlist and parasitics, and merge the cells' and macros' GDS.
+$(PART)/final/smu_partition.def: $(PART)/route/smu_partition.odb
+	@echo "gds-partition: final layout and GDS of smu_partition"
+	@mkdir -p $(dir $@)
+	cp $(PART)/route/smu_partition.odb $(PART_RESULTS)/5_route.odb
+	cp $(PART)/route/smu_partition.sdc $(PART_RESULTS)/5_route.sdc
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-finish do-gds,final)
+	for kind in odb v spef sdc gds; do cp $(PART_RESULTS)/6_final.$$kind $(dir $@)smu_partition.$$kind || exit 1; done
+	cp $(PART_RESULTS)/6_final.def $@
+
+gds-partition: $(PART)/final/smu_partition.def
+
+# Views of the routed partition replace those of the placed one, one corner a session.
+$(PART)/views/routed.sha: $(PART)/final/smu_partition.def flow/abstract.tcl
+	@echo "views-partition: LEF and timing views of the routed smu_partition"
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell constraints/smu_partition/func.sdc > $(dir $@)views.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in slow) std=slow_1p08V_125C; sram=slow_1p08V_125C;; typ) std=typ_1p20V_25C; sram=typ_1p20V_25C;; \
+	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
+	  SMU_DB=$(PART)/final/smu_partition.odb SMU_SPEF=$(PART)/final/smu_partition.spef \
+	  SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc \
+	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(SRAM_DIR)/lib/$(SRAM_2P)_$$sram.lib" \
+	  $(PNR_RUN) -log $(PART)/logs/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+	@grep -h '^abstract:' $(PART)/logs/views_*.log
+	sha256sum $< > $@
+
+views-partition: $(PART)/views/routed.sha
+
 # ---------------------------------------------------------------- top
 
 TOP_VIEWS := $(PART)/views
@@ -215,3 +289,94 @@ early: $(PART)/place/smu_partition.def $(TOP)/synth/smu.v
 
 .PHONY: FORCE
 FORCE:
+
+# ---------------------------------------------------------------- simulation checks
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+FOUR_STATE := $(CHECKS)/four_state
+SCAN := $(CHECKS)/scan
+FOUR_STATE_TB := tests/four_state/smu_x_tb.sv
+TOP_ONLY_RTL := $(filter-out rtl/partition/%,$(TOP_RTL))
+PART_NETLIST := $(PART)/synth/smu_partition.v
+TOP_NETLIST := $(TOP)/synth/smu.v
+SCAN_SHIFTER := tests/scan/smu_scan_shifter.sv
+
+.PHONY: four-state four-state-rtl four-state-top four-state-partition four-state-gates four-state-bad \
+        scan-shift scan-shift-partition scan-shift-top scan-shift-bad
+
+# Every control output must be known after reset, from the RTL down to both netlists.
+four-state: four-state-rtl four-state-top four-state-partition four-state-gates
+	@echo "four-state: all levels passed"
+
+four-state-rtl:
+	@echo "four-state: RTL"
+	@$(call simulate,$(FOUR_STATE)/rtl,smu_x_tb,$(TOP_RTL) $(FOUR_STATE_TB))
+
+four-state-top: $(TOP_NETLIST)
+	@echo "four-state: top netlist, partition RTL"
+	@$(call simulate,$(FOUR_STATE)/top,smu_x_tb,$(PARTITION_RTL) $(TOP_NETLIST) $(FOUR_STATE_TB))
+
+four-state-partition: $(PART_NETLIST)
+	@echo "four-state: top RTL, partition netlist"
+	@$(call simulate,$(FOUR_STATE)/partition,smu_x_tb,$(TOP_ONLY_RTL) $(PART_NETLIST) $(FOUR_STATE_TB))
+
+four-state-gates: $(TOP_NETLIST) $(PART_NETLIST)
+	@echo "four-state: top and partition netlists"
+	@$(call simulate,$(FOUR_STATE)/gates,smu_x_tb,$(PART_NETLIST) $(TOP_NETLIST) $(FOUR_STATE_TB))
+
+# An unknown kp_valid must show up on kp_ready in the netlists.
+four-state-bad: $(TOP_NETLIST) $(PART_NETLIST)
+	@echo "four-state-bad: both netlists with kp_valid unknown must fail"
+	@! $(call simulate,$(FOUR_STATE)/bad,smu_x_tb,$(PART_NETLIST) $(TOP_NETLIST) $(FOUR_STATE_TB),+x_input=kp_valid)
+	grep -q 'kp_ready is X' $(FOUR_STATE)/bad/log.txt
+
+# netlists of the placed layouts, scan chains stitched
+$(SCAN)/smu_partition.v: $(PART)/place/smu_partition.def tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	SMU_DB=$(PART_RESULTS)/3_place.odb SMU_NETLIST=$@ $(PNR_RUN) -log $(SCAN)/write_smu_partition.log \
+	  tests/scan/write_netlist.tcl > /dev/null
+
+$(SCAN)/smu.v: $(TOP)/place/smu.def tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	SMU_DB=$(TOP_RESULTS)/3_place.odb SMU_NETLIST=$@ $(PNR_RUN) -log $(SCAN)/write_smu.log tests/scan/write_netlist.tcl > /dev/null
+
+# chain lengths traced in the placed DEFs
+$(SCAN)/smu_partition.plusargs: $(PART)/place/smu_partition.def tests/scan/chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/scan/chains.py $< --chains 0:1 --plusargs $@
+
+$(SCAN)/smu.plusargs: $(TOP)/place/smu.def $(PART)/place/smu_partition.def tests/scan/chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/scan/chains.py $< --chains 0:15 --block smu_partition=$(PART)/place/smu_partition.def:2 --plusargs $@
+
+# Shift through every chain of both levels at the ports.
+scan-shift: scan-shift-partition scan-shift-top
+	@echo "scan-shift: all chains passed"
+
+scan-shift-partition: $(SCAN)/smu_partition.v $(SCAN)/smu_partition.plusargs
+	@echo "scan-shift: smu_partition, chains 0 and 1"
+	@$(call simulate,$(SCAN)/partition,smu_partition_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_partition_scan_tb.sv \
+	  $(SCAN)/smu_partition.v,$$(cat $(SCAN)/smu_partition.plusargs))
+
+# The partitions' chains are read at their own pins first, so that a fault in the top's wiring
+# is told apart from one inside a partition.
+scan-shift-top: $(SCAN)/smu.v $(SCAN)/smu_partition.v $(SCAN)/smu.plusargs
+	@echo "scan-shift: smu, chains 0 to 7 at the partitions' pins, 8 to 15 at the ports"
+	@$(call simulate,$(SCAN)/top_pins,smu_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_scan_tb.sv \
+	  $(SCAN)/smu_partition.v $(SCAN)/smu.v,$$(cat $(SCAN)/smu.plusargs) +scan_at_partition_pins)
+	@echo "scan-shift: smu, chains 0 to 15 at the ports"
+	@$(call simulate,$(SCAN)/top,smu_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_scan_tb.sv \
+	  $(SCAN)/smu_partition.v $(SCAN)/smu.v,$$(cat $(SCAN)/smu.plusargs))
+
+# A partition netlist that bypasses one flop of chain 1 must fail on that chain alone.
+scan-shift-bad: $(SCAN)/smu_partition.v $(SCAN)/smu_partition.plusargs
+	@echo "scan-shift-bad: smu_partition with one link of chain 1 broken must fail"
+	@mkdir -p $(SCAN)/bad
+	$(PYTHON) tests/scan/break_link.py $(SCAN)/smu_partition.v $(PART)/place/smu_partition.def --chain 1 \
+	  -o $(SCAN)/bad/smu_partition.v
+	@! $(call simulate,$(SCAN)/bad,smu_partition_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_partition_scan_tb.sv \
+	  $(SCAN)/bad/smu_partition.v,$$(cat $(SCAN)/smu_partition.plusargs))
+	grep -q 'chain 0 pass' $(SCAN)/bad/log.txt
+	grep -q 'chain 1 FAIL: the walking one reached scan_out\[1\] after 2309 shifts' $(SCAN)/bad/log.txt
