@@ -68,7 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=frame_boundary",
+      "+test=one_right",
+      "+test=drops",
+      "+test=window_ratio",
+      "+test=reset_core",
+      "+test=reset_pix",
+      "+test=reset_axil_tap",
+      "+test=bist +fault=-ab"
     ],
     "instance": "dut.u_partition_0"
   },

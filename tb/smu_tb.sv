@@ -53,22 +53,29 @@ module smu_tb;
   logic jtag_tdi;
   logic jtag_tdo;
   logic jtag_trst_n;
+  logic tck_enable;
   logic [15:0] scan_out;
+
+  // Runs that replay a case in their next frame use a shorter vertical blanking,
+  // which the expected results do not depend on.
+  localparam int SHORT_BLANKING = 3;
 
   // bench state
   int core_cycle = 0;
   logic armed = 1'b0;
   int line_slot;
   int column;
+  int frame_slots;
   bit hold_expected = 1'b0;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
   smu_tb_clocks u_clocks (
-    .clk_core (clk_core),
-    .clk_axil (clk_axil),
-    .clk_pix  (clk_pix),
-    .jtag_tck (jtag_tck)
+    .tck_enable (tck_enable),
+    .clk_core   (clk_core),
+    .clk_axil   (clk_axil),
+    .clk_pix    (clk_pix),
+    .jtag_tck   (jtag_tck)
   );
 
   smu dut (
@@ -144,11 +151,12 @@ module smu_tb;
   );
 
   smu_tb_jtag u_jtag (
-    .tck    (jtag_tck),
-    .tms    (jtag_tms),
-    .tdi    (jtag_tdi),
-    .tdo    (jtag_tdo),
-    .trst_n (jtag_trst_n)
+    .tck           (jtag_tck),
+    .tms           (jtag_tms),
+    .tdi           (jtag_tdi),
+    .tdo           (jtag_tdo),
+    .trst_n        (jtag_trst_n),
+    .clock_request (tck_enable)
   );
 
   smu_tb_pixel_source u_pixels (
@@ -163,17 +171,19 @@ module smu_tb;
     .right_sof   (pix_right_sof),
     .right_eol   (pix_right_eol),
     .line_slot   (line_slot),
-    .column      (column)
+    .column      (column),
+    .frame_slots (frame_slots)
   );
 
   smu_tb_keypoint_source u_keypoints (
-    .clk_core   (clk_core),
-    .core_cycle (core_cycle),
-    .line_slot  (line_slot),
-    .column     (column),
-    .kp_valid   (kp_valid),
-    .kp_ready   (kp_ready),
-    .kp_data    (kp_data)
+    .clk_core    (clk_core),
+    .core_cycle  (core_cycle),
+    .line_slot   (line_slot),
+    .column      (column),
+    .frame_slots (frame_slots),
+    .kp_valid    (kp_valid),
+    .kp_ready    (kp_ready),
+    .kp_data     (kp_data)
   );
 
   smu_tb_stream_sink u_sink (
@@ -324,7 +334,7 @@ module smu_tb;
       record[64] = 1'b0;
       if (ratio_needed(record) <= ratio) expectation.add(record, MATCH_EXACT);
     end
-    if (expectation.size() > 0) expectation.first_records[expectation.size() - 1][64] = 1'b1;
+    if (expectation.size() > 0) expectation.entries[expectation.size() - 1][64] = 1'b1;
     return expectation;
   endfunction
 
@@ -477,7 +487,7 @@ module smu_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // sequences shared by the tests
+  // common sequences
 
   task automatic start_up();
     logic [63:0] idcode;
@@ -506,18 +516,12 @@ module smu_tb;
   endtask
 
   task automatic start_frames(int frames);
-    u_pixels.height = height;
     u_keypoints.height = height;
-    fork
-      u_pixels.stream(0, frames, height);
-    join_none
+    u_pixels.start(frames, height);
   endtask
 
   task automatic send_in_background(int first, int last, int frame_offset);
-    fork
-      u_keypoints.send(first, last, frame_offset);
-    join_none
-    #1ps;
+    u_keypoints.send(first, last, frame_offset);
   endtask
 
   task automatic wait_records_sent();
@@ -526,7 +530,7 @@ module smu_tb;
 
   task automatic wait_outputs();
     u_watchdog.phase = "waiting for match records";
-    while (u_checker.bands_owed() != 0) repeat (64) @(posedge clk_core);
+    while (u_checker.pending.size() != 0) repeat (64) @(posedge clk_core);
   endtask
 
   // wait for the end of matching and a quiet output
@@ -544,13 +548,13 @@ module smu_tb;
   endtask
 
   task automatic wait_frames_ended(int frames);
-    while (u_pixels.frames_ended < frames) @(posedge clk_pix);
+    wait (u_pixels.frames_ended >= frames);
   endtask
 
   task automatic finish_run();
     u_watchdog.phase = "final checks";
     if (u_checker.received.size() != 0) fail("a band's output ended without tlast");
-    if (u_checker.bands_owed() != 0) fail($sformatf("%0d bands never sent their output", u_checker.bands_owed()));
+    if (u_checker.pending.size() != 0) fail($sformatf("%0d bands never sent their output", u_checker.pending.size()));
     progress($sformatf("%0d match records checked in %0d bands", u_checker.records_seen, u_checker.bands_seen));
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed", failures);
@@ -558,8 +562,8 @@ module smu_tb;
   endtask
 
   // usual counters of a whole case
-  task automatic check_case_counters(int frames, int extra_range = 0);
-    check_counters(params[P_ACCEPTED], params[P_DROPPED_RANGE] + extra_range, params[P_DROPPED_LATE],
+  task automatic check_case_counters(int frames);
+    check_counters(params[P_ACCEPTED], params[P_DROPPED_RANGE], params[P_DROPPED_LATE],
                    params[P_DROPPED_FULL], params[P_MATCHES], 0, frames);
   endtask
 
@@ -644,6 +648,7 @@ module smu_tb;
     load_case(case_name);
     u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
     start_up();
+    u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
     expect_groups(0, 0, group_first.size() - 1);
     u_sink.stall_percent = 20;
@@ -670,6 +675,7 @@ module smu_tb;
     logic [31:0] band_cycles_max;
     logic [31:0] band_cycles_last;
     int bound;
+    int last_window;
     int close;
     int frame;
     int band;
@@ -683,6 +689,7 @@ module smu_tb;
 
     // Matching starts after the band closes and ends before its first record.
     bound = 0;
+    last_window = 0;
     bound_known = 1'b1;
     foreach (u_keypoints.band_transfers[entry]) begin
       frame = entry / 1024;
@@ -702,7 +709,8 @@ module smu_tb;
                 u_pixels.row_start_cycle[u_pixels.slot_of(frame, 4 * band + 4)] : close;
       if (u_pixels.frame_end_cycle.exists(frame) && u_pixels.frame_end_cycle[frame] < close)
         close = u_pixels.frame_end_cycle[frame];
-      if (u_checker.band_output_cycle[entry] - close > bound) bound = u_checker.band_output_cycle[entry] - close;
+      last_window = u_checker.band_output_cycle[entry] - close;
+      if (last_window > bound) bound = last_window;
       progress($sformatf("band %0d: closed by cycle %0d, first record at cycle %0d", band, close,
                          u_checker.band_output_cycle[entry]));
     end
@@ -710,6 +718,9 @@ module smu_tb;
     if (band_cycles_max[31:16] != 0 || band_cycles_last[31:16] != 0) fail("BAND_CYCLES bits 31:16 set");
     if (band_cycles_max[15:0] == 0) fail("BAND_CYCLES_MAX is zero after the workload");
     if (band_cycles_last[15:0] > band_cycles_max[15:0]) fail("BAND_CYCLES_LAST above BAND_CYCLES_MAX");
+    if (band_cycles_last[15:0] == 0 || band_cycles_last[15:0] > last_window)
+      fail($sformatf("BAND_CYCLES_LAST %0d is zero or exceeds the last band's %0d cycles from close to first record",
+                     band_cycles_last[15:0], last_window));
     if (band_cycles_max[15:0] > bound)
       fail($sformatf("BAND_CYCLES_MAX %0d exceeds the %0d cycles from a band's close to its first record",
                      band_cycles_max[15:0], bound));
@@ -925,6 +936,7 @@ module smu_tb;
     load_case(case_name);
     u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
     start_up();
+    u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
 
     // Band 2 is matched when the reset hits the records of band 3, so earlier bands are out.
@@ -937,7 +949,7 @@ module smu_tb;
     send_in_background(0, record_total - 1, 0);
     while (!u_keypoints.band_transfers.exists(key(0, band + 1)) || u_keypoints.band_transfers[key(0, band + 1)] < 8)
       @(posedge clk_core);
-    if (u_checker.bands_owed() != group_first.size()) fail("bands before the reset had not sent their output");
+    if (u_checker.pending.size() != group_first.size()) fail("bands before the reset had not sent their output");
     pulse_row = line_slot;
     pulse_core_reset();
     pulse_transfers = transfers_at_reset;
@@ -982,6 +994,7 @@ module smu_tb;
     load_case(case_name);
     u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
     start_up();
+    u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
 
     // Band 2 has closed on its pixels and waits for rows when the reset flushes it.
@@ -998,8 +1011,9 @@ module smu_tb;
 
     start_frames(2);
     u_keypoints.send(0, split - 1, 0);
+    wait_records_sent();
     u_pixels.wait_position(0, 4 * band + 5, 100);
-    if (u_checker.bands_owed() != group_first.size() + 1) fail("bands before the reset had not sent their output");
+    if (u_checker.pending.size() != group_first.size() + 1) fail("bands before the reset had not sent their output");
     pulse_transfers = u_keypoints.transfers;
     pulse_row = line_slot;
     pulse_pixel_reset();
@@ -1012,7 +1026,7 @@ module smu_tb;
     // the rest of the frame is discarded
     wait_records_sent();
     wait_frames_ended(1);
-    while (u_checker.bands_owed() != group_first.size()) repeat (64) @(posedge clk_core);
+    while (u_checker.pending.size() != group_first.size()) repeat (64) @(posedge clk_core);
     if (u_checker.flushes_seen != flushed_records)
       fail($sformatf("%0d records with the flush flag, expected %0d", u_checker.flushes_seen, flushed_records));
     check_status(1 << STATUS_RESYNC | 1 << STATUS_DROP, 32'h0707, "after the pixel reset");
@@ -1085,9 +1099,13 @@ module smu_tb;
     same_cycle = u_axil.read_accept_cycle <= u_axil.write_accept_cycle;
     if (data[7:0] != (same_cycle ? RATIO_RESET[7:0] : ratio[7:0]))
       fail($sformatf("RATIO read beside its first write after reset returned %h", data));
-    write_register(REG_FRAME_HEIGHT, params[P_FRAME_HEIGHT]);
-    u_axil.check(REG_DISP_WINDOW, DISP_WINDOW_RESET, "DISP_WINDOW after the register reset");
+    progress($sformatf("RATIO read %h beside its first write after the register reset", data[7:0]));
+
+    // the rest of the configuration is back at its reset values
+    u_axil.check(REG_FRAME_HEIGHT, FRAME_HEIGHT_RESET, "FRAME_HEIGHT after the register reset");
     u_axil.check(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after the register reset");
+    u_axil.check(REG_DISP_WINDOW, DISP_WINDOW_RESET, "DISP_WINDOW after the register reset");
+    write_register(REG_FRAME_HEIGHT, params[P_FRAME_HEIGHT]);
     read_status(status);
     if (!status[STATUS_DROP]) fail("STATUS.DROP lost in the register reset");
     if (!status[STATUS_MATCHING]) fail("band 2 finished matching before the ratio was restored");
@@ -1131,6 +1149,8 @@ module smu_tb;
     int sessions;
     int request_row;
     int request_cycle;
+    logic [31:0] accepted;
+    logic [31:0] late;
     logic [3:0] captured;
     case_name = "one_right";
     load_case(case_name);
@@ -1139,6 +1159,7 @@ module smu_tb;
     sessions = plan.len();
     u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0 + 120.0 * sessions;
     start_up();
+    u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
 
     // the bands of the first frame are abandoned
@@ -1198,8 +1219,16 @@ module smu_tb;
     // the rest of the frame is discarded
     wait_frames_ended(1);
     check_lines_discarded(height - request_row - 1, height - request_row);
-    check_status(0, 32'h0707, "before the next frame");
+
+    // A record taken as the hold begins is dropped as late.
+    read_register(REG_KP_ACCEPTED, accepted);
+    read_register(REG_KP_DROPPED_LATE, late);
+    if (accepted + late != u_keypoints.transfers)
+      fail($sformatf("%0d records taken, %0d accepted and %0d dropped", u_keypoints.transfers, accepted, late));
+    check_status((late != 0) << STATUS_DROP, 32'h0707, "before the next frame");
+    progress($sformatf("%0d records accepted before the hold, %0d dropped", accepted, late));
     clear_counters();
+    clear_status();
     send_in_background(0, record_total - 1, 1);
     settle();
     check_case_counters(1);
@@ -1214,12 +1243,12 @@ module smu_tb;
     int polls;
     int done_cycle;
     fails_wanted = '0;
-    if (fault == "a" || fault == "b") fails_wanted[8 + 2] = 1'b1;
+    if (fault == "a" || fault == "b") fails_wanted[FAULT_MACRO] = 1'b1;
     u_watchdog.phase = "BIST";
     u_jtag.load_ir(IR_BIST_STATUS, captured);
     polls = 0;
     do begin
-      repeat (10) @(posedge jtag_tck);
+      repeat (50) @(posedge clk_core);
       done_cycle = core_cycle;
       u_jtag.scan_dr(BIST_STATUS_BITS, 64'd0, status);
       polls++;

@@ -18,6 +18,7 @@ module smu_tb_checker
   logic [64:0] received[$];
   int band_valid_cycle = 0;
   logic waiting = 1'b0;
+  bit band_overrun = 1'b0;
 
   // results seen at the port
   int records_seen = 0;
@@ -25,7 +26,6 @@ module smu_tb_checker
   int flushes_seen = 0;
   int bands_seen = 0;
   int band_output_cycle[int];
-  int band_output_records[int];
 
   function automatic int band_key(int frame, int band);
     return frame * 1024 + band;
@@ -33,14 +33,6 @@ module smu_tb_checker
 
   function void expect_band(band_expectation expectation);
     pending.push_back(expectation);
-  endfunction
-
-  // bands still owed that must send something
-  function automatic int bands_owed();
-    int count;
-    count = 0;
-    foreach (pending[i]) if (!pending[i].may_be_empty) count++;
-    return count;
   endfunction
 
   // Compare one record with its expectation, and return an empty string when it fits.
@@ -71,87 +63,52 @@ module smu_tb_checker
     return "";
   endfunction
 
-  // compare a received band with one alternative
-  function automatic string band_error(logic [64:0] want[$], match_mode_e modes[$]);
-    bit overrun_started;
-    string reason;
-    overrun_started = 1'b0;
-    if (received.size() != want.size())
-      return $sformatf("%0d records where %0d were expected", received.size(), want.size());
-    foreach (received[i]) begin
-      reason = record_error(received[i], want[i], modes[i], overrun_started);
-      if (reason != "")
-        return $sformatf("record %0d %s\n    got  %s\n    want %s", i, reason,
-                         describe_match(received[i]), describe_match(want[i]));
-    end
-    return "";
-  endfunction
-
-  // Match a finished band against the bands owed, skipping those allowed to send nothing.
-  function automatic void close_band();
+  // Compare a record with the next one owed as it arrives, and close the band at tlast.
+  function automatic void take_record(logic [64:0] record);
     band_expectation expectation;
-    string first_reason;
-    string second_reason;
-    string note;
-    int band;
-    band = match_y(received[0]) / 4;
-    foreach (received[i])
-      if (match_y(received[i]) / 4 != band)
-        fail($sformatf("band %0d output holds a record of row %0d", band, match_y(received[i])));
-
-    forever begin
-      if (pending.size() == 0) begin
-        fail($sformatf("unexpected output of band %0d: %s", band, describe_match(received[0])));
-        break;
-      end
-      expectation = pending.pop_front();
-      first_reason = band_error(expectation.first_records, expectation.first_modes);
-      second_reason = "";
-      if (first_reason != "" && expectation.alternatives > 1)
-        second_reason = band_error(expectation.second_records, expectation.second_modes);
-      if (first_reason == "" || (expectation.alternatives > 1 && second_reason == "")) begin
-        band_output_cycle[band_key(expectation.frame, expectation.band)] = band_valid_cycle;
-        band_output_records[band_key(expectation.frame, expectation.band)] = received.size();
-        note = "";
-        if (first_reason != "") note = " with the second setting";
-        $display("smu_tb: %9.2f us frame %0d band %0d: %0d records as expected%s", $realtime / 1us,
-                 expectation.frame, expectation.band, received.size(), note);
-        break;
-      end
-      if (!expectation.may_be_empty || expectation.band == band) begin
-        if (second_reason != "") first_reason = {first_reason, "; against the second setting: ", second_reason};
-        fail($sformatf("frame %0d band %0d output: %s", expectation.frame, expectation.band, first_reason));
-        break;
-      end
+    string reason;
+    int index;
+    if (pending.size() == 0) begin
+      fail($sformatf("unexpected match record: %s", describe_match(record)));
+      return;
     end
-    received.delete();
+    expectation = pending[0];
+    index = received.size();
+    if (index >= expectation.size()) reason = "beyond the band's expected records";
+    else reason = record_error(record, expectation.entries[index], expectation.modes[index], band_overrun);
+    if (reason != "") begin
+      if (index < expectation.size())
+        reason = {reason, "\n    got  ", describe_match(record), "\n    want ", describe_match(expectation.entries[index])};
+      fail($sformatf("frame %0d band %0d record %0d: %s", expectation.frame, expectation.band, index, reason));
+    end
+    received.push_back(record);
+
+    if (match_last(record)) begin
+      band_output_cycle[band_key(expectation.frame, expectation.band)] = band_valid_cycle;
+      $display("smu_tb: %9.2f us frame %0d band %0d: %0d records as expected", $realtime / 1us,
+               expectation.frame, expectation.band, received.size());
+      void'(pending.pop_front());
+      received.delete();
+      band_overrun = 1'b0;
+      bands_seen++;
+    end
   endfunction
 
   always @(posedge clk_core) begin
     if (armed && rst_core_n) begin
-      // note when each record was first offered
+      // note when a band's first record is offered
       if (tvalid && !waiting && received.size() == 0) band_valid_cycle = core_cycle;
       waiting = tvalid && !tready;
 
       if (tvalid && tready) begin
-        received.push_back({tlast, tdata});
         records_seen++;
         if (tdata[57]) overruns_seen++;
         if (tdata[58]) flushes_seen++;
-        if (tlast) begin
-          bands_seen++;
-          close_band();
-        end
+        take_record({tlast, tdata});
       end
     end else begin
       waiting = 1'b0;
     end
   end
-
-  // Drop a band cut short by a core reset.
-  function automatic void discard_partial();
-    if (received.size() != 0) fail($sformatf("core reset cut a band after %0d records", received.size()));
-    received.delete();
-  endfunction
 
 endmodule

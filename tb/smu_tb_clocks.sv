@@ -1,5 +1,6 @@
 // Testbench clocks
 module smu_tb_clocks (
+  input  logic tck_enable,
   output logic clk_core,
   output logic clk_axil,
   output logic clk_pix,
@@ -49,13 +50,15 @@ module smu_tb_clocks (
     end
   end
 
+  // Run the test clock only while the TAP is used, and rest it low.
   initial begin
     #7.071ns;
     forever begin
+      wait (tck_enable);
+      #20ns;
       jtag_tck = 1'b1;
       #20ns;
       jtag_tck = 1'b0;
-      #20ns;
     end
   end
 

@@ -1,13 +1,16 @@
 // JTAG driver
-module smu_tb_jtag
-  import smu_tb_pkg::*;
-(
+module smu_tb_jtag (
   input  logic tck,
   output logic tms,
   output logic tdi,
   input  logic tdo,
-  output logic trst_n
+  output logic trst_n,
+  output logic clock_request
 );
+
+  // TCK runs while steps are taken and for a few cycles after
+  bit stepping = 1'b0;
+  int quiet_cycles = 0;
 
   initial begin
     tms = 1'b1;
@@ -15,13 +18,18 @@ module smu_tb_jtag
     trst_n = 1'b0;
   end
 
+  always @(posedge tck) quiet_cycles <= stepping ? 0 : (quiet_cycles < 4 ? quiet_cycles + 1 : 4);
+  assign clock_request = stepping || quiet_cycles < 4;
+
   // Drive on the falling edge and sample on the rising edge, where the TAP moves.
   task automatic step(bit mode_select, bit data_in, output bit data_out);
+    stepping = 1'b1;
     @(negedge tck);
     tms = mode_select;
     tdi = data_in;
     @(posedge tck);
     data_out = tdo;
+    stepping = 1'b0;
   endtask
 
   task automatic idle_cycles(int cycles);
@@ -94,6 +102,7 @@ module smu_tb_jtag
   task automatic release_and_load_ir(logic [3:0] code, output logic [3:0] captured);
     logic [63:0] shifted;
     bit unused;
+    stepping = 1'b1;
     @(negedge tck);
     tms = 1'b0;
     tdi = 1'b0;

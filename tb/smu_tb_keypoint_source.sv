@@ -6,6 +6,7 @@ module smu_tb_keypoint_source
   input  int           core_cycle,
   input  int           line_slot,
   input  int           column,
+  input  int           frame_slots,
   output logic         kp_valid,
   input  logic         kp_ready,
   output logic [287:0] kp_data
@@ -24,10 +25,27 @@ module smu_tb_keypoint_source
   bit abandon = 1'b0;
   bit busy = 1'b0;
 
+  // records first to last of the case, moved on by frame_offset frames
+  int next_index = 0;
+  int last_index = -1;
+  int frame_offset = 0;
+  int gap_left = 0;
+
+  // a single record offered outside the case
+  logic [287:0] extra_data = '0;
+  bit extra_pending = 1'b0;
+  bit extra_taken = 1'b0;
+  int extra_cycles = 0;
+
+  // what is on the port
+  bit offering_extra = 1'b0;
+  bit offering_job = 1'b0;
+  int offered_frame = 0;
+  int offered_band = 0;
+
   // transfers seen at the port
   int transfers = 0;
   int band_first_cycle[int];
-  int band_last_cycle[int];
   int band_transfers[int];
 
   initial begin
@@ -39,82 +57,90 @@ module smu_tb_keypoint_source
     return frame * 1024 + band;
   endfunction
 
-  // first line slot and pixel at which a record may be offered
-  function automatic int release_slot(int frame, int band);
+  // tell whether the rows of a record have started
+  function automatic bit released(int frame, int band);
     int row;
+    int slot;
     row = 4 * ((band < height / 4) ? band : height / 4 - 1);
-    if (early_band_zero && band == 0 && frame > 0) return (frame - 1) * (height + BLANK_LINES) + height;
-    return frame * (height + BLANK_LINES) + row;
+    slot = frame * frame_slots + row;
+    if (early_band_zero && band == 0 && frame > 0) slot = (frame - 1) * frame_slots + height;
+    return line_slot > slot || (line_slot == slot && column >= ROW_MARGIN);
   endfunction
 
-  // wait for the next core edge and step off it before driving
-  task automatic next_cycle();
-    @(posedge clk_core);
-    #1ns;
-  endtask
-
-  // Send records first to last of the case, moved on by frame_offset frames.
-  task automatic send(int first, int last, int frame_offset);
+  always @(posedge clk_core) begin
+    logic [291:0] record;
     int frame;
     int band;
-    int slot;
-    int taken_cycle;
-    bit taken;
-    logic [291:0] record;
-    busy = 1'b1;
-    for (int index = first; index <= last && !abandon; index++) begin
-      record = records[index];
-      frame = record_frame(record) + frame_offset;
-      band = record_y(record) / 4;
-      slot = release_slot(frame, band);
 
-      // wait for the record's rows
-      while (!abandon && (pause || line_slot < slot || (line_slot == slot && column < ROW_MARGIN))) next_cycle();
-      if (abandon) break;
-
-      // offer it until taken
-      kp_valid = 1'b1;
-      kp_data = record[287:0];
-      do begin
-        @(posedge clk_core);
-        taken = kp_ready;
-        taken_cycle = core_cycle;
-        #1ns;
-      end while (!taken && !abandon);
-      kp_valid = 1'b0;
-      if (taken) begin
-        transfers++;
-        if (!band_first_cycle.exists(band_key(frame, band))) begin
-          band_first_cycle[band_key(frame, band)] = taken_cycle;
-          band_transfers[band_key(frame, band)] = 0;
+    // note a transfer, a timeout or an abandoned record
+    if (kp_valid && kp_ready) begin
+      transfers++;
+      if (offering_extra) begin
+        extra_taken = 1'b1;
+        extra_pending = 1'b0;
+      end else begin
+        if (!band_first_cycle.exists(band_key(offered_frame, offered_band))) begin
+          band_first_cycle[band_key(offered_frame, offered_band)] = core_cycle;
+          band_transfers[band_key(offered_frame, offered_band)] = 0;
         end
-        band_last_cycle[band_key(frame, band)] = taken_cycle;
-        band_transfers[band_key(frame, band)]++;
+        band_transfers[band_key(offered_frame, offered_band)]++;
+        gap_left = gap_cycles;
       end
-
-      // leave idle cycles between records when asked
-      repeat (gap_cycles) next_cycle();
+      offering_job = 1'b0;
+      kp_valid <= 1'b0;
+    end else if (kp_valid && offering_extra) begin
+      extra_cycles--;
+      if (extra_cycles <= 0) begin
+        extra_pending = 1'b0;
+        kp_valid <= 1'b0;
+      end
+    end else if (kp_valid && abandon) begin
+      offering_job = 1'b0;
+      kp_valid <= 1'b0;
     end
-    kp_valid = 1'b0;
-    busy = 1'b0;
-  endtask
+
+    // offer the next record once the port is free
+    if (!kp_valid || kp_ready) begin
+      if (gap_left > 0) gap_left--;
+      else if (extra_pending) begin
+        offering_extra = 1'b1;
+        kp_valid <= 1'b1;
+        kp_data <= extra_data;
+      end else if (!abandon && !pause && next_index <= last_index) begin
+        record = records[next_index];
+        frame = record_frame(record) + frame_offset;
+        band = record_y(record) / 4;
+        if (released(frame, band)) begin
+          offering_extra = 1'b0;
+          offering_job = 1'b1;
+          offered_frame = frame;
+          offered_band = band;
+          kp_valid <= 1'b1;
+          kp_data <= record[287:0];
+          next_index++;
+        end
+      end
+    end
+    if (abandon) next_index = last_index + 1;
+    busy = next_index <= last_index || offering_job;
+  end
+
+  // Queue records first to last of the case, moved on by the given number of frames.
+  function automatic void send(int first, int last, int offset);
+    next_index = first;
+    last_index = last;
+    frame_offset = offset;
+    busy = first <= last;
+  endfunction
 
   // Offer one record until it is taken or the time runs out, and return whether it was taken.
   task automatic offer(logic [287:0] data, int cycles, output bit taken);
-    taken = 1'b0;
-    next_cycle();
-    kp_valid = 1'b1;
-    kp_data = data;
-    repeat (cycles) begin
-      @(posedge clk_core);
-      taken = kp_ready;
-      #1ns;
-      if (taken) begin
-        transfers++;
-        break;
-      end
-    end
-    kp_valid = 1'b0;
+    extra_data = data;
+    extra_cycles = cycles;
+    extra_taken = 1'b0;
+    extra_pending = 1'b1;
+    wait (!extra_pending);
+    taken = extra_taken;
   endtask
 
 endmodule

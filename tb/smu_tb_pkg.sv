@@ -71,7 +71,10 @@ package smu_tb_pkg;
   localparam int BIST_STATUS_BITS = 41;
   localparam int MACROS = 20;
 
-  // failure report, shared by every part of the bench
+  // the entry SRAM of partition 0, which the SRAM model can make fail
+  localparam int FAULT_MACRO = 10;
+
+  // failure report for every part of the bench
   int failures = 0;
 
   function automatic void fail(string reason);
@@ -195,37 +198,25 @@ package smu_tb_pkg;
     return "";
   endfunction
 
-  // expected output of one band, with up to two alternatives
+  // expected output of one band
   class band_expectation;
     int frame;
     int band;
-    int alternatives;
-    bit may_be_empty;
-    logic [64:0] first_records[$];
-    match_mode_e first_modes[$];
-    logic [64:0] second_records[$];
-    match_mode_e second_modes[$];
+    logic [64:0] entries[$];
+    match_mode_e modes[$];
 
     function new(int frame_index, int band_index);
       frame = frame_index;
       band = band_index;
-      alternatives = 1;
-      may_be_empty = 1'b0;
     endfunction
 
     function void add(logic [64:0] record, match_mode_e mode);
-      first_records.push_back(record);
-      first_modes.push_back(mode);
-    endfunction
-
-    function void add_alternative(logic [64:0] record, match_mode_e mode);
-      alternatives = 2;
-      second_records.push_back(record);
-      second_modes.push_back(mode);
+      entries.push_back(record);
+      modes.push_back(mode);
     endfunction
 
     function int size();
-      return first_records.size();
+      return entries.size();
     endfunction
   endclass
 

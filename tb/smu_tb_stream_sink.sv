@@ -17,12 +17,13 @@ module smu_tb_stream_sink
 
   logic stalled = 1'b0;
   logic [64:0] stalled_beat = '0;
-  logic reset_seen = 1'b0;
+  int resets = 0;
+  int resets_seen = 0;
 
   initial tready = 1'b0;
 
-  // Note a core reset between two edges, because it may withdraw a record.
-  always @(negedge rst_core_n) reset_seen <= 1'b1;
+  // Count core resets, because one between two edges may withdraw a record.
+  always @(negedge rst_core_n) resets++;
 
   always @(posedge clk_core) begin
     // choose the next cycle's ready
@@ -31,14 +32,14 @@ module smu_tb_stream_sink
     else tready <= 1'b1;
 
     // A record that waits must stay unchanged until it is taken.
-    if (armed && rst_core_n && !reset_seen) begin
+    if (armed && rst_core_n && resets == resets_seen) begin
       if (stalled && !tvalid) fail("m_axis_tvalid fell before the record was taken");
       else if (stalled && {tlast, tdata} != stalled_beat)
         fail($sformatf("m_axis record changed while waiting: %h to %h", stalled_beat, {tlast, tdata}));
     end
     stalled <= tvalid && !tready;
     stalled_beat <= {tlast, tdata};
-    reset_seen <= 1'b0;
+    resets_seen <= resets;
   end
 
 endmodule
