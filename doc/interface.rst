@@ -160,7 +160,16 @@ The window and ratio are copied when a band's matching starts, and that copy
 serves the whole band. The frame height is copied at each start of frame.
 ``DROP`` is set by any dropped record, ``OVERRUN`` by any match sent with the
 overrun flag, and ``RESYNC`` when a frame is cut short or the row count is
-lost.
+lost. ``MATCHING`` is high while a band is being matched or while matches are
+being refined and sent. ``IN_SYNC`` is high from a start of frame until a
+reset, a loss of the row count or a BIST request, and ``TEST_HOLD`` while
+the BIST request holds the matcher. The read-only bits follow their sources
+one core cycle late.
+
+The core side sees a pulse on ``rst_pix_n`` within a few core cycles, through
+the pixel FIFOs' reset synchronizers. A record accepted in that time joins the
+band in progress and is flushed with it. A record taken in the cycle in which
+the test hold begins is dropped and counted as late.
 
 Test access port
 ----------------
