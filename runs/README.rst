@@ -26,4 +26,5 @@ run   command                                  result                           
 03    ``--only bench`` at both levels          12 of 12 runs pass, worst band 9,595 cycles    02_eight_comparators
 03    ``--only mutants``, ``smu``              19 of 30 and 17 of 20 caught                   03_first_mutants
 03    ``--only mutants``, ``smu_partition``    21 of 30 and 7 of 20 caught                    03_first_mutants
+03    the same, with all twelve runs           27 of 30 and 14 of 20 caught, pass             03_first_mutants
 ===== ======================================== ============================================== ==================
