@@ -226,14 +226,14 @@ How to run
 .. code-block:: sh
 
    python3 model/make_cases.py
-   signoff run signoff/smu.toml --only lock,design,bench
-   signoff run signoff/smu_partition.toml
-   signoff run signoff/smu.toml
-   make signoff
+   make ci
+   make four-state four-state-bad
+   make scan-shift scan-shift-bad
 
-While you work on one run, start it alone in the simulator with its
-``+test=NAME``. The bench check of the sign-off command runs all twelve in
-Verilator, so keep the testbench running there too.
+``make ci`` is the command that CI runs. While you work on one run, start it
+alone in the simulator with its ``+test=NAME``. The bench check of the
+sign-off command runs all twelve in Verilator, so keep the testbench running
+there too.
 
 Status
 ------
@@ -241,15 +241,16 @@ Status
 ================================ =============================================
 item                             state
 ================================ =============================================
-reference model, case generator  written
-cases in ``tests/cases``         generated
-testbench ``smu_tb``             parts written, top module not yet written
-sign-off configuration           partition written, top not yet written
-scan shift simulation            not yet written
-four-state simulation            not yet written
+reference model, case generator  written, in CI
+cases in ``tests/cases``         generated, held to the generator in CI
+testbench ``smu_tb``             twelve runs, all pass on the RTL, in CI
+mutants                          partition passes; top open
+sign-off configuration           both levels written
+scan shift simulation            written, on the placed netlists
+four-state simulation            written, on RTL and synthesized netlists
+floorplan check                  written, in CI
 flat timing                      not yet written
 power ratios                     not yet written
 gated-flop count                 not yet written
-floorplan check                  not yet written
 ``make signoff``                 not yet written
 ================================ =============================================
