@@ -38,7 +38,7 @@ TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.py)
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
-        cts-partition route-partition gds-partition views-partition \
+        cts-partition route-partition gds-partition views-partition cts-top route-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -154,10 +154,10 @@ PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_
 PART_ROUTE_FILES := $(PART_CONFIG) flow/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl \
                     $(wildcard constraints/smu_partition/*.sdc)
 
-# Time a stage's database at both corners: $(1) database, $(2) report, $(3) placement or extracted.
+# Time a stage's database at both corners: $(1) database, $(2) report, $(3) placement or extracted,
+# $(4) slow and $(5) fast Liberty files, $(6) SDC.
 define stage_report
-	SMU_DB=$(1) SMU_REPORT=$(2) SMU_PARASITICS=$(3) SMU_SLOW_LIBS="$(PART_SLOW_LIBS)" SMU_FAST_LIBS="$(PART_FAST_LIBS)" \
-	SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu_partition/func.sdc \
+	SMU_DB=$(1) SMU_REPORT=$(2) SMU_PARASITICS=$(3) SMU_SLOW_LIBS="$(4)" SMU_FAST_LIBS="$(5)" SMU_SDC_FILE=$(SMU_ROOT)/$(6) \
 	$(PNR_RUN) -log $(basename $(2)).log flow/stage_report.tcl > /dev/null
 	@grep -E '^stage:' $(basename $(2)).log
 endef
@@ -171,7 +171,7 @@ $(PART)/cts/smu_partition.odb: $(PART)/cts.sha
 	@mkdir -p $(dir $@)
 	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-cts,cts)
 	cp $(PART_RESULTS)/4_cts.sdc $(dir $@)smu_partition.sdc
-	$(call stage_report,$(PART_RESULTS)/4_cts.odb,$(dir $@)timing.txt,placement)
+	$(call stage_report,$(PART_RESULTS)/4_cts.odb,$(dir $@)timing.txt,placement,$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc)
 	cp $(PART_RESULTS)/4_cts.odb $@
 
 cts-partition: $(PART)/cts/smu_partition.odb
@@ -185,7 +185,7 @@ $(PART)/route/smu_partition.odb: $(PART)/cts/smu_partition.odb
 	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-route,route)
 	cp $(PART_RESULTS)/5_route.sdc $(dir $@)smu_partition.sdc
 	cp $(PART)/orfs/reports/ihp-sg13g2/smu_partition/base/congestion.rpt $(dir $@) 2>/dev/null || true
-	$(call stage_report,$(PART_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted)
+	$(call stage_report,$(PART_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted,$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc)
 	cp $(PART_RESULTS)/5_route.odb $@
 
 route-partition: $(PART)/route/smu_partition.odb
@@ -260,6 +260,51 @@ place-top: $(TOP)/place/smu.def
 
 clean-top:
 	rm -rf $(TOP)
+
+# ---------------------------------------------------------------- top, clock tree to GDS
+
+TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
+                 $(TOP_VIEWS)/smu_partition_fast.lib
+TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
+                   $(wildcard constraints/smu/*.sdc)
+
+$(TOP)/cts.sha: $(TOP)/place/smu.def $(TOP_ROUTE_FILES) FORCE
+	$(stamp)
+
+# The tree balances the partitions' clock pins, with their own insertion delay, against the top's registers.
+$(TOP)/cts/smu.odb: $(TOP)/cts.sha
+	@echo "cts-top: clock tree of smu"
+	@mkdir -p $(dir $@)
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-cts,cts)
+	cp $(TOP_RESULTS)/4_cts.sdc $(dir $@)smu.sdc
+	$(call stage_report,$(TOP_RESULTS)/4_cts.odb,$(dir $@)timing.txt,placement,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+cts-top: $(TOP)/cts/smu.odb
+
+$(TOP)/route/smu.odb: $(TOP)/cts/smu.odb
+	@echo "route-top: global and detailed routing of smu"
+	@mkdir -p $(dir $@)
+	cp $(TOP)/cts/smu.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP)/cts/smu.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-route,route)
+	cp $(TOP_RESULTS)/5_route.sdc $(dir $@)smu.sdc
+	$(call stage_report,$(TOP_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+route-top: $(TOP)/route/smu.odb
+
+# The merge takes the routed partition's GDS.
+$(TOP)/final/smu.def: $(TOP)/route/smu.odb $(PART)/final/smu_partition.def
+	@echo "gds-top: final layout and GDS of smu"
+	@mkdir -p $(dir $@)
+	cp $(TOP)/route/smu.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/route/smu.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-finish do-gds,final)
+	for kind in odb v spef sdc gds; do cp $(TOP_RESULTS)/6_final.$$kind $(dir $@)smu.$$kind || exit 1; done
+	cp $(TOP_RESULTS)/6_final.def $@
+
+gds-top: $(TOP)/final/smu.def
 
 # ---------------------------------------------------------------- checks
 

@@ -4,9 +4,18 @@ read_db $::env(SMU_DB)
 foreach lib $::env(SMU_LIBS) {
   read_liberty $lib
 }
-read_sdc $::env(SMU_SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# A routed layout is timed through its tree with its extracted parasitics.
+if {[info exists ::env(SMU_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SMU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SMU_SPEF)
+} else {
+  read_sdc $::env(SMU_SDC_FILE)
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # timing view of this corner
 set corner $::env(SMU_CORNER)

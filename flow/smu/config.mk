@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SMU_SRAM).lef $(SMU_PARTITION_VIEWS)/
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_slow_1p08V_125C.lib $(SMU_PARTITION_VIEWS)/smu_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_fast_1p32V_m55C.lib $(SMU_PARTITION_VIEWS)/smu_partition_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SMU_SRAM)_typ_1p20V_25C.lib $(SMU_PARTITION_VIEWS)/smu_partition_typ.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SMU_SRAM).gds $(SMU_ROOT)/build/smu_partition/final/smu_partition.gds
 export CORNERS = slow fast
 
 # floorplan
@@ -35,6 +36,7 @@ export FP_UTILIZATION_BOUND = most
 export FP_GROWTH = 0.21
 export FP_PARTITION = smu_partition
 export FP_SCAN_CELLS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export MAKE_TRACKS = $(SMU_ROOT)/flow/tracks.tcl
 -include $(SMU_BUILD)/floorplan/floorplan.mk
 
 # macros: left banks over the strip channel, right banks under it, partitions stacked on the west
@@ -81,3 +83,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/diodes.tcl
+export SMU_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+
+# Decap cells break the Metal1 spacing rule, so rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -12,7 +12,17 @@ foreach inst [$block getInsts] {
 }
 set spine [expr {[ord::dbu_to_microns $spine] + $::env(FP_CHANNEL)}]
 set width [ord::dbu_to_microns [$die xMax]]
-set regions [dict create east right:* north_east top:$spine-$width north_west top:0-$spine]
+
+# The spine's pins on the north edge sit east of the strip block, so that
+# their wires reach the spine through the corridor and never cross a bank.
+set corridor 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(FP_PARTITION)} {
+    set corridor [expr {max($corridor, [[$inst getBBox] xMax])}]
+  }
+}
+set corridor [expr {max($spine, [ord::dbu_to_microns $corridor] + $::env(FP_MACRO_HALO))}]
+set regions [dict create east right:* north_east top:$corridor-$width north_west top:0-$spine]
 
 # group the signal pins by the first pattern of the plan that they match
 set groups {}

@@ -30,6 +30,7 @@ export FP_UTILIZATION = 0.52
 export FP_UTILIZATION_TOLERANCE = 0.03
 export FP_GROWTH = 0.21
 export FP_SCAN_CELLS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export MAKE_TRACKS = $(SMU_ROOT)/flow/tracks.tcl
 -include $(SMU_BUILD)/floorplan/floorplan.mk
 
 # The left SRAM feeds the lrd_data pins and takes kw_data, so it sits at the
@@ -71,3 +72,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SMU_ROOT)/flow/global_route.tcl
+export SMU_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Decap cells break the Metal1 spacing rule, so rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
