@@ -13,10 +13,13 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 01    smu             placement  -0.320    -1.44     not read  not run    not run   9,821,966   01_first_synthesis
 02    smu_partition   placement  +0.580    0.00      -0.462    not run    not run   1,355,458   02_eight_comparators
 02    smu             placement  -0.108    -0.13     -0.511    not run    not run   12,011,283  02_eight_comparators
+04    smu_partition   GDS        +1.039    0.00      +0.057    1          0         1,355,458   04_partition_routed
+05    smu             GDS        -0.637    -3.33     +0.021    14         0         12,011,283  05_top_congestion
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
-Area is the die area. Overflow and DRC counts come from global and detailed
-routing, which these runs did not reach.
+Area is the die area. Overflow is global routing's, in tracks, and DRC counts
+the router's markers. Routed figures are the sign-off command's, read at the
+slow corner for setup and the fast corner for hold.
 
 Function runs of the sign-off command:
 
