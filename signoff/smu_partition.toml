@@ -45,3 +45,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and are tested by the scan shift simulation"
+
+[[allow]]
+what = "unread_input"
+names = ["ent_wr_data"]
+reason = "ent_wr_data carries a whole left entry word, and only bits 30:13 are written, under the entry SRAM's bit mask"
+
+[[allow]]
+what = "unread_input"
+names = ["lbc_group[5]"]
+reason = "with eight comparators a band of 256 lefts needs at most 32 groups, so bit 5 of the group number is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronized from the top, whose synchronizer test mode already holds inactive"
