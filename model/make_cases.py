@@ -297,7 +297,9 @@ def window_ratio():
 
 def border_sad():
     rng = random.Random(707)
-    params = CaseParams(frame_height=2, seed=83, shift=3)
+
+    # Rows 4k hold pixels of the seed's parity, and every other case has an odd seed.
+    params = CaseParams(frame_height=2, seed=84, shift=3)
     specs = [
         (3, 0), (4, 1), (5, 2), (6, 3), (7, 4), (8, 5), (10, 5), (9, 4), (100, 0), (132, 5),
         (0, 0), (2, 1), (1276, 1275), (1278, 1275), (1276, 1276), (1277, 1277), (1279, 1278),
@@ -307,7 +309,10 @@ def border_sad():
     keypoints = pairs(rng, [(x_left, y, x_right) for (x_left, x_right), y in zip(specs, rows)])
 
     # pairs whose middle sum equals one neighbour, found by search, so the fit is exactly -8 or +8
-    keypoints += pairs(rng, [(448, 5, 439), (226, 6, 217), (811, 9, 788), (535, 6, 494)])
+    keypoints += pairs(rng, [(221, 5, 210), (331, 13, 316), (204, 6, 198), (311, 14, 297)])
+
+    # pairs whose quotient 8 (s_m - s_p) / D is a whole number, so a sum that is one off truncates differently
+    keypoints += pairs(rng, [(323, 7, 305), (404, 10, 354), (383, 18, 351)])
 
     for band in range(1, 6):
         keypoints += pairs(rng, ordinary_specs(rng, band, 2, params.shift))

@@ -602,19 +602,9 @@ module smu_tb;
     start_up();
     configure_case();
     expect_groups(0, 0, group_first.size() - 1);
-    u_keypoints.early_band_zero = case_name == "frame_boundary";
     u_sink.stall_percent = stall_percent;
     start_frames(params[P_FRAMES]);
     send_in_background(0, record_total - 1, 0);
-
-    // The frame height is copied at the start of frame, so a write in mid-frame waits for the next.
-    if (case_name == "frame_boundary") begin
-      u_pixels.wait_position(0, 2, 0);
-      write_register(REG_FRAME_HEIGHT, 1);
-      u_pixels.wait_position(0, 14, 0);
-      write_register(REG_FRAME_HEIGHT, params[P_FRAME_HEIGHT]);
-      progress("FRAME_HEIGHT lowered over rows 2 to 13 of frame 0");
-    end
     if (case_name == "drops") inject_late_records(extra_late);
 
     settle();
@@ -622,6 +612,74 @@ module smu_tb;
                    params[P_DROPPED_FULL], params[P_MATCHES], 0, params[P_FRAMES]);
     check_status(1 << STATUS_IN_SYNC | (params[P_DROPPED_RANGE] + params[P_DROPPED_LATE] +
                  params[P_DROPPED_FULL] != 0) << STATUS_DROP, 32'h0707, "after the case");
+  endtask
+
+  // The case over two frames, a stale record in the blanking, then a third frame that cuts the second short.
+  task automatic test_frame_boundary();
+    int last_band;
+    int cut_group;
+    int cut_row;
+    int split;
+    int flushed_records;
+    int stale;
+    bit taken;
+    case_name = "frame_boundary";
+    load_case(case_name);
+    u_watchdog.limit_us = (3 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    start_up();
+    u_pixels.blank_lines = SHORT_BLANKING;
+    configure_case();
+
+    // The last band of frame 1 is open when the third frame starts two rows early.
+    last_band = height / 4 - 1;
+    cut_row = height - 2;
+    cut_group = -1;
+    for (int g = 0; g < group_first.size(); g++)
+      if (group_frame[g] == 1 && group_band[g] == last_band) cut_group = g;
+    if (cut_group < 0) begin
+      fail("frame_boundary has no match in the last band of frame 1");
+      return;
+    end
+    flushed_records = group_size[cut_group];
+    for (int g = 0; g < group_first.size(); g++)
+      u_checker.expect_band(group_expectation(g, 0, (g == cut_group) ? MATCH_FLUSHED : MATCH_EXACT));
+    split = first_record_after(0);
+    expect_groups(2, 0, 0);
+
+    u_keypoints.early_band_zero = 1'b1;
+    u_sink.stall_percent = 10;
+    u_pixels.cut_frame = 1;
+    u_pixels.cut_row = cut_row;
+    start_frames(3);
+    send_in_background(0, record_total - 1, 0);
+
+    // The frame height is copied at the start of frame, so a write in mid-frame waits for the next.
+    u_pixels.wait_position(0, 2, 0);
+    write_register(REG_FRAME_HEIGHT, 1);
+    u_pixels.wait_position(0, 14, 0);
+    write_register(REG_FRAME_HEIGHT, params[P_FRAME_HEIGHT]);
+    progress("FRAME_HEIGHT lowered over rows 2 to 13 of frame 0");
+
+    // A record of the last band after the frame end is late, and band 0 of frame 1 follows it.
+    u_pixels.wait_position(0, height, 16);
+    u_keypoints.offer({10'd0, 1'b0, 10'(height - 2), 11'd600, 256'h5A}, 64, taken);
+    stale = taken;
+    if (!taken) fail("stale record in the blanking not taken");
+    progress($sformatf("record of band %0d offered after the end of frame 0", last_band));
+
+    // band 0 again in the frame that cuts frame 1 short
+    wait_records_sent();
+    u_keypoints.early_band_zero = 1'b0;
+    send_in_background(0, split - 1, 2);
+    settle();
+    if (u_checker.flushes_seen != flushed_records)
+      fail($sformatf("%0d records with the flush flag, expected %0d", u_checker.flushes_seen, flushed_records));
+    progress($sformatf("frame 1 cut after %0d rows, %0d records flushed", cut_row, u_checker.flushes_seen));
+    check_counters(params[P_ACCEPTED] + split, params[P_DROPPED_RANGE], params[P_DROPPED_LATE] + stale,
+                   params[P_DROPPED_FULL], u_checker.records_seen, 0, 3, -1);
+    check_lines_discarded(0, 1);
+    check_status(1 << STATUS_IN_SYNC | 1 << STATUS_DROP | 1 << STATUS_RESYNC, 32'h0707, "after the cut frame");
+    check_interrupt(STATUS_RESYNC, "RESYNC");
   endtask
 
   // Offer a record more than two bands ahead of the pixel rows, and one below their band.
@@ -729,6 +787,14 @@ module smu_tb;
                      band_cycles_max[15:0], comparators));
     progress($sformatf("band cycles: last %0d, max %0d, at most %0d seen at the ports, %0d at six comparators",
                        band_cycles_last[15:0], band_cycles_max[15:0], bound, band_cycles_max[15:0] * comparators / 6));
+
+    // The neighbours of the band times read back in full while those are not zero.
+    write_register(REG_IRQ_ENABLE, 32'd5);
+    u_axil.check(REG_IRQ_ENABLE, 32'd5, "IRQ_ENABLE beside a non-zero BAND_CYCLES_LAST");
+    write_register(REG_IRQ_ENABLE, 32'd0);
+    u_axil.check(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE beside a non-zero BAND_CYCLES_LAST");
+    u_axil.check(REG_STATUS, 1 << STATUS_IN_SYNC, "STATUS beside a non-zero BAND_CYCLES_LAST");
+    u_axil.check(REG_MATCHES, params[P_MATCHES], "MATCHES beside a non-zero BAND_CYCLES_MAX");
     clear_counters();
   endtask
 
@@ -844,6 +910,13 @@ module smu_tb;
     u_pixels.wait_position(0, 4 * band + 5, 0);
     u_sink.hold_low = 1'b1;
     progress($sformatf("m_axis_tready held low over band %0d", band));
+
+    // The band has ended its matching once it offers a record, and the next band closes only at row 4B+8.
+    while (!m_axis_tvalid && line_slot < u_pixels.slot_of(0, 4 * band + 8)) @(posedge clk_core);
+    if (!m_axis_tvalid) fail($sformatf("band %0d offered no record before row %0d", band, 4 * band + 8));
+    repeat (64) @(posedge clk_core);
+    check_status(1 << STATUS_MATCHING, 1 << STATUS_MATCHING, "while a refined record waits");
+    progress($sformatf("STATUS.MATCHING high while band %0d waits at the sink", band));
     u_pixels.wait_position(0, 4 * band + 8, 300);
     u_sink.hold_low = 1'b0;
     progress("m_axis_tready released");
@@ -889,6 +962,8 @@ module smu_tb;
     expect_groups(0, 0, 1);
     expect_unless_empty(ratio_expectation(2, 0, ratio));
 
+    // End each line one pixel past column 1279, so that two words reach each pixel FIFO back to back.
+    u_pixels.extra_pixels = 1;
     start_frames(1);
     send_in_background(0, record_total - 1, 0);
     write_during_matching(first_band, REG_RATIO, ratio);
@@ -1137,10 +1212,88 @@ module smu_tb;
     u_jtag.load_ir(4'b0110, captured);
     u_jtag.scan_dr(9, 64'h15A, shifted);
     if (shifted[8:0] != 9'h0B4) fail($sformatf("instruction 0110 shifted %h out of 15A", shifted[8:0]));
+    check_tap_paths();
 
     settle();
     check_counters(params[P_ACCEPTED], params[P_DROPPED_RANGE] + 1, params[P_DROPPED_LATE], params[P_DROPPED_FULL],
                    u_checker.records_seen, 0, 1);
+  endtask
+
+  // Take the TAP along the arcs that the usual scans skip, and check the register selected after each.
+  task automatic check_tap_paths();
+    logic [63:0] shifted;
+    logic [3:0] captured;
+    bit unused;
+
+    // Update-IR straight to Select-DR, then Update-DR straight to Select-DR
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(4, {60'd0, IR_BYPASS}, shifted);
+    captured = shifted[3:0];
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(9, 64'h0A5, shifted);
+    if (captured != IR_CAPTURE || shifted[8:0] != 9'h14A)
+      fail($sformatf("BYPASS after Update-IR to Select-DR: IR captured %b, shifted %h out of 0A5", captured,
+                     shifted[8:0]));
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(5, 64'h13, shifted);
+    if (shifted[4:0] != 5'h06) fail($sformatf("BYPASS after Update-DR to Select-DR shifted %h out of 13", shifted[4:0]));
+
+    // pause the data shift and resume it through Exit2-DR
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(4, 64'h5, shifted);
+    if (shifted[3:0] != 4'hB) fail($sformatf("BYPASS resumed from Pause-DR shifted %h out of 5", shifted[3:0]));
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+
+    // pause the instruction shift halfway and resume it through Exit2-IR
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(2, {62'd0, IR_IDCODE[1:0]}, shifted);
+    captured[1:0] = shifted[1:0];
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(2, {62'd0, IR_IDCODE[3:2]}, shifted);
+    captured[3:2] = shifted[1:0];
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.scan_dr(32, 64'd0, shifted);
+    if (captured != IR_CAPTURE || shifted[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE loaded through Pause-IR: IR captured %b, DR reads %h", captured, shifted[31:0]));
+
+    // Capture-IR to Update-IR without a shift loads the captured 0101, an unused code
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.scan_dr(9, 64'h0A5, shifted);
+    if (shifted[8:0] != 9'h14A) fail($sformatf("instruction 0101 shifted %h out of 0A5", shifted[8:0]));
+
+    // Select-IR to Test-Logic-Reset selects IDCODE again
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.scan_dr(32, 64'd0, shifted);
+    if (shifted[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h after Select-IR to Test-Logic-Reset", shifted[31:0]));
+    progress("TAP checked along the Update, Pause and Exit2 arcs");
   endtask
 
   // BIST through the TAP in mid-band, then traffic again at the next frame.
@@ -1243,7 +1396,8 @@ module smu_tb;
     int polls;
     int done_cycle;
     fails_wanted = '0;
-    if (fault == "a" || fault == "b") fails_wanted[FAULT_MACRO] = 1'b1;
+    if (fault == "a") fails_wanted[FAULT_MACRO] = 1'b1;
+    if (fault == "b") fails_wanted = ENTRY_MACROS;
     u_watchdog.phase = "BIST";
     u_jtag.load_ir(IR_BIST_STATUS, captured);
     polls = 0;
@@ -1282,7 +1436,7 @@ module smu_tb;
       "partial": test_case(30);
       "idle": test_idle();
       "backpressure": test_backpressure();
-      "frame_boundary": test_case(10);
+      "frame_boundary": test_frame_boundary();
       "one_right": test_one_right();
       "drops": begin
         test_case(20);

@@ -21,6 +21,11 @@ module smu_tb_pixel_source
   // so frame f row r is slot f * frame_slots + r.
   int height = 0;
   int blank_lines = BLANK_LINES;
+
+  // pixels past column 1279 at the end of each line, and a frame whose rows stop early
+  int extra_pixels = 0;
+  int cut_frame = -1;
+  int cut_row = 0;
   int frames_ended = 0;
   int row_start_cycle[int];
   int frame_end_cycle[int];
@@ -66,18 +71,18 @@ module smu_tb_pixel_source
     if (running) begin
       line_slot <= slot_of(frame, row);
       column <= x;
-      if (row < height && x < LINE_PIXELS) begin
+      if (row < height && x < LINE_PIXELS + extra_pixels && !(frame == cut_frame && row >= cut_row)) begin
         if (x == 0) row_start_cycle[slot_of(frame, row)] = core_cycle;
         left_valid <= 1'b1;
-        left_data <= left_pixel(x, row);
+        left_data <= (x < LINE_PIXELS) ? left_pixel(x, row) : 8'hFF;
         left_sof <= row == 0 && x == 0;
-        left_eol <= x == LINE_PIXELS - 1;
+        left_eol <= x == LINE_PIXELS + extra_pixels - 1;
         right_valid <= 1'b1;
-        right_data <= right_pixel(x, row);
+        right_data <= (x < LINE_PIXELS) ? right_pixel(x, row) : 8'hFF;
         right_sof <= row == 0 && x == 0;
-        right_eol <= x == LINE_PIXELS - 1;
+        right_eol <= x == LINE_PIXELS + extra_pixels - 1;
       end else begin
-        if (row == height - 1 && x == LINE_PIXELS) begin
+        if (row == height - 1 && x == LINE_PIXELS + extra_pixels) begin
           frame_end_cycle[frame] = core_cycle;
           frames_ended <= frame + 1;
           $display("smu_tb: %9.2f us frame %0d sent", $realtime / 1us, frame);

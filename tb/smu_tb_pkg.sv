@@ -71,8 +71,11 @@ package smu_tb_pkg;
   localparam int BIST_STATUS_BITS = 41;
   localparam int MACROS = 20;
 
-  // the entry SRAM of partition 0, which the SRAM model can make fail
+  // the entry SRAM of partition 0, which the SRAM model can make fail through port A
   localparam int FAULT_MACRO = 10;
+
+  // entry SRAMs of all four partitions, which fail together through port B
+  localparam logic [MACROS-1:0] ENTRY_MACROS = 20'h92400;
 
   // failure report for every part of the bench
   int failures = 0;

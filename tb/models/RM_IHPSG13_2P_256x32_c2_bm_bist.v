@@ -95,8 +95,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [31:0] b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
   wire [31:0] b_mask = B_BIST_EN ? B_BIST_BM : B_BM;
 
-  // Fault plan: +fault=LETTERS gives one letter a BIST session in this instance,
-  // a for port A, b for port B, any other letter for none.
+  // Fault plan: +fault=LETTERS gives one letter a BIST session, a for port A of the
+  // first partition, b for port B of every partition, any other letter for none.
   reg [8*16-1:0] fault_plan;
   reg fault_here;
   reg bist_en_before;
@@ -142,7 +142,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       session = session + 1;
       session_letter = (session <= plan_length) ? fault_plan[8*(plan_length-session) +: 8] : 8'h2D;
       a_faulty <= fault_here && session_letter == "a";
-      b_faulty <= fault_here && session_letter == "b";
+      b_faulty <= fault_plan != 0 && session_letter == "b";
     end else if (!A_BIST_EN) begin
       a_faulty <= 0;
       b_faulty <= 0;
