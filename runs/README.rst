@@ -30,4 +30,5 @@ run   command                                  result                           
 03    ``--only mutants``, ``smu``              19 of 30 and 17 of 20 caught                   03_first_mutants
 03    ``--only mutants``, ``smu_partition``    21 of 30 and 7 of 20 caught                    03_first_mutants
 03    the same, with all twelve runs           27 of 30 and 14 of 20 caught, pass             03_first_mutants
+06    ``--only mutants``, ``smu``              24 of 30 and 17 of 20 caught                   06_top_mutants
 ===== ======================================== ============================================== ==================
