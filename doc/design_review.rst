@@ -178,7 +178,7 @@ verification plan describes each of them.
      - moderate
      - The border test takes right columns x_right-5 to x_right+4, the
        union of the three windows.
-     - backpressure (the border_sad case), frame_boundary
+     - one_right (the border_sad case), frame_boundary
    * - R15
      - A write to ``DISP_WINDOW`` or ``RATIO`` while a band was matched
        changed the window between its groups, so its early and late groups

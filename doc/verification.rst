@@ -107,19 +107,22 @@ partial             partial        The partial-load results, and the activity
 idle                idle           Clocks and pixel streams running with no
                                    records. No output and no keypoint or
                                    match count, and the idle activity.
-backpressure        border_sad     A sink that holds ``m_axis_tready`` low in
+backpressure        partial        A sink that holds ``m_axis_tready`` low in
                                    random stretches, then long enough to
                                    overrun a band: overrun flags,
-                                   ``OVERRUNS``, ``STATUS.OVERRUN`` and
-                                   ``irq``.
+                                   ``OVERRUNS``, ``STATUS.OVERRUN``,
+                                   ``STATUS.MATCHING`` and ``irq``.
 frame_boundary      frame_boundary The last two bands of a frame finishing
                                    in the next frame's first rows, band 0
-                                   records in blanking, border flags, and a
-                                   frame cut short (flush flags,
-                                   ``RESYNC``).
-one_right           one_right      Reads of entries whose running-best writes
-                                   are pending, the deciding left in a band's
-                                   last group, and ties.
+                                   records in blanking, a stale record of
+                                   the last band in blanking, border flags,
+                                   and a frame cut two rows short (flush
+                                   flags, ``RESYNC``).
+one_right           one_right,     Reads of entries whose running-best writes
+                    border_sad     are pending, the deciding left in a band's
+                                   last group, ties, then right keypoints at
+                                   the image columns that the three SAD
+                                   windows reach.
 drops               drops          Each drop rule and its counter,
                                    ``STATUS.DROP`` and ``irq``, and a record
                                    that the testbench adds more than two
