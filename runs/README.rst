@@ -15,6 +15,7 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 02    smu             placement  -0.108    -0.13     -0.511    not run    not run   12,011,283  02_eight_comparators
 04    smu_partition   GDS        +1.039    0.00      +0.057    1          0         1,355,458   04_partition_routed
 05    smu             GDS        -0.637    -3.33     +0.021    14         0         12,011,283  05_top_congestion
+07    smu_partition   sign-off   +1.039    0.00      +0.057    1          0         1,355,458   07_partition_signoff
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -31,4 +32,8 @@ run   command                                  result                           
 03    ``--only mutants``, ``smu_partition``    21 of 30 and 7 of 20 caught                    03_first_mutants
 03    the same, with all twelve runs           27 of 30 and 14 of 20 caught, pass             03_first_mutants
 06    ``--only mutants``, ``smu``              24 of 30 and 17 of 20 caught                   06_top_mutants
+07    whole run, ``smu_partition``             SIGNOFF PASS                                   07_partition_signoff
 ===== ======================================== ============================================== ==================
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
+holds the figures of the last whole run of each level.
