@@ -33,6 +33,7 @@ run   command                                  result                           
 03    the same, with all twelve runs           27 of 30 and 14 of 20 caught, pass             03_first_mutants
 06    ``--only mutants``, ``smu``              24 of 30 and 17 of 20 caught                   06_top_mutants
 07    whole run, ``smu_partition``             SIGNOFF PASS                                   07_partition_signoff
+05    ``make scan-shift-top``                  16 chains pass at the top's ports              05_top_congestion
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
