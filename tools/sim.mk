@@ -17,3 +17,22 @@ SIM_MODELS := -nospecify -DFUNCTIONAL \
 simulate = ( mkdir -p $(1) && cd $(1) && printf '%s\n' $(SIM_MODELS) $(abspath $(3)) > files.f && \
   { poppy sim -f files.f --top $(2) --threads $(SIM_THREADS) $(4) 2>&1 | tee log.txt | \
     grep --line-buffered -E '^(four_state|scan): |[Ee][Rr][Rr][Oo][Rr]'; grep -q ': PASS' log.txt; } )
+
+# Run the testbench in a work folder, where it finds its cases: $(1) folder, $(2) tops, $(3) sources,
+# $(4) plusargs. Its progress and any error are shown, and a pass needs BENCH PASS and a clean exit.
+simulate_bench = ( mkdir -p $(1) && cd $(1) && ln -sfn $(SMU_ROOT)/tests tests && \
+  printf '%s\n' $(SIM_MODELS) $(abspath $(3)) > files.f && \
+  { { poppy sim -f files.f $(addprefix --top ,$(2)) --threads $(SIM_THREADS) $(4) 2>&1; echo "simulator exit $$?"; } | \
+    tee log.txt | grep --line-buffered -E '^(smu_tb: |BENCH |simulator exit [1-9])|[Ee][Rr][Rr][Oo][Rr]'; \
+    grep -qx 'BENCH PASS' log.txt && grep -qx 'simulator exit 0' log.txt; } )
+
+# Run the testbench up to the end of a power window and record its nets' activity: $(1) folder,
+# $(2) tops, $(3) sources, $(4) plusargs, $(5) start of the window in ps, $(6) scope of the record.
+# Without a start nothing is recorded. The bench sets no time unit, so 1 ns / 1 ps is given to keep
+# clk_core at 8.547 ns, and registers without a reset start at random values instead of X.
+SIM_ACTIVITY_OPTIONS := --timescale 1ns/1ps -initreg random:1
+simulate_activity = ( mkdir -p $(1) && cd $(1) && printf '%s\n' $(SIM_MODELS) $(abspath $(3)) > files.f && \
+  { { poppy sim -f files.f $(addprefix --top ,$(2)) --threads $(SIM_THREADS) $(SIM_ACTIVITY_OPTIONS) $(4) \
+      $(if $(5),--activity activity.saif --activity-scope $(6) --activity-from $(5)) 2>&1; \
+      echo "simulator exit $$?"; } | tee log.txt | grep --line-buffered -E '^(power: |BENCH FAIL)|[Ee][Rr][Rr][Oo][Rr]'; \
+    grep -qx 'simulator exit 0' log.txt; } )
