@@ -35,10 +35,10 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(wildcard flow/*.tcl flow/*.py)
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
-        cts-partition route-partition gds-partition views-partition cts-top route-top gds-top \
+        cts-partition route-partition gds-partition views-partition cts-top route-top eco-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -122,8 +122,9 @@ ci-flow: $(PART)/synth/smu_partition.v $(PART)/floorplan/floorplan.mk
 	@! grep -E 'STA-0366|not found' $(PART)/ci/logs/check.log
 	@grep -q '^check: 0 failed' $(PART)/ci/logs/check.log
 
-# Views for the top, one corner a session, from constraints without the driving cells.
-$(PART)/views/smu_partition.lef: $(PART)/place/smu_partition.def flow/abstract.tcl
+# Views of the placed partition, one corner a session, from constraints without the driving cells,
+# so that the top can be tried before the partition is routed.
+$(PART)/views_placed/smu_partition.lef: $(PART)/place/smu_partition.def flow/abstract.tcl
 	@echo "abstract-partition: LEF and timing views of the placed smu_partition"
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell constraints/smu_partition/func.sdc > $(dir $@)views.sdc
@@ -136,7 +137,7 @@ $(PART)/views/smu_partition.lef: $(PART)/place/smu_partition.def flow/abstract.t
 	done
 	@grep -h '^abstract:' $(PART)/logs/abstract_*.log
 
-abstract-partition: $(PART)/views/smu_partition.lef
+abstract-partition: $(PART)/views_placed/smu_partition.lef
 
 # Prove the last netlist of the CI flow, scan flops stitched, against the RTL.
 equiv-partition: ci-flow
@@ -225,10 +226,10 @@ views-partition: $(PART)/views/routed.sha
 TOP_VIEWS := $(PART)/views
 TOP_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(TOP_VIEWS)/smu_partition_slow.lib
 
-$(TOP)/synth.sha: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/tools.mk $(TOP_VIEWS)/smu_partition.lef FORCE
+$(TOP)/synth.sha: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/tools.mk $(PART)/views/routed.sha FORCE
 	$(stamp)
 
-# The partitions are black boxes here, timed by their placed views.
+# The partitions are black boxes here, timed by their routed views.
 $(TOP)/synth/smu.v: $(TOP)/synth.sha
 	@echo "synth-top: synthesis of smu"
 	$(call synthesize,smu,$(TOP)/synth,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(TOP_RTL),constraints/smu/func.sdc)
@@ -241,7 +242,7 @@ $(TOP)/floorplan/floorplan.mk: $(TOP)/synth/smu.v flow/floorplan.py $(TOP_CONFIG
 
 floorplan-top: $(TOP)/floorplan/floorplan.mk
 
-$(TOP)/layout.sha: $(TOP)/synth/smu.v $(TOP)/floorplan/floorplan.mk $(TOP_CONFIG) $(TOP_VIEWS)/smu_partition.lef \
+$(TOP)/layout.sha: $(TOP)/synth/smu.v $(TOP)/floorplan/floorplan.mk $(TOP_CONFIG) $(PART)/views/routed.sha \
                    $(wildcard flow/smu/*.tcl) $(FLOW_FILES) $(wildcard constraints/smu/*.sdc) FORCE
 	$(stamp)
 
@@ -265,7 +266,11 @@ clean-top:
 
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
                  $(TOP_VIEWS)/smu_partition_fast.lib
-TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
+TOP_ECO_SLEW_MARGIN := 35
+TOP_ECO_CAP_MARGIN := 35
+TOP_ECO_HOLD_MARGIN := 0.03
+TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/smu/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
                    $(wildcard constraints/smu/*.sdc)
 
 $(TOP)/cts.sha: $(TOP)/place/smu.def $(TOP_ROUTE_FILES) FORCE
@@ -294,11 +299,27 @@ $(TOP)/route/smu.odb: $(TOP)/cts/smu.odb
 
 route-top: $(TOP)/route/smu.odb
 
+# Repair the last slew, load and timing misses on the routed database, as an ECO.
+$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl
+	@echo "eco-top: post-route repair of smu"
+	@mkdir -p $(dir $@)
+	SMU_DB=$< SMU_SPEF=$(TOP)/route/timing.spef SMU_ECO_DB=$@.new SMU_ECO_DIR=$(dir $@) \
+	SMU_SLOW_LIBS="$(TOP_SLOW_LIBS)" SMU_FAST_LIBS="$(TOP_FAST_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc \
+	SMU_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SMU_ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+	SMU_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
+	$(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
+	@grep -E '^eco:' $(dir $@)eco.log
+	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
+	mv $@.new $@
+
+eco-top: $(TOP)/eco/smu.odb
+
 # The merge takes the routed partition's GDS.
-$(TOP)/final/smu.def: $(TOP)/route/smu.odb $(PART)/final/smu_partition.def
+$(TOP)/final/smu.def: $(TOP)/eco/smu.odb $(PART)/final/smu_partition.def
 	@echo "gds-top: final layout and GDS of smu"
 	@mkdir -p $(dir $@)
-	cp $(TOP)/route/smu.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco/smu.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/route/smu.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-finish do-gds,final)
 	for kind in odb v spef sdc gds; do cp $(TOP_RESULTS)/6_final.$$kind $(dir $@)smu.$$kind || exit 1; done
@@ -425,3 +446,6 @@ scan-shift-bad: $(SCAN)/smu_partition.v $(SCAN)/smu_partition.plusargs
 	  $(SCAN)/bad/smu_partition.v,$$(cat $(SCAN)/smu_partition.plusargs))
 	grep -q 'chain 0 pass' $(SCAN)/bad/log.txt
 	grep -q 'chain 1 FAIL: the walking one reached scan_out\[1\] after 2309 shifts' $(SCAN)/bad/log.txt
+# ---------------------------------------------------------------- further checks and views
+
+include $(sort $(wildcard make/*.mk))

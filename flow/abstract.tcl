@@ -1,4 +1,4 @@
-# Partition views for the top
+# Abstract and timing views of a hardened level
 
 read_db $::env(SMU_DB)
 foreach lib $::env(SMU_LIBS) {
@@ -18,16 +18,20 @@ if {[info exists ::env(SMU_SPEF)]} {
 }
 
 # timing view of this corner
+set design [expr {[info exists ::env(SMU_DESIGN)] ? $::env(SMU_DESIGN) : "smu_partition"}]
 set corner $::env(SMU_CORNER)
-write_timing_model -library_name smu_partition_$corner $::env(SMU_VIEWS)/smu_partition_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(SMU_VIEWS)/${design}_$corner.lib
 puts "abstract: wrote the $corner timing view"
 
 # abstract once, with the supply straps as pins
 if {$corner eq "slow"} {
-  set lef $::env(SMU_VIEWS)/smu_partition.lef
+  set lef $::env(SMU_VIEWS)/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
+  puts "abstract: wrote the LEF"
+}
 
-  # TopMetal1 holds only the supply pins, so open it for the top's vias onto them.
+# A partition's TopMetal1 holds only the supply pins, so open it for the top's vias onto them.
+if {$corner eq "slow" && $design eq "smu_partition"} {
   set file [open $lef]
   set text [read $file]
   close $file
@@ -35,5 +39,5 @@ if {$corner eq "slow"} {
   set file [open $lef w]
   puts -nonewline $file $text
   close $file
-  puts "abstract: wrote the LEF"
+  puts "abstract: opened TopMetal1 over the supply pins"
 }

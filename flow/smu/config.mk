@@ -77,7 +77,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SMU_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(SMU_LEVEL_DIR)/post_cts.tcl
+export SMU_CLOCK_FOLLOWS = clk_axil clk_core
+export SMU_CLOCK_DELAY_CELL = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing

@@ -1,0 +1,153 @@
+# Post-route repair
+
+read_db $::env(SMU_DB)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(SMU_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SMU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Time the routed wires from the route stage's extraction. Extracting here
+# would drop the router's patches from the database.
+read_spef $::env(SMU_SPEF)
+foreach corner {slow fast} {
+  puts "eco: before, $corner setup wns [format %.3f [worst_slack -max -corner $corner]] ns, hold wns [format %.3f [worst_slack -min -corner $corner]] ns"
+}
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "eco: before, [regexp -all -line {VIOLATED} $limits] limit violations"
+
+# Note each cell's master and place, and hold the placed ones.
+set block [ord::get_db_block]
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Buffer every input port that meets logic directly, beside its pin.
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+set port_buffers 0
+set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match $family [$first getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $::env(SMU_ECO_PORT_BUFFER) -net [$net getName] \
+    -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
+# Repair slew, load and timing, so that only new and resized cells move.
+# Repair takes no single-strength buffer, because the routed detours round
+# the banks are longer than its estimates.
+set_dont_use $::env(SMU_ECO_DONT_USE)
+repair_design -slew_margin $::env(SMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMU_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(SMU_ECO_HOLD_MARGIN) -skip_buffer_removal
+
+# Repair the loads of the buffers that timing repair added.
+repair_design -slew_margin $::env(SMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMU_ECO_CAP_MARGIN)
+
+# Give each driver that still breaks a limit on its extracted wire the next
+# strength of its cell, since repair judges those wires by its own estimate.
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set upsized {}
+foreach line [split $limits "\n"] {
+  if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict exists $upsized [$inst getName]] || ![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+    continue
+  }
+  foreach stronger [list [expr {$strength * 2}] [expr {$strength + 1}]] {
+    if {[[ord::get_db] findMaster $stem$stronger] ne "NULL"} {
+      replace_cell [$inst getName] $stem$stronger
+      dict set upsized [$inst getName] $stem$stronger
+      break
+    }
+  }
+}
+puts "eco: [dict size $upsized] drivers upsized against their extracted loads"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute every net on a cell that is new, resized or moved.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# Route those nets, mend antennas and fill the rows again.
+set drc_report $::env(SMU_ECO_DIR)/eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $drc_report -verbose 1
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(SMU_ECO_DB)
