@@ -55,7 +55,11 @@ budget clk_pix input [get_ports pix_*]
 budget clk_axil input [get_ports s_axil_* -filter "direction == input"]
 budget clk_axil output [get_ports {s_axil_* irq} -filter "direction == output"]
 budget jtag_tck input [get_ports {jtag_tms jtag_tdi}]
-budget jtag_tck output [get_ports jtag_tdo]
+
+# TDO changes on the falling edge of TCK, so the tester has the quarter period
+# after it, as in functional use. Half the period would leave it no time.
+set_output_delay {*}$at(jtag_tck) -max [expr {0.25 * $shift_period}] [get_ports jtag_tdo]
+set_output_delay {*}$at(jtag_tck) -min 0 [get_ports jtag_tdo]
 
 # The resets are asserted asynchronously, so their pins keep a bound of one
 # core period and no hold check, as in functional use.
