@@ -365,12 +365,20 @@ FOUR_STATE := $(CHECKS)/four_state
 SCAN := $(CHECKS)/scan
 FOUR_STATE_TB := tests/four_state/smu_x_tb.sv
 TOP_ONLY_RTL := $(filter-out rtl/partition/%,$(TOP_RTL))
-PART_NETLIST := $(PART)/synth/smu_partition.v
-TOP_NETLIST := $(TOP)/synth/smu.v
+PART_NETLIST := $(PART)/final/smu_partition.v
+PART_DEF := $(PART)/final/smu_partition.def
+TOP_NETLIST := $(TOP)/final/smu.v
+TOP_DEF := $(TOP)/final/smu.def
 SCAN_SHIFTER := tests/scan/smu_scan_shifter.sv
 
 .PHONY: four-state four-state-rtl four-state-top four-state-partition four-state-gates four-state-bad \
         scan-shift scan-shift-partition scan-shift-top scan-shift-bad
+
+# The simulations take the routed levels as the layout targets left them and never
+# start those targets, so that a check cannot rebuild a level while it is laid out.
+define final_inputs
+	@for file in $(1); do test -f $$file || { echo "$(2): FAIL $$file is missing"; exit 1; }; done
+endef
 
 # Every control output must be known after reset, from the RTL down to both netlists.
 four-state: four-state-rtl four-state-top four-state-partition four-state-gates
@@ -380,72 +388,69 @@ four-state-rtl:
 	@echo "four-state: RTL"
 	@$(call simulate,$(FOUR_STATE)/rtl,smu_x_tb,$(TOP_RTL) $(FOUR_STATE_TB))
 
-four-state-top: $(TOP_NETLIST)
-	@echo "four-state: top netlist, partition RTL"
+four-state-top:
+	@echo "four-state: top final netlist, partition RTL"
+	$(call final_inputs,$(TOP_NETLIST),four-state)
 	@$(call simulate,$(FOUR_STATE)/top,smu_x_tb,$(PARTITION_RTL) $(TOP_NETLIST) $(FOUR_STATE_TB))
 
-four-state-partition: $(PART_NETLIST)
-	@echo "four-state: top RTL, partition netlist"
+four-state-partition:
+	@echo "four-state: top RTL, partition final netlist"
+	$(call final_inputs,$(PART_NETLIST),four-state)
 	@$(call simulate,$(FOUR_STATE)/partition,smu_x_tb,$(TOP_ONLY_RTL) $(PART_NETLIST) $(FOUR_STATE_TB))
 
-four-state-gates: $(TOP_NETLIST) $(PART_NETLIST)
-	@echo "four-state: top and partition netlists"
+four-state-gates:
+	@echo "four-state: top and partition final netlists"
+	$(call final_inputs,$(TOP_NETLIST) $(PART_NETLIST),four-state)
 	@$(call simulate,$(FOUR_STATE)/gates,smu_x_tb,$(PART_NETLIST) $(TOP_NETLIST) $(FOUR_STATE_TB))
 
 # An unknown kp_valid must show up on kp_ready in the netlists.
-four-state-bad: $(TOP_NETLIST) $(PART_NETLIST)
-	@echo "four-state-bad: both netlists with kp_valid unknown must fail"
+four-state-bad:
+	@echo "four-state-bad: both final netlists with kp_valid unknown must fail"
+	$(call final_inputs,$(TOP_NETLIST) $(PART_NETLIST),four-state-bad)
 	@! $(call simulate,$(FOUR_STATE)/bad,smu_x_tb,$(PART_NETLIST) $(TOP_NETLIST) $(FOUR_STATE_TB),+x_input=kp_valid)
 	grep -q 'kp_ready is X' $(FOUR_STATE)/bad/log.txt
 
-# netlists of the placed layouts, scan chains stitched
-$(SCAN)/smu_partition.v: $(PART)/place/smu_partition.def tests/scan/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	SMU_DB=$(PART_RESULTS)/3_place.odb SMU_NETLIST=$@ $(PNR_RUN) -log $(SCAN)/write_smu_partition.log \
-	  tests/scan/write_netlist.tcl > /dev/null
-
-$(SCAN)/smu.v: $(TOP)/place/smu.def tests/scan/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	SMU_DB=$(TOP_RESULTS)/3_place.odb SMU_NETLIST=$@ $(PNR_RUN) -log $(SCAN)/write_smu.log tests/scan/write_netlist.tcl > /dev/null
-
-# chain lengths traced in the placed DEFs
-$(SCAN)/smu_partition.plusargs: $(PART)/place/smu_partition.def tests/scan/chains.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) tests/scan/chains.py $< --chains 0:1 --plusargs $@
-
-$(SCAN)/smu.plusargs: $(TOP)/place/smu.def $(PART)/place/smu_partition.def tests/scan/chains.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) tests/scan/chains.py $< --chains 0:15 --block smu_partition=$(PART)/place/smu_partition.def:2 --plusargs $@
+# Chain lengths are traced in the final DEFs at every run, into the run's folder.
+trace_partition_chains = mkdir -p $(1) && $(PYTHON) tests/scan/chains.py $(PART_DEF) --chains 0:1 --plusargs $(1)/chains.plusargs
 
 # Shift through every chain of both levels at the ports.
 scan-shift: scan-shift-partition scan-shift-top
 	@echo "scan-shift: all chains passed"
 
-scan-shift-partition: $(SCAN)/smu_partition.v $(SCAN)/smu_partition.plusargs
-	@echo "scan-shift: smu_partition, chains 0 and 1"
+scan-shift-partition:
+	@echo "scan-shift: smu_partition final netlist, chains 0 and 1"
+	$(call final_inputs,$(PART_NETLIST) $(PART_DEF),scan-shift)
+	$(call trace_partition_chains,$(SCAN)/partition)
 	@$(call simulate,$(SCAN)/partition,smu_partition_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_partition_scan_tb.sv \
-	  $(SCAN)/smu_partition.v,$$(cat $(SCAN)/smu_partition.plusargs))
+	  $(PART_NETLIST),$$(cat $(SCAN)/partition/chains.plusargs))
 
 # The partitions' chains are read at their own pins first, so that a fault in the top's wiring
 # is told apart from one inside a partition.
-scan-shift-top: $(SCAN)/smu.v $(SCAN)/smu_partition.v $(SCAN)/smu.plusargs
-	@echo "scan-shift: smu, chains 0 to 7 at the partitions' pins, 8 to 15 at the ports"
+scan-shift-top:
+	@echo "scan-shift: smu final netlist, chains 0 to 7 at the partitions' pins, 8 to 15 at the ports"
+	$(call final_inputs,$(TOP_NETLIST) $(TOP_DEF) $(PART_NETLIST) $(PART_DEF),scan-shift)
+	@mkdir -p $(SCAN)/top
+	$(PYTHON) tests/scan/chains.py $(TOP_DEF) --chains 0:15 --block smu_partition=$(PART_DEF):2 \
+	  --plusargs $(SCAN)/top/chains.plusargs
 	@$(call simulate,$(SCAN)/top_pins,smu_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_scan_tb.sv \
-	  $(SCAN)/smu_partition.v $(SCAN)/smu.v,$$(cat $(SCAN)/smu.plusargs) +scan_at_partition_pins)
-	@echo "scan-shift: smu, chains 0 to 15 at the ports"
+	  $(PART_NETLIST) $(TOP_NETLIST),$$(cat $(SCAN)/top/chains.plusargs) +scan_at_partition_pins)
+	@echo "scan-shift: smu final netlist, chains 0 to 15 at the ports"
 	@$(call simulate,$(SCAN)/top,smu_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_scan_tb.sv \
-	  $(SCAN)/smu_partition.v $(SCAN)/smu.v,$$(cat $(SCAN)/smu.plusargs))
+	  $(PART_NETLIST) $(TOP_NETLIST),$$(cat $(SCAN)/top/chains.plusargs))
 
-# A partition netlist that bypasses one flop of chain 1 must fail on that chain alone.
-scan-shift-bad: $(SCAN)/smu_partition.v $(SCAN)/smu_partition.plusargs
-	@echo "scan-shift-bad: smu_partition with one link of chain 1 broken must fail"
-	@mkdir -p $(SCAN)/bad
-	$(PYTHON) tests/scan/break_link.py $(SCAN)/smu_partition.v $(PART)/place/smu_partition.def --chain 1 \
-	  -o $(SCAN)/bad/smu_partition.v
+# A partition netlist that bypasses one flop of chain 1 must fail on that chain alone,
+# with the walking one arriving one shift early.
+scan-shift-bad:
+	@echo "scan-shift-bad: smu_partition final netlist with one link of chain 1 broken must fail"
+	$(call final_inputs,$(PART_NETLIST) $(PART_DEF),scan-shift-bad)
+	$(call trace_partition_chains,$(SCAN)/bad)
+	$(PYTHON) tests/scan/break_link.py $(PART_NETLIST) $(PART_DEF) --chain 1 -o $(SCAN)/bad/smu_partition.v
 	@! $(call simulate,$(SCAN)/bad,smu_partition_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_partition_scan_tb.sv \
-	  $(SCAN)/bad/smu_partition.v,$$(cat $(SCAN)/smu_partition.plusargs))
+	  $(SCAN)/bad/smu_partition.v,$$(cat $(SCAN)/bad/chains.plusargs))
 	grep -q 'chain 0 pass' $(SCAN)/bad/log.txt
-	grep -q 'chain 1 FAIL: the walking one reached scan_out\[1\] after 2309 shifts' $(SCAN)/bad/log.txt
+	length=$$(sed -n 's/^+scan_length_1=//p' $(SCAN)/bad/chains.plusargs) && test -n "$$length" && \
+	grep -q "chain 1 FAIL: the walking one reached scan_out\[1\] after $$((length - 1)) shifts" $(SCAN)/bad/log.txt
+
 # ---------------------------------------------------------------- further checks and views
 
 include $(sort $(wildcard make/*.mk))
