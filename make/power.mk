@@ -1,0 +1,100 @@
+# Power ratios and gated flops
+
+POWER := $(CHECKS)/power
+POWER_RUNS := workload partial idle
+POWER_TOPS := smu_tb smu_power_window
+POWER_WINDOW_TB := tests/power/smu_power_window.sv
+POWER_BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_NETLISTS := $(PART)/final/smu_partition.v $(TOP)/final/smu.v
+POWER_SPEFS := $(TOP)/final/smu.spef $(PART)/final/smu_partition.spef
+POWER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
+POWER_IDLE_LIMIT := 15
+POWER_PARTIAL_LIMIT := 40
+POWER_MIN_ANNOTATED := 90
+POWER_SIM_THREADS := 4
+GATED_FLOPS_LIMIT := 90
+
+.PHONY: power power-bad gated-flops gated-flops-bad
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run)/,window.txt activity.saif pins.saif))
+
+# Find where the window opens on the RTL, whose clocks and bench match the netlists' cycle for cycle.
+$(POWER)/%/window.txt: $(TOP_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB) tools/sim.mk
+	@echo "power: $* run on the RTL, to find its window"
+	@mkdir -p $(POWER)/$*/rtl && ln -sfn $(SMU_ROOT)/tests $(POWER)/$*/rtl/tests
+	@$(call simulate_activity,$(POWER)/$*/rtl,$(POWER_TOPS),$(TOP_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB),+test=$*)
+	sed -n 's/^power: window opens at \([0-9]*\) ps.*/\1/p' $(POWER)/$*/rtl/log.txt > $@
+	@test -s $@ || { echo "power: FAIL, the $* run on the RTL never opened its window"; rm -f $@; exit 1; }
+
+# Record the nets of the routed netlists over the window, and check that it is the same window.
+$(POWER)/%/activity.saif: SIM_THREADS = $(POWER_SIM_THREADS)
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt $(POWER_NETLISTS) $(POWER_BENCH) $(POWER_WINDOW_TB)
+	@echo "power: $* run on the routed netlists, activity from $$(cat $<) ps"
+	@mkdir -p $(POWER)/$*/gates && ln -sfn $(SMU_ROOT)/tests $(POWER)/$*/gates/tests
+	@$(call simulate_activity,$(POWER)/$*/gates,$(POWER_TOPS),$(POWER_NETLISTS) $(POWER_BENCH) $(POWER_WINDOW_TB),+test=$*,$$(cat $<),smu_tb.dut)
+	@grep -q "^power: window opens at $$(cat $<) ps" $(POWER)/$*/gates/log.txt || \
+	  { echo "power: FAIL, the $* run on the netlists opened its window at another time than on the RTL"; exit 1; }
+	@grep -q '^power: window closes' $(POWER)/$*/gates/log.txt || { echo "power: FAIL, the $* run ended early"; exit 1; }
+	mv $(POWER)/$*/gates/activity.saif $@
+
+# Give every pin its net's activity, since the simulator records nets.
+$(POWER)/%/pins.saif: $(POWER)/%/activity.saif scripts/saif_pins.py scripts/verilog_netlist.py
+	$(PYTHON) scripts/saif_pins.py $< $(addprefix --netlist ,$(POWER_NETLISTS)) --top smu --scope smu_tb/dut -o $@ \
+	  | tee $(POWER)/$*/pins.txt
+
+# Power of one run at the typical corner, read with both levels' parasitics.
+define power_of
+	SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu SMU_PARTITION=smu_partition \
+	SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP)/final/smu.spef \
+	SMU_PARTITION_SPEF=$(PART)/final/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
+	SMU_REPORT=$(basename $(3)).rpt SMU_RESULT=$(3) SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+	$(PNR_RUN) -log $(basename $(3)).log scripts/power.tcl > /dev/null
+endef
+
+$(POWER)/%/power.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power.tcl
+	@$(call power_of,$*,$<,$@) || { grep -E '^power: |ERROR' $(POWER)/$*/power.log; exit 1; }
+	@grep '^power: ' $(POWER)/$*/power.log
+
+POWER_WINDOW_TEXT := one band time (4 lines, 133.3 us) from the start of row 8 of frame 0, while band 1 is matched
+
+# Summarize the windows and the unknown activity, then add the figures and the verdicts.
+power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.txt) scripts/power_ratio.py
+	@echo "power: standard-cell power of the partial and idle runs against the workload"
+	@{ echo "window: $(POWER_WINDOW_TEXT)"; \
+	  for run in $(POWER_RUNS); do \
+	    sed -n "s/^power: window closes at [0-9]* ps, /$$run: window closes at /p" $(POWER)/$$run/gates/log.txt; \
+	    sed -n "s/^activity: \(.*unknown.*\)/$$run: \1/p" $(POWER)/$$run/pins.txt; \
+	  done; } > $(POWER)/summary.txt
+	$(PYTHON) scripts/power_ratio.py --full $(POWER)/workload/power.txt --partial $(POWER)/partial/power.txt \
+	  --idle $(POWER)/idle/power.txt --partial-limit $(POWER_PARTIAL_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
+	  --summary $(POWER)/summary.txt
+
+# The workload's figures in place of the idle run's must fail the ratio, and activity
+# that reaches the nets but no pin must fail the annotation check.
+power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/activity.saif
+	@echo "power-bad: the workload given as the idle run must fail"
+	@mkdir -p $(POWER)/bad
+	! $(PYTHON) scripts/power_ratio.py --full $(POWER)/workload/power.txt --partial $(POWER)/partial/power.txt \
+	  --idle $(POWER)/workload/power.txt --partial-limit $(POWER_PARTIAL_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
+	  | tee $(POWER)/bad/ratio.txt
+	grep -q '^power: idle/full 100.0% of standard-cell power, limit $(POWER_IDLE_LIMIT)%: FAIL' $(POWER)/bad/ratio.txt
+	@echo "power-bad: net activity not given to the pins must fail"
+	! $(call power_of,idle,$(POWER)/idle/activity.saif,$(POWER)/bad/power.txt)
+	grep '^power: ' $(POWER)/bad/power.log
+	grep -q '^power: FAIL, idle: .* of pins have simulated activity, below $(POWER_MIN_ANNOTATED)%' $(POWER)/bad/power.log
+
+# ---------------------------------------------------------------- gated flops
+
+GATED_FLOPS = $(PYTHON) scripts/gated_flops.py $(addprefix --liberty ,$(POWER_TYP_LIBS)) --limit $(GATED_FLOPS_LIMIT)
+
+gated-flops: $(POWER_NETLISTS) scripts/gated_flops.py scripts/verilog_netlist.py
+	@echo "gated-flops: routed netlists of smu and its four partitions"
+	@mkdir -p $(POWER)
+	$(GATED_FLOPS) $(addprefix --netlist ,$(POWER_NETLISTS)) --top smu --report $(POWER)/gated_flops.txt
+
+# A netlist with most flops on the bare clock must fail.
+gated-flops-bad:
+	@echo "gated-flops-bad: tests/cases/ungated_flops/smu_small.v must fail"
+	@mkdir -p $(POWER)/bad
+	! $(GATED_FLOPS) --netlist tests/cases/ungated_flops/smu_small.v --top smu_small | tee $(POWER)/bad/gated_flops.txt
+	grep -q '^gated-flops: FAIL, 20.0% of flops gated' $(POWER)/bad/gated_flops.txt
