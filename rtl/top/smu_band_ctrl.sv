@@ -93,12 +93,12 @@ module smu_band_ctrl
   logic [7:0]  order_band;
 
   // Slots
-  slot_state_t slot_state [2];
-  logic [7:0]  slot_band [2];
-  logic        slot_tag [2];
-  logic        slot_flush [2];
-  logic [8:0]  slot_lefts [2];
-  logic [8:0]  slot_rights [2];
+  slot_state_t [1:0]       slot_state;
+  logic [1:0][7:0]         slot_band;
+  logic [1:0]              slot_tag;
+  logic [1:0]              slot_flush;
+  logic [1:0][8:0]         slot_lefts;
+  logic [1:0][8:0]         slot_rights;
   logic        older;
 
   // Record decision
