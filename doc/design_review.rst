@@ -10,7 +10,8 @@ flop and clock-tree counts, clock insertion delays at both corners, and the
 layers of the power taps and straps. Each fault was then fixed in the
 specification. Rows R12 to R15 come from a second
 pass, worked the same way, over the band and frame rules of the fixed
-specification.
+specification. Row R16 comes from the power measured on the routed
+netlists.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
@@ -189,3 +190,17 @@ verification plan describes each of them.
        the copy serves the whole band, also across a reset of the register
        domain.
      - window_ratio, reset_axil_tap
+   * - R16
+     - On the routed netlists, standard-cell power at idle came to 44% and
+       at partial load to 50% of full load, and 83% of the flops sat behind
+       a clock gate. The matcher, the test unit and the counters, about 3,900
+       flops, ran on the ungated clock, and the top's own cells took 26.9 of
+       the 30.1 mW at idle.
+     - serious
+     - The top gates the matcher, the SAD control with the match output,
+       the counters and the test unit at their roots, each from registered
+       state. The keypoint input's pin stage and the band control's copy of
+       the frame status stay on the free clock, so that a new record or
+       frame event opens the gate before the edge that acts on it.
+     - power ratios and gated-flop count on the routed netlists, and every
+       testbench run

@@ -205,6 +205,7 @@ module smu
   smu_matcher u_matcher (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en,
     .test_hold,
     .kp_valid,
     .kp_ready,
@@ -602,6 +603,7 @@ module smu
   smu_counters u_counters (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en,
     .ev_kp_accepted,
     .ev_drop_range,
     .ev_drop_late,
@@ -649,6 +651,7 @@ module smu
   smu_test u_test (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en,
     .bist_request,
     .test_hold,
     .bist_start,

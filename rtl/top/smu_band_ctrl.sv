@@ -3,6 +3,7 @@ module smu_band_ctrl
   import smu_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    free_clk,
   input  logic                    rst_n,
   input  logic                    test_hold,
 
@@ -47,7 +48,8 @@ module smu_band_ctrl
   output logic                    ev_kp_accepted,
   output logic                    ev_drop_range,
   output logic                    ev_drop_late,
-  output logic                    ev_drop_full
+  output logic                    ev_drop_full,
+  output logic                    busy
 );
 
   typedef enum logic [2:0] {
@@ -141,9 +143,11 @@ module smu_band_ctrl
   logic        match_begin;
   logic        rows_ready;
   logic        pass_begin;
+  logic        credits_out;
 
-  // Register the frame status
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register the frame status on the free clock, because it moves with the
+  // pixel rows while no keypoint arrives.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_sync <= 1'b0;
       in_sync_last <= 1'b0;
@@ -517,6 +521,23 @@ module smu_band_ctrl
       end
     end
   end
+
+  // work for the matcher's clock
+  always_comb begin
+    credits_out = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (credits[p] != CREDITS_FULL) begin
+        credits_out = 1'b1;
+      end
+    end
+  end
+
+  // A band that waits in a slot for records, for the group control or for its
+  // rows changes nothing until it closes, starts matching or starts its pass.
+  assign busy = close_open || match_begin || any_matching || pass_begin
+             || (|loaded) || credits_out || (|credit_seen)
+             || ev_kp_accepted || ev_drop_range || ev_drop_late || ev_drop_full
+             || start_seen || frame_event;
 
   function automatic logic [KW_CREDITS-1:0] next_inflight(
     input logic [KW_CREDITS-1:0]  slots,

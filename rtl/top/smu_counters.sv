@@ -2,6 +2,7 @@
 module smu_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ev_kp_accepted,
   input  logic        ev_drop_range,
@@ -48,6 +49,9 @@ module smu_counters (
   localparam int CLEAR_OVERRUNS         = 7;
   localparam int CLEAR_FRAMES           = 8;
 
+  logic counter_clk;
+  logic work;
+  logic [2:0] status_next;
   logic clear_seen;
   logic clear_first;
   logic [8:0] clear_counter_now;
@@ -59,9 +63,21 @@ module smu_counters (
   logic [1:0] line_event;
   logic [1:0][15:0] line_counter;
 
+  // Run the branch on an event, a clear or a change of the read-only status
+  assign status_next = {test_hold, frame_in_sync, matching_busy | sad_busy};
+  assign work = (|counter_event) || (|line_event) || band_cycles_valid || frame_cut
+             || (|clear_counter) || (|clear_status) || clear_seen || (status_state != status_next);
+
+  smu_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(work),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
   // Take each clear on the first core cycle only, because the request stays up for
   // a whole clk_axil cycle, which is two core cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_seen <= 1'b0;
     end else begin
@@ -81,7 +97,7 @@ module smu_counters (
                           clear_counter_now[CLEAR_KP_DROPPED_RANGE], clear_counter_now[CLEAR_KP_ACCEPTED],
                           clear_counter_now[CLEAR_MATCHES]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
     end else begin
@@ -106,7 +122,7 @@ module smu_counters (
   // discarded lines, one 16-bit field a camera
   assign line_event = {ev_line_discarded_right, ev_line_discarded_left};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_counter <= '0;
     end else begin
@@ -123,7 +139,7 @@ module smu_counters (
   assign count_lines_discarded = {line_counter[1], line_counter[0]};
 
   // band matching time
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       band_cycles_last <= 16'd0;
     end else if (band_cycles_valid) begin
@@ -131,7 +147,7 @@ module smu_counters (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       band_cycles_max <= 16'd0;
     end else if (clear_counter_now[CLEAR_BAND_CYCLES_MAX]) begin
@@ -146,7 +162,7 @@ module smu_counters (
   assign status_set[1] = ev_drop_range | ev_drop_late | ev_drop_full;
   assign status_set[2] = frame_cut;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_sticky <= 3'd0;
     end else begin
@@ -155,11 +171,11 @@ module smu_counters (
   end
 
   // read-only status
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_state <= 3'd0;
     end else begin
-      status_state <= {test_hold, frame_in_sync, matching_busy | sad_busy};
+      status_state <= status_next;
     end
   end
 

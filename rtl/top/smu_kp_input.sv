@@ -1,6 +1,7 @@
 // Keypoint input
 module smu_kp_input (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         test_hold,
   input  logic         kp_valid,
@@ -8,7 +9,8 @@ module smu_kp_input (
   input  logic [277:0] kp_data,
   output logic         record_valid,
   output logic [277:0] record_data,
-  input  logic         record_take
+  input  logic         record_take,
+  output logic         busy
 );
 
   logic         offered;
@@ -28,8 +30,9 @@ module smu_kp_input (
 
   // Capture the pins with nothing in front of the flops, because the
   // record arrives 5.6 ns into the cycle. The register holds while
-  // kp_ready is low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // kp_ready is low. The pin stage runs on the free clock, since a record
+  // can arrive in any cycle in which kp_ready is high.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       offered <= 1'b0;
       ready_last <= 1'b0;
@@ -39,7 +42,7 @@ module smu_kp_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (kp_ready) begin
       capture <= kp_data;
     end
@@ -78,12 +81,15 @@ module smu_kp_input (
 
   // Lower ready while both entries could be full, counting a record
   // that may still arrive in this cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       kp_ready <= 1'b0;
     end else begin
       kp_ready <= !test_hold && !(skid_valid_next && (kp_ready || capture_kept));
     end
   end
+
+  // work for the matcher's clock
+  assign busy = record_valid | capture_held;
 
 endmodule

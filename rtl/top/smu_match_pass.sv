@@ -32,7 +32,8 @@ module smu_match_pass
   output logic [7:0]       cand_band,
   output logic             cand_frame_tag,
   output logic             cand_flush,
-  output logic             cand_last
+  output logic             cand_last,
+  output logic             busy
 );
 
   localparam int DEPTH = 4;
@@ -253,6 +254,9 @@ module smu_match_pass
       queue_d1[queue_answer] <= answer[21:13];
     end
   end
+
+  // work for the matcher's clock
+  assign busy = start || active || release_slot;
 
   // Hand the candidates over
   always_ff @(posedge clk or negedge rst_n) begin

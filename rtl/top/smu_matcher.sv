@@ -4,6 +4,7 @@ module smu_matcher
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic                                   test_hold,
 
   input  logic                                   kp_valid,
@@ -94,6 +95,13 @@ module smu_matcher
   output logic                                   matching_busy
 );
 
+  logic         match_clk;
+  logic         work;
+  logic         record_busy;
+  logic         band_busy;
+  logic         merge_busy;
+  logic         pass_busy;
+
   logic         record_valid;
   logic [277:0] record_data;
   logic         record_take;
@@ -126,8 +134,22 @@ module smu_matcher
   logic         unused_inputs;
   assign unused_inputs = ^{kp_data[287:278], prev_frame_height};
 
+  // Run the branch while a record waits, a unit has work or the test hold
+  // is up. A new record and a frame event are seen first by the flops that
+  // stay on the free clock, so that the gate is open at the edge that acts
+  // on them.
+  assign work = record_busy || band_busy || matching_busy || merge_busy || pass_busy || test_hold;
+
+  smu_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(work),
+    .test_enable(scan_en),
+    .gated_clk(match_clk)
+  );
+
   smu_kp_input u_kp_input (
-    .clk          (clk),
+    .clk          (match_clk),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .test_hold    (test_hold),
     .kp_valid     (kp_valid),
@@ -135,11 +157,13 @@ module smu_matcher
     .kp_data      (kp_data[277:0]),
     .record_valid (record_valid),
     .record_data  (record_data),
-    .record_take  (record_take)
+    .record_take  (record_take),
+    .busy         (record_busy)
   );
 
   smu_band_ctrl u_band_ctrl (
-    .clk              (clk),
+    .clk              (match_clk),
+    .free_clk         (clk),
     .rst_n            (rst_n),
     .test_hold        (test_hold),
     .record_valid     (record_valid),
@@ -178,11 +202,12 @@ module smu_matcher
     .ev_kp_accepted   (ev_kp_accepted),
     .ev_drop_range    (ev_drop_range),
     .ev_drop_late     (ev_drop_late),
-    .ev_drop_full     (ev_drop_full)
+    .ev_drop_full     (ev_drop_full),
+    .busy             (band_busy)
   );
 
   smu_group_ctrl u_group_ctrl (
-    .clk               (clk),
+    .clk               (match_clk),
     .rst_n             (rst_n),
     .test_hold         (test_hold),
     .match_start       (match_start),
@@ -229,7 +254,7 @@ module smu_matcher
   );
 
   smu_merge u_merge (
-    .clk          (clk),
+    .clk          (match_clk),
     .rst_n        (rst_n),
     .test_hold    (test_hold),
     .res_valid    (res_valid),
@@ -243,11 +268,12 @@ module smu_matcher
     .ent_wr_slot  (ent_wr_slot),
     .ent_wr_entry (ent_wr_entry),
     .ent_wr_data  (ent_wr_data),
-    .idle         (merge_idle)
+    .idle         (merge_idle),
+    .busy         (merge_busy)
   );
 
   smu_match_pass u_match_pass (
-    .clk               (clk),
+    .clk               (match_clk),
     .rst_n             (rst_n),
     .test_hold         (test_hold),
     .start             (pass_start),
@@ -274,7 +300,8 @@ module smu_matcher
     .cand_band         (cand_band),
     .cand_frame_tag    (cand_frame_tag),
     .cand_flush        (cand_flush),
-    .cand_last         (cand_last)
+    .cand_last         (cand_last),
+    .busy              (pass_busy)
   );
 
 endmodule

@@ -19,7 +19,8 @@ module smu_merge
   output logic [3:0]                              ent_wr_slot,
   output logic [3:0][5:0]                         ent_wr_entry,
   output logic [3:0][31:0]                        ent_wr_data,
-  output logic                                    idle
+  output logic                                    idle,
+  output logic                                    busy
 );
 
   // Captured reports
@@ -207,5 +208,8 @@ module smu_merge
 
   // Report idle once res_busy covers the last write
   assign idle = !start && !active && !pair_valid && !merged_valid && (quiet >= 3'd4);
+
+  // work for the matcher's clock
+  assign busy = start || active || pair_valid || merged_valid || (quiet != 3'd7);
 
 endmodule

@@ -92,6 +92,8 @@ module smu_pixel_path (
   logic [4:0]       fit_offset;
   logic             sad_control_busy;
   logic             output_busy;
+  logic             refine_clk;
+  logic             refine_work;
 
   smu_pixel_in u_pixel_in (
     .clk_core(clk_core),
@@ -154,8 +156,20 @@ module smu_pixel_path (
     .strip_rdata(strip_rdata)
   );
 
-  smu_sad u_sad (
+  // Run the SAD control and the match output while a candidate is offered,
+  // either has work, a sent record is still to be counted or the test hold
+  // is up.
+  assign refine_work = cand_valid | sad_control_busy | output_busy | ev_match_sent | test_hold;
+
+  smu_clock_gate u_refine_gate (
     .clk(clk_core),
+    .enable(refine_work),
+    .test_enable(scan_en),
+    .gated_clk(refine_clk)
+  );
+
+  smu_sad u_sad (
+    .clk(refine_clk),
     .rst_n(rst_core_n),
     .test_hold(test_hold),
     .frame_tag(frame_tag),
@@ -270,7 +284,7 @@ module smu_pixel_path (
   );
 
   smu_match_out u_match_out (
-    .clk(clk_core),
+    .clk(refine_clk),
     .rst_n(rst_core_n),
     .test_hold(test_hold),
     .alloc_valid(alloc_valid),

@@ -4,6 +4,7 @@ module smu_test
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  bist_request,
   output logic                  test_hold,
@@ -46,6 +47,9 @@ module smu_test
   } test_state_t;
 
   test_state_t state;
+  logic test_clk;
+  logic work;
+  logic [1:0] engine_trail;
   logic [3:0] wait_count;
   logic request;
   logic engine_start;
@@ -66,8 +70,28 @@ module smu_test
     .q(request)
   );
 
+  // Run the branch while a request is seen, the sequence is out of IDLE or
+  // an engine still steps. An engine cut off by a withdrawal runs to its
+  // end, and its last compare sets done two cycles after its last access.
+  assign work = request || (state != IDLE) || (|engine_men) || (|engine_trail);
+
+  smu_clock_gate u_root_gate (
+    .clk,
+    .enable(work),
+    .test_enable(scan_en),
+    .gated_clk(test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_trail <= 2'd0;
+    end else begin
+      engine_trail <= {engine_trail[0], |engine_men};
+    end
+  end
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 4'd0;
@@ -165,7 +189,7 @@ module smu_test
       .ADDR_BITS(9),
       .DATA_BITS(64)
     ) u_march (
-      .clk,
+      .clk(test_clk),
       .rst_n,
       .start(engine_start),
       .done(engine_done[bank]),
@@ -188,7 +212,7 @@ module smu_test
   // TCK cycles to select BIST_STATUS again and its copy of status_valid falls first.
   assign all_done = &macro_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_done <= '0;
       macro_fail <= '0;
