@@ -212,6 +212,15 @@ module smu_tb;
   // The test hold must keep every record out.
   always @(posedge clk_core) if (hold_expected && kp_ready) fail("kp_ready high in the test hold");
 
+  // core cycle in which kp_ready was last seen to fall
+  int hold_cycle = -1;
+  logic ready_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (ready_before && !kp_ready) hold_cycle = core_cycle;
+    ready_before <= kp_ready;
+  end
+
   // ---------------------------------------------------------------------------------------------
   // case files and expected bands
 
@@ -606,6 +615,7 @@ module smu_tb;
     start_frames(params[P_FRAMES]);
     send_in_background(0, record_total - 1, 0);
     if (case_name == "drops") inject_late_records(extra_late);
+    watch_band_times();
 
     settle();
     check_counters(params[P_ACCEPTED], params[P_DROPPED_RANGE], params[P_DROPPED_LATE] + extra_late,
@@ -682,6 +692,36 @@ module smu_tb;
     check_interrupt(STATUS_RESYNC, "RESYNC");
   endtask
 
+  // Read IRQ_ENABLE in full beside each new band time until the last band has sent its
+  // output, so that no bit of BAND_CYCLES_LAST shows in its neighbour's read. The last
+  // band's output can end before its time is read.
+  task automatic watch_band_times();
+    logic [31:0] band_time;
+    logic [31:0] last_time;
+    logic [15:0] ones_seen;
+    int cycles;
+    int times;
+    last_time = '0;
+    ones_seen = '0;
+    times = 0;
+    while (u_checker.pending.size() != 0) begin
+      read_register(REG_BAND_CYCLES_LAST, band_time);
+      if (band_time != last_time) begin
+        cycles = int'(band_time[15:0]);
+        if (band_time[31:16] != 0) fail($sformatf("BAND_CYCLES_LAST reads %h", band_time));
+        u_axil.check(REG_IRQ_ENABLE, 32'd0, $sformatf("IRQ_ENABLE beside BAND_CYCLES_LAST %0d", cycles));
+        progress($sformatf("IRQ_ENABLE read beside BAND_CYCLES_LAST %0d", cycles));
+        ones_seen |= band_time[15:0];
+        last_time = band_time;
+        times++;
+      end
+      repeat (256) @(posedge clk_core);
+    end
+    if (times < group_first.size() - 1)
+      fail($sformatf("%0d band times seen for %0d bands", times, group_first.size()));
+    progress($sformatf("IRQ_ENABLE read beside %0d band times, bits %h of them seen high", times, ones_seen));
+  endtask
+
   // Offer a record more than two bands ahead of the pixel rows, and one below their band.
   task automatic inject_late_records(output int injected);
     bit taken;
@@ -700,7 +740,8 @@ module smu_tb;
     progress("records for band 4 in row 2 and for band 0 in row 4 offered");
   endtask
 
-  // One_right, then border_sad in the next frame with its own pixels.
+  // One_right, then border_sad in the next frame with its own pixels, on lines that run
+  // three pixels past column 1279.
   task automatic test_one_right();
     case_name = "one_right";
     load_case(case_name);
@@ -710,8 +751,10 @@ module smu_tb;
     configure_case();
     expect_groups(0, 0, group_first.size() - 1);
     u_sink.stall_percent = 20;
+    u_pixels.extra_pixels = 3;
     start_frames(2);
     send_in_background(0, record_total - 1, 0);
+    watch_band_times();
     settle();
     wait_frames_ended(1);
     check_case_counters(1);
@@ -854,6 +897,8 @@ module smu_tb;
     // interrupt enables with nothing pending, and a write of ones to STATUS
     u_axil.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     u_axil.check(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE", 32'h7);
+    u_axil.write(REG_IRQ_ENABLE, 32'h0, 4'b1110);
+    u_axil.check(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after a write without its low strobe");
     u_axil.write(REG_STATUS, 32'hFFFF_FFFF);
     u_axil.check(REG_STATUS, 32'd0, "STATUS after writing ones");
     if (irq !== 1'b0) fail("irq high with no STATUS bit set");
@@ -1286,6 +1331,19 @@ module smu_tb;
     u_jtag.scan_dr(9, 64'h0A5, shifted);
     if (shifted[8:0] != 9'h14A) fail($sformatf("instruction 0101 shifted %h out of 0A5", shifted[8:0]));
 
+    // Capture-DR straight to Exit1-DR keeps the captured bit for a shift through Exit2-DR
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+    u_jtag.shift(5, 64'h13, shifted);
+    if (shifted[4:0] != 5'h06)
+      fail($sformatf("BYPASS from Capture-DR through Exit1-DR shifted %h out of 13", shifted[4:0]));
+    u_jtag.step(1'b1, 1'b0, unused);
+    u_jtag.step(1'b0, 1'b0, unused);
+
     // Select-IR to Test-Logic-Reset selects IDCODE again
     u_jtag.step(1'b1, 1'b0, unused);
     u_jtag.step(1'b1, 1'b0, unused);
@@ -1293,8 +1351,16 @@ module smu_tb;
     u_jtag.step(1'b0, 1'b0, unused);
     u_jtag.scan_dr(32, 64'd0, shifted);
     if (shifted[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h after Select-IR to Test-Logic-Reset", shifted[31:0]));
-    progress("TAP checked along the Update, Pause and Exit2 arcs");
+    progress("TAP checked along the Update, Capture, Pause and Exit2 arcs");
   endtask
+
+  // Cut a BIST run this many core cycles after kp_ready falls for its hold. The port A
+  // engine of each entry SRAM has then made its last reads of ones. It steps about five
+  // cycles more with the macro cut off before the partition's clock gate stops it, and
+  // five more when the next request wakes it, which brings it into the closing reads of
+  // zeros with ones still on the port. These must not count against the new run. The
+  // window is 2,300 to 2,308 cycles.
+  localparam int CUT_CYCLES = 2304;
 
   // BIST through the TAP in mid-band, then traffic again at the next frame.
   task automatic test_bist();
@@ -1352,22 +1418,30 @@ module smu_tb;
       run_bist(plan[s], request_cycle);
     end
 
+    // requests withdrawn in the partitions' quiet cycles and in their settle cycles
+    withdraw_bist(1);
+    withdraw_bist(2);
+
     // a TAP reset ends a run and the hold
+    request_bist_hold();
+    repeat (16) @(posedge clk_core);
+    hold_expected = 1'b1;
+    repeat (1000) @(posedge clk_core);
+    check_status(1 << STATUS_TEST_HOLD, 1 << STATUS_TEST_HOLD, "in a BIST run");
+    while (core_cycle < hold_cycle + CUT_CYCLES) @(posedge clk_core);
+    hold_expected = 1'b0;
+    reset_tap();
+    progress($sformatf("BIST run ended by jtag_trst_n %0d cycles into the hold", CUT_CYCLES));
+
+    // The engines restart where the cut left them, and the run must still pass.
     u_jtag.load_ir(IR_BIST_CTRL, captured);
     u_jtag.prepare_dr_bit(1'b1);
+    request_cycle = core_cycle;
     u_jtag.update_paused_dr();
     repeat (16) @(posedge clk_core);
     hold_expected = 1'b1;
-    repeat (2000) @(posedge clk_core);
-    check_status(1 << STATUS_TEST_HOLD, 1 << STATUS_TEST_HOLD, "in a BIST run");
-    hold_expected = 1'b0;
-    u_jtag.trst_n = 1'b0;
-    #100ns;
-    u_jtag.trst_n = 1'b1;
-    u_jtag.reset_by_tms();
-    repeat (16) @(posedge clk_core);
-    check_status(0, 1 << STATUS_TEST_HOLD | 1 << STATUS_IN_SYNC, "after a TAP reset in a BIST run");
-    progress("BIST run ended by jtag_trst_n");
+    progress("BIST requested again after the cut run");
+    run_bist("-", request_cycle);
 
     // the rest of the frame is discarded
     wait_frames_ended(1);
@@ -1386,6 +1460,41 @@ module smu_tb;
     settle();
     check_case_counters(1);
     check_status(1 << STATUS_IN_SYNC, 32'h0707, "after the next frame");
+  endtask
+
+  // Request the BIST and wait for kp_ready to fall as the hold begins.
+  task automatic request_bist_hold();
+    logic [3:0] captured;
+    int waited;
+    u_jtag.load_ir(IR_BIST_CTRL, captured);
+    u_jtag.prepare_dr_bit(1'b1);
+    hold_cycle = -1;
+    u_jtag.update_paused_dr();
+    waited = 0;
+    while (hold_cycle < 0 && waited < 64) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (hold_cycle < 0) fail("kp_ready did not fall for the test hold");
+  endtask
+
+  // Pulse jtag_trst_n 1 ns after a core edge, and check that the hold has ended.
+  task automatic reset_tap();
+    #1ns;
+    u_jtag.trst_n = 1'b0;
+    #100ns;
+    u_jtag.trst_n = 1'b1;
+    u_jtag.reset_by_tms();
+    repeat (16) @(posedge clk_core);
+    check_status(0, 1 << STATUS_TEST_HOLD | 1 << STATUS_IN_SYNC, "after a TAP reset in a BIST request");
+  endtask
+
+  // Withdraw a request by a TAP reset the given number of core cycles into its hold.
+  task automatic withdraw_bist(int cycles);
+    request_bist_hold();
+    while (core_cycle < hold_cycle + cycles) @(posedge clk_core);
+    reset_tap();
+    progress($sformatf("BIST request withdrawn %0d cycles into the hold", cycles));
   endtask
 
   // Poll BIST_STATUS until the run ends, check it, and withdraw the request.
