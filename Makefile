@@ -35,7 +35,7 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
         cts-partition route-partition gds-partition views-partition cts-top route-top eco-top gds-top \
@@ -64,8 +64,8 @@ test:
 # The sign-off's function checks of one level, each in its own folder.
 SIGNOFF_JOBS ?= 8
 signoff-function-%:
-	@echo "signoff: lock, design, bench and mutants of $*"
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
+	@echo "signoff: lock, design, bench, mutants and coverage of $*"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Everything that runs on each landing.
 ci: test signoff-function-smu_partition signoff-function-smu ci-flow equiv-partition \
@@ -266,9 +266,14 @@ clean-top:
 
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
                  $(TOP_VIEWS)/smu_partition_fast.lib
+# The sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88.
+SPEF_SLOW_FACTOR := 1.12
+SPEF_FAST_FACTOR := 0.88
 TOP_ECO_SLEW_MARGIN := 35
 TOP_ECO_CAP_MARGIN := 35
 TOP_ECO_HOLD_MARGIN := 0.03
+TOP_ECO_SETUP_MARGIN := 0.5
+TOP_ECO_CLOCK_SLEW := 0.11
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/smu/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
                    $(wildcard constraints/smu/*.sdc)
@@ -300,14 +305,17 @@ $(TOP)/route/smu.odb: $(TOP)/cts/smu.odb
 route-top: $(TOP)/route/smu.odb
 
 # Repair the last slew, load and timing misses on the routed database, as an ECO.
-$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl
+$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/scale_spef.py
 	@echo "eco-top: post-route repair of smu"
 	@mkdir -p $(dir $@)
-	SMU_DB=$< SMU_SPEF=$(TOP)/route/timing.spef SMU_ECO_DB=$@.new SMU_ECO_DIR=$(dir $@) \
+	$(PYTHON) flow/scale_spef.py $(TOP)/route/timing.spef --factor $(SPEF_SLOW_FACTOR) -o $(dir $@)slow.spef
+	$(PYTHON) flow/scale_spef.py $(TOP)/route/timing.spef --factor $(SPEF_FAST_FACTOR) -o $(dir $@)fast.spef
+	SMU_DB=$< SMU_SPEF_SLOW=$(dir $@)slow.spef SMU_SPEF_FAST=$(dir $@)fast.spef SMU_ECO_DB=$@.new SMU_ECO_DIR=$(dir $@) \
 	SMU_SLOW_LIBS="$(TOP_SLOW_LIBS)" SMU_FAST_LIBS="$(TOP_FAST_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc \
 	SMU_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SMU_ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	SMU_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
+	SMU_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SMU_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) SMU_ECO_CLOCK_BUFFER=sg13g2_buf_4 \
 	$(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco:' $(dir $@)eco.log
 	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)

@@ -12,9 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Time the routed wires from the route stage's extraction. Extracting here
-# would drop the router's patches from the database.
-read_spef $::env(SMU_SPEF)
+# Time the routed wires from the route stage's extraction, at the capacitance
+# that each corner is signed off with. Extracting here would drop the
+# router's patches from the database.
+read_spef -corner slow $::env(SMU_SPEF_SLOW)
+read_spef -corner fast $::env(SMU_SPEF_FAST)
 foreach corner {slow fast} {
   puts "eco: before, $corner setup wns [format %.3f [worst_slack -max -corner $corner]] ns, hold wns [format %.3f [worst_slack -min -corner $corner]] ns"
 }
@@ -33,8 +35,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffer every input port that meets logic directly, beside its pin.
+# Give each register clock pin that sees a slow edge a buffer of its own
+# beside it. Its leaf wire detours round a bank, which the tree builder does
+# not foresee.
 global_route -start_incremental
+set splits 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(SMU_ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+  set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell $::env(SMU_ECO_CLOCK_BUFFER) -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clock_split_$splits -net_name clock_split_$splits
+  incr splits
+}
+puts "eco: $splits register clock pins given a buffer of their own for slow edges"
+
+# Buffer every input port that meets logic directly, beside its pin.
 set units [$block getDbUnitsPerMicron]
 set port_buffers 0
 set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
@@ -57,9 +76,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
+  set name input_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
   insert_buffer -buffer_cell $::env(SMU_ECO_PORT_BUFFER) -net [$net getName] \
     -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
-    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+    -buffer_name $name -net_name $name
   incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered"
@@ -69,7 +89,7 @@ puts "eco: $port_buffers input ports buffered"
 # the banks are longer than its estimates.
 set_dont_use $::env(SMU_ECO_DONT_USE)
 repair_design -slew_margin $::env(SMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMU_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SMU_ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(SMU_ECO_HOLD_MARGIN) -skip_buffer_removal
 
 # Repair the loads of the buffers that timing repair added.
@@ -144,10 +164,39 @@ global_route -end_incremental
 # Route those nets, mend antennas and fill the rows again.
 set drc_report $::env(SMU_ECO_DIR)/eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-if {[repair_antennas]} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas
+
+# Route again the nets that a fresh check still finds at fault, since the
+# route's own count can miss a fault that its last pass made.
+set check_report $::env(SMU_ECO_DIR)/eco_check.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  detailed_route -check_only -output_drc $check_report
+  set file [open $check_report]
+  set names {}
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $file]] {
+    lappend names [string map {\\ {}} $name]
+  }
+  close $file
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "eco: check $round, [llength $nets] nets at fault"
+  if {![llength $nets]} {
+    break
+  }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(SMU_ECO_DB)

@@ -1,0 +1,69 @@
+# Hand-off views and the whole sign-off
+
+HANDOFF := $(BUILD)/handoff
+CORNER_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+CORNER_LIBS_typ := sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C
+CORNER_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+
+.PHONY: handoff handoff-partition handoff-top signoff signoff-partition signoff-top signoff-scripts
+
+# The partition's views are those that the top was built on.
+handoff-partition: $(PART)/views/routed.sha
+	@echo "handoff: smu_partition"
+	@mkdir -p $(HANDOFF)/smu_partition
+	cp $(PART)/final/smu_partition.gds $(PART)/final/smu_partition.v $(PART)/final/smu_partition.spef \
+	  $(PART)/views/smu_partition.lef $(PART)/views/smu_partition_slow.lib $(PART)/views/smu_partition_typ.lib \
+	  $(PART)/views/smu_partition_fast.lib $(HANDOFF)/smu_partition/
+	cp constraints/smu_partition/func.sdc constraints/smu_partition/shift.sdc $(HANDOFF)/smu_partition/
+
+# The top's views are timed through its partitions' views, one corner a session.
+$(TOP)/views/smu.lef: $(TOP)/final/smu.def flow/abstract.tcl
+	@echo "views-top: LEF and timing views of the routed smu"
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell constraints/smu/func.sdc > $(dir $@)views.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in slow) std=slow_1p08V_125C; sram=slow_1p08V_125C;; typ) std=typ_1p20V_25C; sram=typ_1p20V_25C;; \
+	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
+	  SMU_DB=$(TOP)/final/smu.odb SMU_SPEF=$(TOP)/final/smu.spef SMU_DESIGN=smu \
+	  SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc SMU_SDC_DIR=$(dir $@) \
+	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(TOP_VIEWS)/smu_partition_$$corner.lib" \
+	  $(PNR_RUN) -log $(TOP)/logs/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+	@grep -h '^abstract:' $(TOP)/logs/views_*.log
+
+views-top: $(TOP)/views/smu.lef
+
+handoff-top: $(TOP)/views/smu.lef
+	@echo "handoff: smu"
+	@mkdir -p $(HANDOFF)/smu
+	cp $(TOP)/final/smu.gds $(TOP)/final/smu.v $(TOP)/final/smu.spef $(TOP)/views/smu.lef \
+	  $(TOP)/views/smu_slow.lib $(TOP)/views/smu_typ.lib $(TOP)/views/smu_fast.lib $(HANDOFF)/smu/
+	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu/
+
+handoff: handoff-partition handoff-top
+	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in $(HANDOFF)"
+
+# The top's run reads the partition's run, so the partition goes first.
+signoff-partition: $(PART)/views/routed.sha
+	signoff run signoff/smu_partition.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/final/smu.def signoff-partition
+	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
+
+# the project's own checks on the final layouts
+SIGNOFF_SCRIPTS := flat-timing clock-tree power gated-flops scan-shift four-state bist-final bist-final-fault
+
+signoff-scripts: $(TOP)/final/smu.def
+	@failed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every script passed"
+
+# Rebuild both levels to GDS, ECO included, and judge them.
+signoff: handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
