@@ -7,10 +7,14 @@ patience = 3
 # clk_axil is clk_core divided by two in the SoC with aligned rising edges
 related_clocks = [["clk_core", "clk_axil"]]
 
+# another build folder can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/smu/synth/smu.v"
-def = "build/smu/final/smu.def"
-gds = "build/smu/final/smu.gds"
+synth = "$build/smu/synth/smu.v"
+def = "$build/smu/final/smu.def"
+gds = "$build/smu/final/smu.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +34,9 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "smu_partition"
-lef = "build/smu_partition/views/smu_partition.lef"
-gds = "build/smu_partition/final/smu_partition.gds"
-lib = { slow = "build/smu_partition/views/smu_partition_slow.lib", typical = "build/smu_partition/views/smu_partition_typ.lib", fast = "build/smu_partition/views/smu_partition_fast.lib" }
+lef = "$build/smu_partition/views/smu_partition.lef"
+gds = "$build/smu_partition/final/smu_partition.gds"
+lib = { slow = "$build/smu_partition/views/smu_partition_slow.lib", typical = "$build/smu_partition/views/smu_partition_typ.lib", fast = "$build/smu_partition/views/smu_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -98,3 +102,8 @@ reason = "each raw reset is asserted asynchronously and released through the res
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "TRST resets the TAP asynchronously, and the tester holds TMS high while it releases TRST (IEEE 1149.1), so the TAP stays in Test-Logic-Reset at the first TCK edges"
+
+# The SoC feeds each rail at its six TopMetal2 taps alone, three on each of the north and south edges.
+[power]
+sources.VDD = [["TopMetal2", 677.68, 2999.0], ["TopMetal2", 1997.68, 2999.0], ["TopMetal2", 3317.68, 2999.0], ["TopMetal2", 2637.68, 2.0], ["TopMetal2", 3157.68, 2.0], ["TopMetal2", 3677.68, 2.0]]
+sources.VSS = [["TopMetal2", 657.68, 2999.0], ["TopMetal2", 1977.68, 2999.0], ["TopMetal2", 3297.68, 2999.0], ["TopMetal2", 2657.68, 2.0], ["TopMetal2", 3177.68, 2.0], ["TopMetal2", 3697.68, 2.0]]
