@@ -162,17 +162,20 @@ clock runs at 25 MHz. ``test_mode`` holds the internal resets inactive and
 Hand-off views
 --------------
 
-The project's Makefile builds these from a clean checkout.
+``make handoff`` builds these from a clean checkout and copies them, for
+the top and for the partition, to ``build/handoff/smu`` and
+``build/handoff/smu_partition``.
 
 ============ ==================================================================
 view         content
 ============ ==================================================================
 GDS          the whole block, with the four partitions merged in
-LEF          the abstract: outline, pins and the TopMetal2 taps, with every
-             layer up to TopMetal2 blocked
-Liberty      the timing model at the slow and fast corners, with the clock
-             insertion delays
+LEF          the abstract: outline, pins and the TopMetal2 taps, with the
+             occupied layers blocked
+Liberty      the timing model at the slow, typical and fast corners, with the
+             clock insertion delays, each written in a session of its own
 netlist      the final netlist with the scan chains stitched
-SPEF         parasitics at the slow and fast corners
+SPEF         parasitics extracted at nominal RC; time the slow corner at 1.12
+             and the fast corner at 0.88 times its capacitance
 SDC          the constraints of the functional and the scan shift mode
 ============ ==================================================================

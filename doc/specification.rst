@@ -31,6 +31,13 @@ The partition is hardened once and placed four times in the same
 orientation. ``COMPARATORS`` in ``smu_pkg`` sets the comparators of each
 partition. It is never overridden at an instance.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen at commit fbdad8b. A later change to
+``rtl/`` needs a reason from a sign-off report, a design review or a failing
+test, and the commit that makes it names that reason.
+
 Clocks and resets
 -----------------
 
@@ -569,6 +576,19 @@ core height over the 2,332 um core width                     423
 height with the margins                                      about 470
 ============================================================ ===========
 
+At RTL freeze, synthesis gives the partition 14,826 cells, 4,620 of them
+registers. Their area with scan flops is 383,379 um², and the floorplan
+allows 21% more for the clock tree, repair and port buffers (463,889 um²).
+At 52% of the free area this gives the outline below. The routed layout
+fills 52.7% of its 886,332 um² of free area.
+
+============================================================ ===========
+item                                                         um
+============================================================ ===========
+core                                                         2,369.76 x 559.44
+outline                                                      2,380 x 569.52
+============================================================ ===========
+
 Each 1 um² of average cell area moves the partition's height by about 12 um
 and the top's by about 50 um. The east edge has 1,119 tracks of Metal3 and as
 many of Metal5 (pitch 0.42 um). The 612 pins at six comparators (660 at
@@ -627,6 +647,13 @@ block (4 x 804.48 = 3,218 um with halos), the corridor of 142 um and two
 20 um margins. Along the partitions it holds a partition (2,380 um), a 10 um
 halo, the spine of about 970 um and two margins. The outline rests on the
 estimated partition height and will follow it after synthesis.
+
+At RTL freeze the top synthesizes to 42,658 cells (874,800 um² with scan
+flops), against the 17,000 planned. The partition stack of four outlines of
+569.52 um with three channels, and a north band of 622.7 um, set the height.
+At 4:3 the outline is 4,002 x 3,001.32 um, with a spine of 1,582 um. The
+macros set this outline, so the top's cells fill only 21% of its free area,
+and the 52% utilization binds the partitions alone.
 
 ================================ ==============================================
 edge                             ports
@@ -704,18 +731,61 @@ partition's timing views give, so the top's tree balances the partitions'
 clock pins against its own registers with the gate included. At idle the
 partitions' clocks stop.
 
-The top gates the branches of its SAD slices and of its pixel path at their
-roots in the same way. No other gate sits near a root, because its delay
-would skew the branches below it against the rest of the tree. Below these,
-synthesis turns register enables into leaf gates, so that at least 90% of
-the flops sit behind a gate. Leaf gates alone would leave the tree above them
-toggling at idle, at about a third of full-load power.
+The top gates every branch that is idle without keypoints at its root in the
+same way, through ``smu_clock_gate``. Each enable is formed from registered
+state. Every command reaches a branch from a flop, either in the unit that
+sends it or in the branch's own pin stage on the free clock, so the gate is
+already open at the edge that acts on it.
+
+=============================== ======================== =============================================
+gate                            branch                   enabled while
+=============================== ======================== =============================================
+``u_matcher.u_root_gate``       keypoint skid register,  a record waits, a band is to close, to start
+                                band and group control,  matching or to start its pass, a band is
+                                merge, match pass        being matched, a keypoint write or credit is
+                                                         outstanding, a record or frame event is to
+                                                         be taken, the merge or the match pass has
+                                                         work, or the test hold is up
+``u_pixel_path.u_refine_gate``  SAD control and fit,     a candidate is offered, either unit has work,
+                                match output             a sent record is still to be counted, or the
+                                                         test hold is up
+``u_sad_slice_k.u_root_gate``   SAD slice k              a read is in flight through the slices
+``u_pixel_in.u_root_gate``      row and frame tracking   a pixel word waits or is popped, both cameras
+                                                         are through the frame, the pixel side's reset
+                                                         changes, or the test hold meets a frame in
+                                                         progress, and for one cycle after
+``u_counters.u_root_gate``      event counters, status   an event or a clear arrives, or the read-only
+                                                         status changes
+``u_test.u_root_gate``          test sequence, strip     a BIST request is seen, the sequence is out of
+                                MBIST engines            idle, or an engine steps, and for two cycles
+                                                         after its last access
+=============================== ======================== =============================================
+
+The registers that must sample every cycle stay on the free clock: the
+keypoint input's pin stage (``kp_valid``, ``kp_data`` and ``kp_ready``), the
+band control's copy of the frame status, the reset and request
+synchronizers, the read side of the pixel FIFOs, the registers on
+``clk_axil`` and the TAP.
+
+No other gate sits near a root, because its delay would skew the branches
+below it against the rest of the tree. Below these, synthesis turns register
+enables into leaf gates, so that at least 90% of the flops sit behind a gate.
+Leaf gates alone would leave the tree above them toggling at idle, at about a
+third of full-load power.
 
 ``clk_axil`` and ``clk_core`` arrive aligned at the ports, and the paths
 between them are timed as synchronous. The ``clk_axil`` tree is therefore
 built to the insertion delay of ``clk_core`` at the top's registers, at both
 corners. Otherwise a register write captured on ``clk_core`` misses hold by
 the difference between the two delays.
+
+The tree builder gives the 101 registers of ``clk_axil`` a shorter tree than
+the 7,700 sinks of ``clk_core``, so a chain of ``sg13g2_buf_4`` beside the
+``clk_axil`` port makes up the difference. The count is the one that leaves
+the smaller worst gap of the two corners' mean insertion delays. Both gaps,
+and the gap between the partitions' registers and the top's registers on
+``clk_core``, must stay within 0.2 ns, which the clock tree check measures
+on the routed layout.
 
 In scan shift every clock runs at 25 MHz, ``scan_en`` is the test enable of
 every clock gate and ``test_mode`` holds the reset synchronizers' outputs

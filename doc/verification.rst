@@ -52,10 +52,12 @@ arithmetic:
 
 The testbench drives both cameras in lockstep on ``clk_pix``. A line is 1,280
 valid pixels and then 20 idle cycles, and frames are separated by 8 idle line
-times. It sends the records in file order at up to one a cycle, each no
-earlier than the start of row 4 x min(B, H/4 - 1) of frame f on the pixel
-streams, where B is the record's band. Only in the frame_boundary run does
-it send records of band 0 during the blanking before their frame.
+times. In the window_ratio and one_right runs each line goes on for one or
+three pixels past column 1279, which the matcher must ignore. The testbench
+sends the records in file order at up to one a cycle, each no earlier than
+the start of row 4 x min(B, H/4 - 1) of frame f on the pixel streams, where
+B is the record's band. Only in the frame_boundary run does it send records
+of band 0 during the blanking before their frame.
 
 ================== ============================================================
 case               content
@@ -151,10 +153,20 @@ reset_axil_tap      none           ``rst_axil_n`` in mid-band (registers and
                                    first TCK edge after release.
 bist                none           A BIST request through the TAP in mid-band:
                                    the test hold, all 20 macros done without
-                                   a fail in ``BIST_STATUS``, then the end of
-                                   the hold and a clean frame after the next
-                                   start of frame.
+                                   a fail in ``BIST_STATUS``, then runs with a
+                                   read fault on port A of one entry SRAM and
+                                   on port B of all four, requests withdrawn
+                                   by ``jtag_trst_n`` one and two cycles into
+                                   the hold, a run cut 2,304 cycles into its
+                                   hold and a new request that restarts every
+                                   engine where the cut left it and must pass,
+                                   then the end of the hold and a clean frame
+                                   after the next start of frame.
 =================== ============== ============================================
+
+The workload, partial, drops and one_right runs also read ``IRQ_ENABLE`` in
+full beside each new value of ``BAND_CYCLES_LAST`` while their bands are
+matched, so that no bit of one register shows in the read of the other.
 
 Every case lowers the frame height to 24 or 36 rows, so that the twelve
 runs finish within 40 seconds together on the RTL. Gate-level
@@ -186,11 +198,24 @@ flat timing            Both levels' final netlists and parasitics linked
                        corners, so that paths across the partition boundary
                        and the ``clk_axil`` to ``clk_core`` paths are seen
                        in full.
+clock tree check       Mean clock arrival at the top's registers, inside
+                       the partitions and at ``clk_axil``'s registers, at
+                       both corners. The partitions' registers and
+                       ``clk_axil`` must stand within 0.2 ns of ``clk_core``
+                       at the top's registers.
+BIST on final netlists The BIST run through the TAP on both final netlists:
+                       all 20 macros pass, faults planted on both ports of
+                       the two-port macros give exactly the expected fail
+                       bits, and an unannounced stuck bit fails the bench.
 power ratios           Standard-cell power of the routed netlists with the
                        activity of the idle and partial runs, over that of
                        the workload run: at most 15% idle and 40% partial.
+                       The window is one band time from row 8 of frame 0,
+                       found on the RTL and checked on the netlists, and
+                       every cell pin must carry simulated activity.
 gated-flop count       At least 90% of the flops of both levels behind a
-                       clock gate.
+                       clock gate, each partition's flops counted four
+                       times.
 floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
@@ -232,6 +257,10 @@ How to run
    make ci
    make four-state four-state-bad
    make scan-shift scan-shift-bad
+   make bist-final bist-final-fault bist-final-bad
+   make flat-timing flat-timing-bad clock-tree clock-tree-bad
+   make power power-bad gated-flops gated-flops-bad
+   make signoff
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
 alone in the simulator with its ``+test=NAME``. The bench check of the
@@ -246,14 +275,18 @@ item                             state
 ================================ =============================================
 reference model, case generator  written, in CI
 cases in ``tests/cases``         generated, held to the generator in CI
-testbench ``smu_tb``             twelve runs, all pass on the RTL, in CI
-mutants                          partition passes; top open
+testbench ``smu_tb``             twelve runs, all pass on the RTL and the
+                                 netlists, in CI
+mutants                          both levels pass
+coverage                         both levels pass, in CI
 sign-off configuration           both levels written
-scan shift simulation            written, on the placed netlists
-four-state simulation            written, on RTL and synthesized netlists
+scan shift simulation            passes on the final netlists
+four-state simulation            passes on RTL and the final netlists
+BIST on final netlists           passes, with its fault and bad-input runs
 floorplan check                  written, in CI
-flat timing                      not yet written
-power ratios                     not yet written
-gated-flop count                 not yet written
-``make signoff``                 not yet written
+flat timing                      passes on the final netlists
+clock tree check                 passes on the final layout
+power ratios                     measured, both ratios missed (open)
+gated-flop count                 measured, missed (open)
+``make signoff``                 written
 ================================ =============================================

@@ -34,6 +34,11 @@ run   command                                  result                           
 06    ``--only mutants``, ``smu``              24 of 30 and 17 of 20 caught                   06_top_mutants
 07    whole run, ``smu_partition``             SIGNOFF PASS                                   07_partition_signoff
 05    ``make scan-shift-top``                  16 chains pass at the top's ports              05_top_congestion
+08    ``--only mutants``, ``smu``              26 of 30 and 17 of 20 caught, pass             08_top_mutants_coverage
+08    ``--only mutants``, ``smu_partition``    27 of 30 and 15 of 20 caught, pass             08_top_mutants_coverage
+08    ``--only coverage`` at both levels       top 97.9% and 97.5%, partition 97.5% and       08_top_mutants_coverage
+                                               97.6% of lines and branches
+08    ``--only bench`` at both levels          12 of 12 runs pass, worst band 9,595 cycles    08_top_mutants_coverage
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
