@@ -16,6 +16,8 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 04    smu_partition   GDS        +1.039    0.00      +0.057    1          0         1,355,458   04_partition_routed
 05    smu             GDS        -0.637    -3.33     +0.021    14         0         12,011,283  05_top_congestion
 07    smu_partition   sign-off   +1.039    0.00      +0.057    1          0         1,355,458   07_partition_signoff
+09    smu             GDS        -0.205    -0.44     not read  not read   1         12,011,283  09_top_first_signoff
+10    smu             GDS        +0.046    0.00      +0.063    35         0         12,011,283  10_top_signoff
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -39,6 +41,11 @@ run   command                                  result                           
 08    ``--only coverage`` at both levels       top 97.9% and 97.5%, partition 97.5% and       08_top_mutants_coverage
                                                97.6% of lines and branches
 08    ``--only bench`` at both levels          12 of 12 runs pass, worst band 9,595 cycles    08_top_mutants_coverage
+09    whole run, ``smu``, stopped in DRC       14 checks failed or open, answered in run 10   09_top_first_signoff
+10    whole run, ``smu_partition``, repeated   SIGNOFF PASS                                   10_top_signoff
+10    whole run, ``smu``                       OPEN so far (electrical, sdc), DRC running     10_top_signoff
+10    the project's scripts on the top         flat timing, scan, four-state, BIST and gated  10_top_signoff
+                                               flops pass; clock tree and idle power miss
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
