@@ -74,7 +74,10 @@ ir           PASS     0.74% on VDD and 0.75% on VSS, fed at the twelve taps alon
                       (limit 1.0%)
 lvs          PASS     11 of 11
 mutants      PASS     26 of 30 and 17 of 20
-drc          running  not finished when this record was written
+drc          running  main, front and well decks clean, extra decks 1, 2 and 5 done:
+                      5 M4.d markers (Metal4 area 0.061 um2 against 0.144) at
+                      x = 2,385.5 um, at partition pins, extra decks 0, 3 and 4
+                      still running at landing
 ============ ======== ===================================================================
 
 From the run's log:
@@ -92,6 +95,11 @@ From the run's log:
    PASS  ir           2 of 2 items passed, 2592 s
            note: static, with ideal supplies: VDD at the 6 points of power.sources; VSS at the 6 points of power.sources
    PASS  lvs          11 of 11 items passed, 3445 s
+
+The M4.d markers lie where the top's via stacks land on the partitions'
+east-edge pins. The router's own check, which the routing check runs, does
+not see them, and the partition's DRC is clean, so they come from the top's
+wiring onto the pins.
 
 Lock, design, size, structure, bench, equiv, crossings, coverage,
 parasitics, corners, placement, grid, antenna, exceptions, constrained,
