@@ -74,10 +74,9 @@ ir           PASS     0.74% on VDD and 0.75% on VSS, fed at the twelve taps alon
                       (limit 1.0%)
 lvs          PASS     11 of 11
 mutants      PASS     26 of 30 and 17 of 20
-drc          running  main, front and well decks clean, extra decks 1, 2 and 5 done:
-                      5 M4.d markers (Metal4 area 0.061 um2 against 0.144) at
-                      x = 2,385.5 um, at partition pins, extra decks 0, 3 and 4
-                      still running at landing
+drc          PASS     862 rules, no marker counted, 2 h 27 min in all
+levels       FAIL     the partition's passing run predates the RTL change of the top
+goals        PASS     12,793 matching cycles scaled to six comparators
 ============ ======== ===================================================================
 
 From the run's log:
@@ -96,10 +95,20 @@ From the run's log:
            note: static, with ideal supplies: VDD at the 6 points of power.sources; VSS at the 6 points of power.sources
    PASS  lvs          11 of 11 items passed, 3445 s
 
-The M4.d markers lie where the top's via stacks land on the partitions'
-east-edge pins. The router's own check, which the routing check runs, does
-not see them, and the partition's DRC is clean, so they come from the top's
-wiring onto the pins.
+The run ended ``SIGNOFF FAIL smu (not signed off): 27 passed; failed:
+levels; open: electrical, sdc`` and wrote its figures to
+``runs/signoff.csv`` (power 59.0 mW at the typical corner, each partition
+counted at its own run's 8.989 mW). The levels check compares the files that
+the partition's run read with today's. That run tests the partition where it
+stands, through the top's testbench, so it read the top's RTL too, which the
+root gates changed after it. The partition is run again for it.
+
+DRC's extra deck 5 marked five Metal4 pads of 0.061 um² (minimum 0.144 um²)
+at x = 2,385.5 um, on the east edge of the partition stack, where the top's
+vias land on partition pins. The check leaves the inside of the partitions to
+their own runs, and counted none of them. The partition's own DRC is clean,
+so whether the pads belong to the partition's pins or to the top's vias was
+not settled.
 
 Lock, design, size, structure, bench, equiv, crossings, coverage,
 parasitics, corners, placement, grid, antenna, exceptions, constrained,

@@ -43,8 +43,7 @@ run   command                                  result                           
 08    ``--only bench`` at both levels          12 of 12 runs pass, worst band 9,595 cycles    08_top_mutants_coverage
 09    whole run, ``smu``, stopped in DRC       14 checks failed or open, answered in run 10   09_top_first_signoff
 10    whole run, ``smu_partition``, repeated   SIGNOFF PASS                                   10_top_signoff
-10    whole run, ``smu``                       electrical, sdc open, 5 DRC markers, DRC's     10_top_signoff
-                                               extra decks 0, 3 and 4 still running
+10    whole run, ``smu``                       SIGNOFF FAIL: levels, electrical and sdc open  10_top_signoff
 10    the project's scripts on the top         flat timing, scan, four-state, BIST and gated  10_top_signoff
                                                flops pass; clock tree and idle power miss
 ===== ======================================== ============================================== ==================
