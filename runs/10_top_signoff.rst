@@ -101,7 +101,16 @@ levels; open: electrical, sdc`` and wrote its figures to
 counted at its own run's 8.989 mW). The levels check compares the files that
 the partition's run read with today's. That run tests the partition where it
 stands, through the top's testbench, so it read the top's RTL too, which the
-root gates changed after it. The partition is run again for it.
+root gates changed after it.
+
+The partition's whole run was then repeated on the frozen RTL and the
+testbench of run 08. It ended ``SIGNOFF PASS smu_partition: 28 passed`` in
+32 minutes, with setup +1.039 ns, hold +0.057 ns, mutants 27 of 30 and 15
+of 20, coverage 97.5% of lines and 97.6% of branches, and 8.97 mW on the
+new workload. ``signoff run signoff/smu.toml --only levels`` then passed
+(``PASS  levels  1 of 1 items passed``). The top's whole run was not
+repeated, because its DRC alone takes about two and a half hours, so the
+top's last whole verdict stays the FAIL above.
 
 DRC's extra deck 5 marked five Metal4 pads of 0.061 um² (minimum 0.144 um²)
 at x = 2,385.5 um, on the east edge of the partition stack, where the top's

@@ -44,6 +44,8 @@ run   command                                  result                           
 09    whole run, ``smu``, stopped in DRC       14 checks failed or open, answered in run 10   09_top_first_signoff
 10    whole run, ``smu_partition``, repeated   SIGNOFF PASS                                   10_top_signoff
 10    whole run, ``smu``                       SIGNOFF FAIL: levels, electrical and sdc open  10_top_signoff
+10    whole run, ``smu_partition``, frozen RTL SIGNOFF PASS                                   10_top_signoff
+10    ``--only levels``, ``smu``               pass                                           10_top_signoff
 10    the project's scripts on the top         flat timing, scan, four-state, BIST and gated  10_top_signoff
                                                flops pass; clock tree and idle power miss
 ===== ======================================== ============================================== ==================

@@ -24,7 +24,7 @@ smu_partition,excepted_endpoints,0
 smu_partition,exceptions,2
 smu_partition,hold_slack_ns,0.057453
 smu_partition,period_ns,8.547
-smu_partition,power_mw,8.9894
+smu_partition,power_mw,8.96961
 smu_partition,setup_slack_ns,1.0387
 smu_partition,synth_cells,14823
 smu_partition,timed_endpoints,23146
