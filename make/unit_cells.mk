@@ -1,0 +1,58 @@
+# Cells by unit of the top
+
+include tools/unit_cells.mk
+
+UNIT_CELLS ?= $(CHECKS)/unit_cells
+UNIT_CELLS_MAP := \
+  --unit "SAD slices=smu_sad_slice" \
+  --unit "SAD control=smu_sad" \
+  --unit "pixel input and FIFOs=smu_pixel_in" \
+  --unit "strip ring=smu_strip_ring" \
+  --unit "matcher=smu_matcher" \
+  --unit "band and group control=smu_band_ctrl,smu_group_ctrl" \
+  --unit "keypoint input=smu_kp_input" \
+  --unit "match output=smu_match_out" \
+  --unit "test unit=smu_test,smu_tap" \
+  --unit "registers=smu_regs" \
+  --unit "counters=smu_counters" \
+  --unit "reset synchronizers=smu_reset_sync" \
+  --unit "partitions=smu_partition"
+UNIT_CELLS_SUM = $(PYTHON) scripts/unit_cells.py --top smu $(UNIT_CELLS_MAP)
+
+.PHONY: unit-cells unit-cells-bad
+
+# Both runs read the partition's views where the layout targets left them and never start those targets.
+define unit_cells_inputs
+	@for file in $(TOP_VIEWS)/smu_partition_slow.lib $(TOP_VIEWS)/smu_partition.lef; do \
+	  test -f $$file || { echo "unit-cells: FAIL $$file is missing"; exit 1; }; done
+endef
+
+# Synthesize the top flat and again with every module built alone, then add up the units.
+$(UNIT_CELLS)/flat/cells.txt: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/tools.mk
+	$(unit_cells_inputs)
+	@echo "unit-cells: flat synthesis of smu"
+	$(call synthesize,smu,$(UNIT_CELLS)/flat,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(TOP_RTL),constraints/smu/func.sdc)
+
+$(UNIT_CELLS)/units/cells.txt: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/unit_cells.tcl tools/unit_cells.mk
+	$(unit_cells_inputs)
+	@echo "unit-cells: synthesis of smu with every module alone"
+	$(call synthesize_units,smu,$(UNIT_CELLS)/units,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(TOP_RTL),constraints/smu/func.sdc)
+
+unit-cells: $(UNIT_CELLS)/flat/cells.txt $(UNIT_CELLS)/units/cells.txt scripts/unit_cells.py
+	$(UNIT_CELLS_SUM) --units $(UNIT_CELLS)/units/cells.txt --flat $(UNIT_CELLS)/flat/cells.txt \
+	  --table $(UNIT_CELLS)/units.rst 2>&1 | tee $(UNIT_CELLS)/units.txt
+
+# A report with one cell line of the SAD control taken out, and a unit whose module
+# is not in the design, must each fail.
+unit-cells-bad: $(UNIT_CELLS)/flat/cells.txt $(UNIT_CELLS)/units/cells.txt scripts/unit_cells.py
+	@echo "unit-cells-bad: a report short of one cell line must fail"
+	@mkdir -p $(UNIT_CELLS)/bad
+	awk '/^=== / { block = $$2; dropped = 0 } block == "smu_sad" && !dropped && $$3 ~ /^sg13g2_/ { dropped = 1; next } 1' \
+	  $(UNIT_CELLS)/units/cells.txt > $(UNIT_CELLS)/bad/cells.txt
+	! $(UNIT_CELLS_SUM) --units $(UNIT_CELLS)/bad/cells.txt --flat $(UNIT_CELLS)/flat/cells.txt 2>&1 | tee $(UNIT_CELLS)/bad/short.txt
+	grep -q '^unit-cells: FAIL, smu_sad: its cell lines add up to' $(UNIT_CELLS)/bad/short.txt
+	@echo "unit-cells-bad: a unit of a module outside the design must fail"
+	! $(UNIT_CELLS_SUM) --unit "fit=smu_fit" --units $(UNIT_CELLS)/units/cells.txt --flat $(UNIT_CELLS)/flat/cells.txt \
+	  2>&1 | tee $(UNIT_CELLS)/bad/module.txt
+	grep -q '^unit-cells: FAIL, no module or cell smu_fit under smu' $(UNIT_CELLS)/bad/module.txt
+	@echo "unit-cells-bad: both bad inputs failed as they must"
