@@ -19,13 +19,51 @@ budgets.
 Levels
 ------
 
-=========== ================= ====================== ===============
-level       module            copies                 planned cells
-=========== ================= ====================== ===============
-top         ``smu``           1                      17,000
-partition   ``smu_partition`` 4 (``u_partition_0``   15,000 each
-                              to ``u_partition_3``)
-=========== ================= ====================== ===============
+====================== ====================================== ====================== ===============
+level or unit          module                                 copies                 planned cells
+====================== ====================================== ====================== ===============
+top                    ``smu``                                1                      42,658
+SAD slices             ``smu_sad_slice``                      4                      10,688
+band and group control ``smu_band_ctrl``, ``smu_group_ctrl``  1 each                 8,055
+pixel input and FIFOs  ``smu_pixel_in`` with two              1                      6,488
+                       ``smu_async_fifo``, two
+                       ``smu_pixel_pack`` and
+                       ``smu_pixel_track``
+matcher                ``smu_matcher`` with ``smu_merge``     1                      5,097
+                       and ``smu_match_pass``
+test unit              ``smu_test`` with eight                1 each                 4,399
+                       ``smu_mbist_march``, ``smu_tap``
+keypoint input         ``smu_kp_input``                       1                      2,511
+SAD control            ``smu_sad``                            1                      2,222
+counters               ``smu_counters``                       1                      1,539
+match output           ``smu_match_out``                      1                      1,317
+strip ring             ``smu_strip_ring`` with eight SRAMs    1                      726
+registers              ``smu_regs``                           1                      669
+top glue               ``smu``, ``smu_pixel_path``            1                      102
+reset synchronizers    ``smu_reset_sync``                     4                      16
+partition instances    ``smu_partition``                      4                      4
+units, each alone                                                                    43,833
+partition              ``smu_partition``                      4 (``u_partition_0``   15,000 each
+                                                              to ``u_partition_3``)
+====================== ====================================== ====================== ===============
+
+The top was first planned at 17,000 cells, before the pixel path and the
+matcher were written, and both outgrew that plan. The four SAD slices alone
+take 10,688 cells. The pixel path as a whole (pixel input, strip ring, SAD
+slices, SAD control and match output) takes about 21,400, and the matcher
+with its band control and keypoint input about 15,700. The top's plan is
+therefore its count at RTL freeze.
+
+The units are counted in one synthesis of the top in which every module is
+built alone at its own borders (run 12). A strip SRAM and a partition
+instance count as one cell each. The units add up to 43,833 cells, which is
+1,175 (2.8%) more than the top synthesized whole. The difference is
+optimization across the unit borders. Built alone, the units hold 1,331 more
+buffers and 317 more inverters, most of them driving output ports (512 of the
+buffers sit on the SRAM read data at the strip ring's outputs). The whole top
+holds 124 more clock gates, which gate the right pixel FIFO and packer and
+part of the register slave by enables from other modules, and 388 more logic
+gates. Both counts hold the same 9,060 registers.
 
 The partition is hardened once and placed four times in the same
 orientation. ``COMPARATORS`` in ``smu_pkg`` sets the comparators of each
@@ -649,11 +687,11 @@ halo, the spine of about 970 um and two margins. The outline rests on the
 estimated partition height and will follow it after synthesis.
 
 At RTL freeze the top synthesizes to 42,658 cells (874,800 um² with scan
-flops), against the 17,000 planned. The partition stack of four outlines of
-569.52 um with three channels, and a north band of 622.7 um, set the height.
-At 4:3 the outline is 4,002 x 3,001.32 um, with a spine of 1,582 um. The
-macros set this outline, so the top's cells fill only 21% of its free area,
-and the 52% utilization binds the partitions alone.
+flops), against the first plan of 17,000. The partition stack of four
+outlines of 569.52 um with three channels, and a north band of 622.7 um, set
+the height. At 4:3 the outline is 4,002 x 3,001.32 um, with a spine of
+1,582 um. The macros set this outline, so the top's cells fill only 21% of
+its free area, and the 52% utilization binds the partitions alone.
 
 ================================ ==============================================
 edge                             ports
