@@ -15,7 +15,7 @@ POWER_MIN_ANNOTATED := 90
 POWER_SIM_THREADS := 4
 GATED_FLOPS_LIMIT := 90
 
-.PHONY: power power-bad gated-flops gated-flops-bad
+.PHONY: power power-bad power-units power-units-bad gated-flops gated-flops-bad
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run)/,window.txt activity.saif pins.saif))
 
 # Find where the window opens on the RTL, whose clocks and bench match the netlists' cycle for cycle.
@@ -42,16 +42,19 @@ $(POWER)/%/pins.saif: $(POWER)/%/activity.saif scripts/saif_pins.py scripts/veri
 	$(PYTHON) scripts/saif_pins.py $< $(addprefix --netlist ,$(POWER_NETLISTS)) --top smu --scope smu_tb/dut -o $@ \
 	  | tee $(POWER)/$*/pins.txt
 
-# Power of one run at the typical corner, read with both levels' parasitics.
+# One run at the typical corner, read with both levels' parasitics: $(1) run, $(2) activity.
+power_inputs = SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu \
+  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP)/final/smu.spef \
+  SMU_PARTITION_SPEF=$(PART)/final/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
+  SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED)
+
+# Power of one run, into $(3).
 define power_of
-	SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu SMU_PARTITION=smu_partition \
-	SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP)/final/smu.spef \
-	SMU_PARTITION_SPEF=$(PART)/final/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
-	SMU_REPORT=$(basename $(3)).rpt SMU_RESULT=$(3) SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+	$(call power_inputs,$(1),$(2)) SMU_REPORT=$(basename $(3)).rpt SMU_RESULT=$(3) \
 	$(PNR_RUN) -log $(basename $(3)).log scripts/power.tcl > /dev/null
 endef
 
-$(POWER)/%/power.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power.tcl
+$(POWER)/%/power.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power.tcl scripts/power_read.tcl
 	@$(call power_of,$*,$<,$@) || { grep -E '^power: |ERROR' $(POWER)/$*/power.log; exit 1; }
 	@grep '^power: ' $(POWER)/$*/power.log
 
@@ -82,6 +85,43 @@ power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/
 	! $(call power_of,idle,$(POWER)/idle/activity.saif,$(POWER)/bad/power.txt)
 	grep '^power: ' $(POWER)/bad/power.log
 	grep -q '^power: FAIL, idle: .* of pins have simulated activity, below $(POWER_MIN_ANNOTATED)%' $(POWER)/bad/power.log
+
+# ---------------------------------------------------------------- power by unit
+
+POWER_UNITS_FILE := scripts/power_units.txt
+POWER_UNITS_LIMIT := 2
+POWER_UNITS = $(PYTHON) scripts/power_units.py $(addprefix --netlist ,$(POWER_NETLISTS)) \
+  $(addprefix --liberty ,$(POWER_TYP_LIBS)) --top smu --unattributed-limit $(POWER_UNITS_LIMIT)
+
+# Power of every cell of one run, into $(3).
+define power_cells_of
+	$(call power_inputs,$(1),$(2)) SMU_RESULT=$(3) \
+	$(PNR_RUN) -log $(basename $(3)).log scripts/power_units.tcl > /dev/null
+endef
+
+$(POWER)/%/cells.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power_units.tcl scripts/power_read.tcl
+	@$(call power_cells_of,$*,$<,$@) || { grep -E '^power(-units)?: |ERROR' $(POWER)/$*/cells.log; exit 1; }
+	@grep '^power-units: ' $(POWER)/$*/cells.log
+
+# Idle first, since the tables are sorted by the first run.
+power-units: $(foreach run,idle workload partial,$(POWER)/$(run)/cells.txt) scripts/power_units.py $(POWER_UNITS_FILE)
+	@echo "power-units: standard-cell power by unit, clock tree depth and free clock"
+	$(POWER_UNITS) --units $(POWER_UNITS_FILE) $(foreach run,idle workload partial,--run $(run)=$(POWER)/$(run)/cells.txt) \
+	  --report $(POWER)/units.txt
+
+# A unit pattern that names no cell must fail, and so must a run whose activity file is missing.
+power-units-bad: $(POWER)/idle/cells.txt
+	@echo "power-units-bad: a unit that names no cell must fail"
+	@mkdir -p $(POWER)/bad
+	{ cat $(POWER_UNITS_FILE); echo "nowhere u_nowhere.*"; } > $(POWER)/bad/units.txt
+	! $(POWER_UNITS) --units $(POWER)/bad/units.txt --run idle=$(POWER)/idle/cells.txt \
+	  --report $(POWER)/bad/units_report.txt 2>&1 | tee $(POWER)/bad/units.log
+	grep -q '^power-units: FAIL, pattern u_nowhere.\* of unit nowhere matches no cell' $(POWER)/bad/units.log
+	@echo "power-units-bad: a run without its activity file must fail"
+	rm -f $(POWER)/bad/missing.saif
+	! $(call power_cells_of,idle,$(POWER)/bad/missing.saif,$(POWER)/bad/cells.txt)
+	grep '^power-units: ' $(POWER)/bad/cells.log
+	grep -q "^power-units: FAIL, idle: the activity file .* can't be read" $(POWER)/bad/cells.log
 
 # ---------------------------------------------------------------- gated flops
 

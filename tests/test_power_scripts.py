@@ -1,6 +1,7 @@
 # Gated-flop count and pin activity
 
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -120,3 +121,67 @@ def test_activity_of_another_design_fails(tmp_path):
                  "-o", str(tmp_path / "pins.saif"))
     assert result.returncode != 0
     assert "no activity for instance u_block_2" in result.stderr
+
+
+UNITS_NETLIST = """module part (clk, enable, d, q);
+ input clk;
+ input enable;
+ input d;
+ output q;
+ wire gated_clk;
+ sg13g2_slgcp_1 \\clockgate$_1  (.CLK(clk), .GATE(enable), .SCE(1'b0), .GCLK(gated_clk));
+ sg13g2_dfrbpq_1 \\q_reg  (.CLK(gated_clk), .D(d), .RESET_B(1'b1), .Q(q));
+endmodule
+module chip (clk, a, y);
+ input clk;
+ input a;
+ output y;
+ wire clk_leaf;
+ wire a_inverted;
+ wire captured;
+ sg13g2_buf_8 clkbuf_0_clk (.A(clk), .X(clk_leaf));
+ sg13g2_inv_1 _10_ (.A(a), .Y(a_inverted));
+ sg13g2_dfrbpq_1 \\u_pins.capture_reg  (.CLK(clk_leaf), .D(a_inverted), .RESET_B(1'b1), .Q(captured));
+ part u_part_0 (.clk(clk_leaf), .enable(captured), .d(captured), .q(y));
+endmodule
+"""
+
+CELL_POWER = """   Internal  Switching    Leakage      Total
+------------------------------------------------------------
+ 2.0e-04 1.0e-04 0.0e+00 3.0e-04 clkbuf_0_clk
+ 0.0e+00 1.0e-05 0.0e+00 1.0e-05 _10_
+ 1.0e-04 0.0e+00 0.0e+00 1.0e-04 u_pins.capture_reg
+ 5.0e-05 0.0e+00 0.0e+00 5.0e-05 u_part_0/clockgate$_1
+ 4.0e-05 0.0e+00 0.0e+00 4.0e-05 u_part_0/q_reg
+design total 5.0e-04
+"""
+
+
+def units_run(tmp_path, units):
+    netlist = tmp_path / "chip.v"
+    netlist.write_text(UNITS_NETLIST)
+    power = tmp_path / "cells.txt"
+    power.write_text(CELL_POWER)
+    units_file = tmp_path / "units.txt"
+    units_file.write_text(units)
+    report = tmp_path / "units_report.txt"
+    result = run("power_units.py", "--netlist", str(netlist), "--top", "chip", "--liberty", str(LIBERTY),
+                 "--units", str(units_file), "--run", f"idle={power}", "--report", str(report))
+    return result, report
+
+
+def test_power_by_unit(tmp_path):
+    result, report = units_run(tmp_path, "pins u_pins.*\npartition u_part_*/*\n")
+    assert result.returncode == 0
+    text = report.read_text()
+    # the inverter joins the flop it drives, the gate the flop below it
+    assert re.search(r"^pins\s+2\s+1\s+1\s+0\.110\s", text, re.M)
+    assert re.search(r"^partition\s+2\s+1\s+0\s+0\.090\s", text, re.M)
+    assert re.search(r"^clock, top clk free\s+1\s+0\s+0\s+0\.300\s", text, re.M)
+    assert re.search(r"^top\s+clk\s+1\s+free\s+1\s+0\.300$", text, re.M)
+
+
+def test_unit_that_names_no_cell_fails(tmp_path):
+    result, _ = units_run(tmp_path, "pins u_pins.*\npartition u_part_*/*\nnowhere u_nowhere.*\n")
+    assert result.returncode == 1
+    assert "power-units: FAIL, pattern u_nowhere.* of unit nowhere matches no cell" in result.stderr
