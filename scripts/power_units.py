@@ -370,6 +370,8 @@ def main():
                 continue
             table[(row, run_name, part)] += value
             levels[(level, run_name, "cells")] += value
+            if cell.clock is not None:
+                levels[(level, run_name, "clock")] += value
             if is_free:
                 free[(scope, row, run_name)] += value
             if cell.clock is not None:
@@ -434,11 +436,16 @@ def main():
         out.append(f"{scope:<11}{row:<{width}}{free_count[(scope, row)]:>6}" +
                    "".join(f"{free[(scope, row, run_name)]:>12.3f}" for run_name in names))
 
-    out += ["", "Levels, mW", ""]
-    out.append(f"{'level':<16}" + "".join(f"{run_name + ' cells':>18}{run_name + ' SRAMs':>18}" for run_name in names))
-    for level in ["top"] + sorted({key[0] for key in levels} - {"top"}):
-        out.append(f"{level:<16}" + "".join(f"{levels[(level, run_name, 'cells')]:>18.3f}"
-                                            f"{levels[(level, run_name, 'macros')]:>18.3f}" for run_name in names))
+    out += ["", "Levels: standard cells, the clock network among them, and SRAMs, mW", ""]
+    kinds = ("cells", "clock", "macros")
+    out.append(f"{'level':<16}" + "".join(f"{run_name + ' ' + kind:>18}" for run_name in names for kind in kinds))
+    for level in ["top"] + sorted({key[0] for key in levels} - {"top"}) + ["all"]:
+        figures = []
+        for run_name in names:
+            for kind in kinds:
+                value = sum(levels[key] for key in levels if key[1:] == (run_name, kind) and level in (key[0], "all"))
+                figures.append(f"{value:>18.3f}")
+        out.append(f"{level:<16}" + "".join(figures))
     Path(arguments.report).write_text("\n".join(lines + [""] + out) + "\n")
     print(f"power-units: wrote {arguments.report}")
     print("power-units: PASS")
