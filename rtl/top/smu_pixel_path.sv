@@ -67,15 +67,15 @@ module smu_pixel_path (
   logic [3:0][8:0]  rd_addr_right;
   logic [3:0][63:0] rdata_left;
   logic [3:0][63:0] rdata_right;
-  logic             slice_active;
-  logic [2:0]       left_offset;
-  logic [2:0]       right_offset;
-  logic [7:0]       left_fill;
-  logic [9:0]       right_fill;
-  logic             copy;
-  logic             shift;
-  logic             compute;
-  logic             add;
+  logic [3:0]       slice_active;
+  logic [3:0][2:0]  left_offset;
+  logic [3:0][2:0]  right_offset;
+  logic [3:0][7:0]  left_fill;
+  logic [3:0][9:0]  right_fill;
+  logic [3:0]       copy;
+  logic [3:0]       shift;
+  logic [3:0]       compute;
+  logic [3:0]       add;
   logic [3:0][10:0] slice_sum;
   logic             record_space;
   logic [1:0]       record_index;
@@ -218,68 +218,68 @@ module smu_pixel_path (
   smu_sad_slice u_sad_slice_0 (
     .clk(clk_core),
     .scan_en(scan_en),
-    .active(slice_active),
+    .active(slice_active[0]),
     .left_rdata(rdata_left[0]),
     .right_rdata(rdata_right[0]),
-    .left_offset(left_offset),
-    .right_offset(right_offset),
-    .left_fill(left_fill),
-    .right_fill(right_fill),
-    .copy(copy),
-    .shift(shift),
-    .compute(compute),
-    .add(add),
+    .left_offset(left_offset[0]),
+    .right_offset(right_offset[0]),
+    .left_fill(left_fill[0]),
+    .right_fill(right_fill[0]),
+    .copy(copy[0]),
+    .shift(shift[0]),
+    .compute(compute[0]),
+    .add(add[0]),
     .sum(slice_sum[0])
   );
 
   smu_sad_slice u_sad_slice_1 (
     .clk(clk_core),
     .scan_en(scan_en),
-    .active(slice_active),
+    .active(slice_active[1]),
     .left_rdata(rdata_left[1]),
     .right_rdata(rdata_right[1]),
-    .left_offset(left_offset),
-    .right_offset(right_offset),
-    .left_fill(left_fill),
-    .right_fill(right_fill),
-    .copy(copy),
-    .shift(shift),
-    .compute(compute),
-    .add(add),
+    .left_offset(left_offset[1]),
+    .right_offset(right_offset[1]),
+    .left_fill(left_fill[1]),
+    .right_fill(right_fill[1]),
+    .copy(copy[1]),
+    .shift(shift[1]),
+    .compute(compute[1]),
+    .add(add[1]),
     .sum(slice_sum[1])
   );
 
   smu_sad_slice u_sad_slice_2 (
     .clk(clk_core),
     .scan_en(scan_en),
-    .active(slice_active),
+    .active(slice_active[2]),
     .left_rdata(rdata_left[2]),
     .right_rdata(rdata_right[2]),
-    .left_offset(left_offset),
-    .right_offset(right_offset),
-    .left_fill(left_fill),
-    .right_fill(right_fill),
-    .copy(copy),
-    .shift(shift),
-    .compute(compute),
-    .add(add),
+    .left_offset(left_offset[2]),
+    .right_offset(right_offset[2]),
+    .left_fill(left_fill[2]),
+    .right_fill(right_fill[2]),
+    .copy(copy[2]),
+    .shift(shift[2]),
+    .compute(compute[2]),
+    .add(add[2]),
     .sum(slice_sum[2])
   );
 
   smu_sad_slice u_sad_slice_3 (
     .clk(clk_core),
     .scan_en(scan_en),
-    .active(slice_active),
+    .active(slice_active[3]),
     .left_rdata(rdata_left[3]),
     .right_rdata(rdata_right[3]),
-    .left_offset(left_offset),
-    .right_offset(right_offset),
-    .left_fill(left_fill),
-    .right_fill(right_fill),
-    .copy(copy),
-    .shift(shift),
-    .compute(compute),
-    .add(add),
+    .left_offset(left_offset[3]),
+    .right_offset(right_offset[3]),
+    .left_fill(left_fill[3]),
+    .right_fill(right_fill[3]),
+    .copy(copy[3]),
+    .shift(shift[3]),
+    .compute(compute[3]),
+    .add(add[3]),
     .sum(slice_sum[3])
   );
 

@@ -22,15 +22,15 @@ module smu_sad
   output logic             rd_left,
   output logic [3:0][8:0]  rd_addr_left,
   output logic [3:0][8:0]  rd_addr_right,
-  output logic             slice_active,
-  output logic [2:0]       left_offset,
-  output logic [2:0]       right_offset,
-  output logic [7:0]       left_fill,
-  output logic [9:0]       right_fill,
-  output logic             copy,
-  output logic             shift,
-  output logic             compute,
-  output logic             add,
+  output logic [3:0]       slice_active,
+  output logic [3:0][2:0]  left_offset,
+  output logic [3:0][2:0]  right_offset,
+  output logic [3:0][7:0]  left_fill,
+  output logic [3:0][9:0]  right_fill,
+  output logic [3:0]       copy,
+  output logic [3:0]       shift,
+  output logic [3:0]       compute,
+  output logic [3:0]       add,
   input  logic [3:0][10:0] slice_sum,
   input  logic             record_space,
   input  logic [1:0]       record_index,
@@ -342,23 +342,78 @@ module smu_sad
     end
   end
 
-  // slice controls
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      left_fill[p] = b_valid && b_word != 2'd2 && ((4'(p) + 4'(b_offset_left)) >= 4'd8) == (b_word == 2'd1);
-    end
-    for (int p = 0; p < 10; p++) begin
-      right_fill[p] = b_valid && (5'(p) + 5'(b_offset_right)) >> 3 == 5'(b_word);
-    end
-  end
+  // Each bank column gets its own copy of the slice control registers.
+  // The columns spread over the width of the die, and one set of registers
+  // could not reach the rotation selects of all four slices in a cycle.
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic       a_valid_copy;
+    logic       b_valid_copy;
+    logic [1:0] b_word_copy;
+    logic [2:0] b_offset_left_copy;
+    logic [2:0] b_offset_right_copy;
+    logic       c_copy_copy;
+    logic       step_valid_copy;
+    logic [1:0] step_copy;
+    logic       pair_valid_copy;
 
-  assign left_offset = b_offset_left;
-  assign right_offset = b_offset_right;
-  assign copy = c_copy;
-  assign shift = step_valid & (step != 2'd2);
-  assign compute = step_valid;
-  assign add = pair_valid;
-  assign slice_active = a_valid | b_valid | c_copy | step_valid | pair_valid;
+    // the same updates as the shared registers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_valid_copy <= 1'b0;
+        b_valid_copy <= 1'b0;
+        c_copy_copy <= 1'b0;
+        step_valid_copy <= 1'b0;
+        step_copy <= '0;
+        pair_valid_copy <= 1'b0;
+      end else if (test_hold) begin
+        a_valid_copy <= 1'b0;
+        b_valid_copy <= 1'b0;
+        c_copy_copy <= 1'b0;
+        step_valid_copy <= 1'b0;
+        step_copy <= '0;
+        pair_valid_copy <= 1'b0;
+      end else begin
+        a_valid_copy <= issue;
+        b_valid_copy <= a_valid;
+        c_copy_copy <= b_valid & (b_word == 2'd2);
+        if (c_copy) begin
+          step_valid_copy <= 1'b1;
+          step_copy <= '0;
+        end else if (step_valid) begin
+          step_valid_copy <= step != 2'd2;
+          step_copy <= step + 2'd1;
+        end
+        pair_valid_copy <= step_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (a_valid) begin
+        b_word_copy <= a_word;
+        b_offset_left_copy <= a_offset_left;
+        b_offset_right_copy <= a_offset_right;
+      end
+    end
+
+    // slice controls
+    always_comb begin
+      for (int p = 0; p < 8; p++) begin
+        left_fill[c][p] = b_valid_copy && b_word_copy != 2'd2
+                        && ((4'(p) + 4'(b_offset_left_copy)) >= 4'd8) == (b_word_copy == 2'd1);
+      end
+      for (int p = 0; p < 10; p++) begin
+        right_fill[c][p] = b_valid_copy && (5'(p) + 5'(b_offset_right_copy)) >> 3 == 5'(b_word_copy);
+      end
+    end
+
+    assign left_offset[c] = b_offset_left_copy;
+    assign right_offset[c] = b_offset_right_copy;
+    assign copy[c] = c_copy_copy;
+    assign shift[c] = step_valid_copy & (step_copy != 2'd2);
+    assign compute[c] = step_valid_copy;
+    assign add[c] = pair_valid_copy;
+    assign slice_active[c] = a_valid_copy | b_valid_copy | c_copy_copy | step_valid_copy | pair_valid_copy;
+  end
 
   // Add the four slices in a cycle of their own, since the slices sit
   // between bank columns spread over the width of the die.
