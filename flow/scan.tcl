@@ -146,6 +146,64 @@ proc scan::order {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Order the flops zone by zone where banks stand in rows: the open core
+# first, then the channel between the two bank rows from its east mouth
+# westwards, then the band above the upper row eastwards. The hops between
+# zones then pass beside a bank, never over one.
+proc scan::zoned_order {insts band} {
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(SMU_SCAN_BANKS) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend banks [$inst getBBox]
+      }
+    }
+  }
+  if {![llength $banks]} {
+    error "scan: no bank matches $::env(SMU_SCAN_BANKS)"
+  }
+  set east [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
+  set rows [lsort -integer -unique [lmap box $banks {$box yMin}]]
+  if {[llength $rows] != 2} {
+    error "scan: the banks stand in [llength $rows] rows, not two"
+  }
+  set channel_bottom [tcl::mathfunc::max {*}[lmap box $banks {expr {[$box yMin] == [lindex $rows 0] ? [$box yMax] : 0}}]]
+  set channel_top [lindex $rows 1]
+  set upper_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+
+  # sort the flops into zones
+  set open {}
+  set channel {}
+  set upper {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$x >= $east} {
+      lappend open $inst
+    } elseif {$y >= $channel_bottom && $y < $channel_top} {
+      lappend channel [list $x $y $inst]
+    } elseif {$y >= $upper_top} {
+      lappend upper [list $x $y $inst]
+    } else {
+      lappend open $inst
+    }
+  }
+
+  # serpentine across the channel and the upper band in columns
+  set ordered [scan::order $open $band]
+  foreach {zone direction} [list $channel -1 $upper 1] {
+    set keyed {}
+    foreach item $zone {
+      lassign $item x y inst
+      set column [expr {$direction * ($x / $band)}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    lappend ordered {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  }
+  puts "scan: [llength $open] flops in the open core, [llength $channel] in the bank channel, [llength $upper] above the banks"
+  return $ordered
+}
+
 # Stitch the scan flops of each clock into its chains, by place.
 proc scan::stitch {} {
   set block [ord::get_db_block]
@@ -168,7 +226,11 @@ proc scan::stitch {} {
     if {![dict exists $flops $clock]} {
       error "scan: no scan flop on $clock"
     }
-    set ordered [scan::order [dict get $flops $clock] $band]
+    if {[info exists ::env(SMU_SCAN_BANKS)]} {
+      set ordered [scan::zoned_order [dict get $flops $clock] $band]
+    } else {
+      set ordered [scan::order [dict get $flops $clock] $band]
+    }
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
       set first [expr {$part * $total / $count}]

@@ -28,8 +28,8 @@ export FP_ROW_HEIGHT = 3.78
 export FP_SITE_WIDTH = 0.48
 export FP_MACRO_HALO = 10
 export FP_CHANNEL = 25
-export FP_PORT_BAND = 60
-export FP_STRIP_CHANNEL = 160
+export FP_PORT_BAND = 20
+export FP_STRIP_CHANNEL = 200
 export FP_UTILIZATION = 0.52
 export FP_UTILIZATION_TOLERANCE = 0.03
 export FP_UTILIZATION_BOUND = most
@@ -46,6 +46,12 @@ export SMU_PARTITIONS = u_partition_0 u_partition_1 u_partition_2 u_partition_3
 export SMU_MACRO_ORIENT = *u_strip_left_*:R0 *u_strip_right_*:MX u_partition_*:R0
 export SMU_HALO_EXEMPT = u_partition_*
 export MACRO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/macros.tcl
+# Each column's SAD slice, the march engines of its two banks, which read
+# the same data pins, and its copy of the slice control registers.
+export SMU_COLUMN_UNITS = *u_sad_slice_0.*,*u_test.g_strip*0*.u_march.*,*u_test.g_strip*4*.u_march.*,*u_sad.g_column*0*.* \
+                          *u_sad_slice_1.*,*u_test.g_strip*1*.u_march.*,*u_test.g_strip*5*.u_march.*,*u_sad.g_column*1*.* \
+                          *u_sad_slice_2.*,*u_test.g_strip*2*.u_march.*,*u_test.g_strip*6*.u_march.*,*u_sad.g_column*2*.* \
+                          *u_sad_slice_3.*,*u_test.g_strip*3*.u_march.*,*u_test.g_strip*7*.u_march.*,*u_sad.g_column*3*.*
 export MACRO_PLACE_HALO = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
 
 # pins: the north edge is split at the spine
@@ -61,6 +67,7 @@ export SMU_SCAN_FIRST = 8
 export SMU_SCAN_SPLIT = clk_core 6 clk_axil 1 clk_pix 1
 export SMU_SCAN_NOT_LAST = *stage1*
 export SMU_SCAN_EXEMPT = u_tap.*
+export SMU_SCAN_BANKS = *u_strip_left_*.u_macro *u_strip_right_*.u_macro
 export POST_FLOORPLAN_TCL = $(SMU_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMU_ROOT)/flow/scan_stitch.tcl
 
@@ -69,8 +76,13 @@ export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(SMU_LEVEL_DIR)/taps.tcl
 export SMU_TAPS = 3
 
-# placement
-export PLACE_DENSITY = 0.60
+# Placement. The cells fill 21% of the free area, and at a density of 0.60
+# the placer packed them into islands of 75% beside the partitions' pins,
+# where global routing overflowed. A target of 0.35 leaves each bin room for
+# the tree and repair buffers (15 to 20% more area) and spreads the pin
+# clusters over about twice the area.
+export PLACE_DENSITY = 0.35
+export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/release_columns.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
