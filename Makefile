@@ -38,7 +38,7 @@ TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
 FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
-        cts-partition route-partition gds-partition views-partition cts-top route-top eco-top gds-top \
+        cts-partition route-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -292,12 +292,31 @@ $(TOP)/cts/smu.odb: $(TOP)/cts.sha
 
 cts-top: $(TOP)/cts/smu.odb
 
-$(TOP)/route/smu.odb: $(TOP)/cts/smu.odb
-	@echo "route-top: global and detailed routing of smu"
+# Route globally with repair and antenna diodes, and stop unless every gcell edge has the tracks for its wires.
+TOP_LOGS := $(TOP)/orfs/logs/ihp-sg13g2/smu/base
+$(TOP)/grt/smu.odb: $(TOP)/cts/smu.odb
+	@echo "grt-top: global routing of smu"
 	@mkdir -p $(dir $@)
 	cp $(TOP)/cts/smu.odb $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP)/cts/smu.sdc $(TOP_RESULTS)/4_cts.sdc
-	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-route,route)
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-5_1_grt,grt)
+	grep -A12 'GRT-0096' $(TOP_LOGS)/5_1_grt.log | tail -13 > $(dir $@)congestion.txt
+	cp $(TOP)/orfs/reports/ihp-sg13g2/smu/base/congestion.rpt $(dir $@) 2>/dev/null || true
+	$(call stage_report,$(TOP_RESULTS)/5_1_grt.odb,$(dir $@)timing.txt,placement,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
+	@overflow=$$(awk '/^Total/ {last = $$NF} END {print last}' $(dir $@)congestion.txt); \
+	  echo "grt-top: $$overflow gcell edges over capacity after global routing"; \
+	  test "$$overflow" = 0 || { grep 'GRT-9011\|GRT-9016' $(TOP_LOGS)/5_1_grt.log | tail -2; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(dir $@)smu.sdc
+
+grt-top: $(TOP)/grt/smu.odb
+
+$(TOP)/route/smu.odb: $(TOP)/grt/smu.odb
+	@echo "route-top: detailed routing of smu"
+	@mkdir -p $(dir $@)
+	cp $(TOP)/grt/smu.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP)/grt/smu.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(call flow_steps,$(TOP),$(TOP),$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	cp $(TOP_RESULTS)/5_route.sdc $(dir $@)smu.sdc
 	$(call stage_report,$(TOP_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $@
@@ -316,6 +335,7 @@ $(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/scale_spef.py
 	SMU_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
 	SMU_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SMU_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) SMU_ECO_CLOCK_BUFFER=sg13g2_buf_4 \
+	SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4 \
 	$(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco:' $(dir $@)eco.log
 	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)

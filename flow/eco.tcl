@@ -31,22 +31,110 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    lappend held [$inst getName]
   }
 }
 
-# Give each register clock pin that sees a slow edge a buffer of its own
-# beside it. Its leaf wire detours round a bank, which the tree builder does
-# not foresee.
 global_route -start_incremental
+
+# Set clk_axil's delay chain from the routed tree. Routing moves both
+# clocks' insertion delays away from the placement estimate that the chain
+# was first set by, so measure one stage at both corners and keep the count
+# that leaves the smaller of the two corners' worst gaps.
+lassign $::env(SMU_CLOCK_FOLLOWS) follower leader
+set units [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm $follower] getBBox]
+set port_location [list [expr {[$port_box xCenter] / double($units)}] [expr {[$port_box yCenter] / double($units)}]]
+set ::reroute {}
+proc chain_gap {follower leader corner} {
+  expr {[mean_clock_arrival $leader $corner] - [mean_clock_arrival $follower $corner]}
+}
+
+# Join a chain stage's output loads to its input and drop it.
+proc drop_stage {block inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend ::reroute $input
+}
+
+# The stages in order from the port.
+proc chain_stages {block port} {
+  set stages {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${port}_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $stages
+    }
+    lappend stages $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+
+set stages [chain_stages $block $follower]
+foreach corner {slow fast} {
+  set gap($corner) [chain_gap $follower $leader $corner]
+}
+insert_buffer -buffer_cell $::env(SMU_CLOCK_DELAY_CELL) -net [[[$block findBTerm $follower] getNet] getName] \
+  -location $port_location -buffer_name ${follower}_delay_eco -net_name ${follower}_delay_eco
+foreach corner {slow fast} {
+  set step($corner) [expr {$gap($corner) - [chain_gap $follower $leader $corner]}]
+  puts "eco: $follower [format %.3f $gap($corner)] ns before $leader at $corner, [format %.3f $step($corner)] ns a stage, [llength $stages] stages"
+}
+set best 0
+set best_gap 1e9
+for {set change [expr {-[llength $stages]}]} {$change <= 10} {incr change} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set worst [expr {max($worst, abs($gap($corner) - $change * $step($corner)))}]
+  }
+  if {$worst < $best_gap} {
+    set best $change
+    set best_gap $worst
+  }
+}
+
+# Apply the change: the trial stage counts as the first added one.
+if {$best < 1} {
+  drop_stage $block [lindex [chain_stages $block $follower] 0]
+  foreach inst [lrange $stages 0 [expr {-$best - 1}]] {
+    drop_stage $block $inst
+  }
+}
+for {set count 1} {$count < $best} {incr count} {
+  insert_buffer -buffer_cell $::env(SMU_CLOCK_DELAY_CELL) -net [[[$block findBTerm $follower] getNet] getName] \
+    -location $port_location -buffer_name ${follower}_delay_eco$count -net_name ${follower}_delay_eco$count
+}
+foreach corner {slow fast} {
+  set left($corner) [chain_gap $follower $leader $corner]
+}
+puts "eco: $follower chain changed by $best stages, gap [format %.3f $left(slow)] ns slow, [format %.3f $left(fast)] ns fast"
+
+# Give each register clock pin that sees a slow edge a buffer of its own
+# beside the pin, which on a bank lies far from the bank's origin. Its leaf
+# wire detours round a bank, which the tree builder does not foresee.
 set splits 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(SMU_ECO_CLOCK_SLEW)} {
     continue
   }
-  set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
-  set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
-  set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set x [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]
   insert_buffer -buffer_cell $::env(SMU_ECO_CLOCK_BUFFER) -load_pins [list $pin] -location [list $x $y] \
     -buffer_name clock_split_$splits -net_name clock_split_$splits
   incr splits
@@ -54,7 +142,6 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $splits register clock pins given a buffer of their own for slow edges"
 
 # Buffer every input port that meets logic directly, beside its pin.
-set units [$block getDbUnitsPerMicron]
 set port_buffers 0
 set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
 foreach bterm [$block getBTerms] {
@@ -131,8 +218,11 @@ foreach line [split $limits "\n"] {
 }
 puts "eco: [dict size $upsized] drivers upsized against their extracted loads"
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Unroute every net on a cell that is new, resized or moved.
@@ -151,6 +241,9 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $::reroute {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
