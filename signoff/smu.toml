@@ -72,8 +72,8 @@ reason = "the pixel FIFOs pass Gray-coded pointers between clk_pix and clk_core 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_pixel_path.u_pixel_in.u_fifo_left.storage", "u_pixel_path.u_pixel_in.u_fifo_right.storage"]
-reason = "a FIFO word is read on clk_core only after its write pointer has passed the synchronizer"
+from = ["u_pixel_path.u_pixel_in.u_fifo_left.g_entry[0].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[1].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[2].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[3].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[4].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[5].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[6].entry", "u_pixel_path.u_pixel_in.u_fifo_left.g_entry[7].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[0].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[1].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[2].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[3].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[4].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[5].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[6].entry", "u_pixel_path.u_pixel_in.u_fifo_right.g_entry[7].entry"]
+reason = "a FIFO entry is read on clk_core only after its write pointer has passed the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

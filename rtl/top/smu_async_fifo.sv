@@ -5,6 +5,7 @@ module smu_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_enable,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   input  logic             rd_clk,
@@ -47,13 +48,24 @@ module smu_async_fifo #(
     end
   end
 
-  // write the word
-  always_ff @(posedge wr_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(i)) begin
-        storage[i] <= wr_data;
-      end
+  // Clock each entry only in the cycle that writes it, so that the storage
+  // stands still between words while the pixel clock and valid run on.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    smu_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= wr_data;
     end
+
+    assign storage[i] = entry;
   end
 
   // read side

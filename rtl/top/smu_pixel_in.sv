@@ -125,6 +125,7 @@ module smu_pixel_in (
   ) u_fifo_left (
     .wr_clk(clk_pix),
     .wr_rst_n(pix_rst_n),
+    .test_enable(scan_en),
     .wr_valid(left_word_valid),
     .wr_data({left_word_sof, left_word_eol, left_word_pixels}),
     .rd_clk(clk_core),
@@ -140,6 +141,7 @@ module smu_pixel_in (
   ) u_fifo_right (
     .wr_clk(clk_pix),
     .wr_rst_n(pix_rst_n),
+    .test_enable(scan_en),
     .wr_valid(right_word_valid),
     .wr_data({right_word_sof, right_word_eol, right_word_pixels}),
     .rd_clk(clk_core),
