@@ -234,8 +234,9 @@ module smu_partition
     end
   end
 
-  // pin fields under their valid
-  always_ff @(posedge clk_core) begin
+  // Capture the pin fields under their valid on the gated clock, which the
+  // raw pin valids open for the edge that takes them.
+  always_ff @(posedge core_clk) begin
     if (kw_valid) begin
       kw_first_q <= kw_first;
       kw_side_q <= kw_side;
@@ -277,7 +278,8 @@ module smu_partition
   end
 
   // root clock gate
-  assign core_enable = kw_valid_q || lbc_start_q || lbc_valid_q || lbc_scan_q
+  assign core_enable = kw_valid || lbc_start || lbc_valid || lrd_valid || ent_rd_valid || ent_wr_valid
+                    || kw_valid_q || lbc_start_q || lbc_valid_q || lbc_scan_q
                     || lrd_valid_q || ent_rd_valid_q || ent_wr_valid_q
                     || bist_busy || write_busy || scan_busy || entry_busy
                     || lrd_read_q || lrd_capture_q || lrd_data_valid
