@@ -72,9 +72,37 @@ partition. It is never overridden at an instance.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of both levels is frozen at commit fbdad8b. A later change to
-``rtl/`` needs a reason from a sign-off report, a design review or a failing
-test, and the commit that makes it names that reason.
+The RTL of both levels was first frozen at commit fbdad8b. It was changed
+three times after that, each time to answer a report:
+
+======== ============================================ ==============================================
+commit   change                                       report it answers
+======== ============================================ ==============================================
+4baddb7  Each bank column has its own copy of the     Placed timing of the top with the SAD slices
+         SAD control's slice registers (a, b, c,      under their columns, in a layout trial before
+         step and pair) and decodes its fill enables  run 14: setup missed by 2.21 ns from
+         from them.                                   ``b_offset_right`` to slice 2's
+                                                      ``right_row``, because one set of registers
+                                                      fed the slices across the die.
+59653aa  Each pixel FIFO entry has its own clock      The power run of run 10: idle at 16.8% of
+         gate, enabled by its write select.           full load against the limit of 15%, with the
+                                                      FIFOs' write side the largest unit at idle
+                                                      (2.02 mW).
+5061557  The partition's pin fields are captured on   The same power run: the pin fields of the
+         its gated clock, and the raw pin valids      four partitions took 1.97 mW at idle behind
+         open the root gate.                          leaf gates on the free clock.
+======== ============================================ ==============================================
+
+The power figures are in "Run 10: root gates, RTL freeze and the top's
+sign-off" (section "The top's whole run") and the breakdown by unit in "Run
+15: idle power of the pixel FIFOs and the partitions' pin fields". None of
+the three changes alters what is seen at the ports.
+
+The RTL is frozen again at commit 5061557. At that commit synthesis gives the
+top 40,430 cells with 9,114 registers and the partition 15,118 cells with
+4,620 registers (run 14). A later change to ``rtl/`` needs a reason from a
+sign-off report, a design review or a failing test, and the commit that
+makes it names that reason.
 
 Clocks and resets
 -----------------
@@ -424,6 +452,14 @@ banks. Row r lands in bank r mod 4 at word ((r mod 12) div 4) x 160 + x div 8,
 with pixel 8w+i of the row in bits 8i+7 to 8i of word w. The pixel writer has
 priority over the SAD reads of each bank.
 
+The SAD control issues the reads of a match to all four columns at once. Its
+slice registers (the a, b, c, step and pair stages of a read) are kept once
+for the issue logic and once more in each column (``g_column[k]``), where
+they drive that column's slice: fill enables, rotation offsets, copy, shift,
+compute and add. Every copy takes the same value on the same cycle as the
+shared register, so that no control net has to cross the die from one
+register to four slices in a cycle.
+
 Test
 ----
 
@@ -614,17 +650,19 @@ core height over the 2,332 um core width                     423
 height with the margins                                      about 470
 ============================================================ ===========
 
-At RTL freeze, synthesis gives the partition 14,826 cells, 4,620 of them
-registers. Their area with scan flops is 383,379 um², and the floorplan
-allows 21% more for the clock tree, repair and port buffers (463,889 um²).
-At 52% of the free area this gives the outline below. The routed layout
-fills 52.7% of its 886,332 um² of free area.
+At the RTL of commit 5061557, synthesis gives the partition 15,118 cells,
+4,620 of them registers (run 14). Their area with scan flops is 386,322 um²,
+and the floorplan allows 21% more for the clock tree, repair and port buffers
+(467,450 um²). At 52% of the free area this gives the outline below. It is
+one row (3.78 um) taller than at the first freeze, where 14,826 cells gave
+2,380 x 569.52 um, because the pin fields on the gated clock added 292
+cells. The placed cells fill 51.7% of the 904,514 um² of free area.
 
 ============================================================ ===========
 item                                                         um
 ============================================================ ===========
-core                                                         2,369.76 x 559.44
-outline                                                      2,380 x 569.52
+core                                                         2,369.92 x 563.22
+outline                                                      2,380 x 573.30
 ============================================================ ===========
 
 Each 1 um² of average cell area moves the partition's height by about 12 um
@@ -645,9 +683,9 @@ never cross a strip macro.
 ::
 
    +------------------------------------------------------------+
-   | port row                                                   |
-   | [left 0]     [left 1]     [left 2]     [left 3]   corridor |
-   | strip channel: pixel input, SAD slices, fit                |
+   | port band                                                  |
+   | [left 0]     [left 1]     [left 2]     [left 3]            |
+   | column 0     column 1     column 2     column 3            |
    | [right 0]    [right 1]    [right 2]    [right 3]           |
    +-------------------------------------------+----------------+
    | u_partition_0                      pins > |                |
@@ -656,42 +694,55 @@ never cross a strip macro.
    | u_partition_3                      pins > |  match out  >  |
    +-------------------------------------------+----------------+
 
-The port row along the north edge holds the capture flops at the pins.
-Below it is the strip block: the left-camera banks 0 to 3 in an upper row
-(R0, pins south), the strip channel, and the right-camera banks 0 to 3 in a
-lower row (MX, pins north). Bank k of both cameras forms column k, with its
-SAD slice between them in the channel. The strip block sits against the west
-margin, which leaves a corridor of about 140 um at its east end. Through it
-the keypoint, register and test paths reach the spine without crossing a
-macro.
+A 20 um port band runs along the north edge. Below it is the strip block:
+the left-camera banks 0 to 3 in an upper row (R0, pins south), the strip
+channel, and the right-camera banks 0 to 3 in a lower row (MX, pins north).
+Bank k of both cameras forms column k. The strip block sits against the west
+margin, and the keypoint, register and test paths reach the spine east of
+it without crossing a macro.
+
+The strip channel is 200 um high between the bank rows, halos included.
+Under each column the floorplan places that column's own logic: its SAD
+slice, the march engines of its two banks, which read the same data pins,
+and its copy of the SAD control's slice registers, together with every cell
+whose outputs feed that group alone. The four groups hold about 4,200 cells
+each and fill 51% of the channel (run 14). The read data of a bank and the
+slice controls thus stay inside one column, and no net of a column crosses a
+bank row. The regions steer global placement only. They are released after
+it, so that repair and clock buffers can also stand in the channel.
+
+The height is made of these parts (run 14):
 
 ============================================================ ===========
 item                                                         um
 ============================================================ ===========
-north margin                                                 20
-port row, about 450 capture flops (estimate)                 50
-upper bank row with halos, 191.34 + 2 x 10                   211.3
-strip channel, about 5,000 cells at 50% (estimate)           60
-lower bank row with halos                                    211.3
-channel to the first partition                               25
-four partitions, 4 x 470                                     1,880
+port band, with the upper banks' halo                        20
+upper bank row, ``RM_IHPSG13_1P_512x64``                     191.34
+strip channel, with both halos                               200
+lower bank row                                               191.34
+halo and clearance above the partition stack                 30.44
+four partitions, 4 x 573.30                                  2,293.2
 three channels, 3 x 25                                       75
-south margin                                                 20
-height                                                       about 2,550
+core height                                                  3,001.32
+two core margins, 2 x 7.56                                   15.12
+height                                                       3,016.44
 ============================================================ ===========
 
-At 4:3 the width is 3,400 um. Along the north band this holds the strip
-block (4 x 804.48 = 3,218 um with halos), the corridor of 142 um and two
-20 um margins. Along the partitions it holds a partition (2,380 um), a 10 um
-halo, the spine of about 970 um and two margins. The outline rests on the
-estimated partition height and will follow it after synthesis.
+The port band was 60 um and the channel 160 um until run 14. The 40 um moved
+from one to the other, so the height did not change with them. At 4:3 the
+width is 4,022.16 um. Along the north band it holds the strip block (4 x
+804.48 = 3,217.92 um with halos) and about 790 um of open core east of it.
+Along the partitions it holds a partition (2,380 um), a 25 um channel and a
+spine of 1,602 um.
 
-At RTL freeze the top synthesizes to 42,658 cells (874,800 um² with scan
-flops), against the first plan of 17,000. The partition stack of four
-outlines of 569.52 um with three channels, and a north band of 622.7 um, set
-the height. At 4:3 the outline is 4,002 x 3,001.32 um, with a spine of
-1,582 um. The macros set this outline, so the top's cells fill only 21% of
-its free area, and the 52% utilization binds the partitions alone.
+At the RTL of commit 5061557 the top synthesizes to 40,430 cells (860,390 um²
+with scan flops), against the first plan of 17,000 (run 14). The macros set
+the outline, so the top's cells fill only 20% of its free area, and the 52%
+utilization binds the partitions alone. The top is placed at a density of
+0.35, which leaves each bin room for the tree and repair buffers and spreads
+the cells at the partitions' pins. The outline of run 14 is 4,022.16 x
+3,016.44 um, 20.16 x 15.12 um more than at the first freeze (4,002 x
+3,001.32 um), because each partition grew by one row.
 
 ================================ ==============================================
 edge                             ports
@@ -756,7 +807,8 @@ clock            tree reaches                                 insertion delay
                  registers (``smu_regs``)                     registers, at the slow and fast
                                                               corners
 ``clk_pix``      the pixel packers and the write side of      its own
-                 both FIFOs
+                 both FIFOs, each FIFO entry behind a gate
+                 of its own
 ``jtag_tck``     the TAP                                      its own
 ================ ============================================ =====================================
 
@@ -768,6 +820,18 @@ same in all four partitions and is part of the insertion delay that the
 partition's timing views give, so the top's tree balances the partitions'
 clock pins against its own registers with the gate included. At idle the
 partitions' clocks stop.
+
+The pin fields of a partition (the ``kw_*``, ``lbc_*``, ``lrd_*``,
+``ent_rd_*``, ``ent_wr_*`` and ``cfg_*`` inputs, captured under their valid)
+sit behind the root gate. A command's fields are captured at the same edge
+as its valid, so the raw valids at the pins (``kw_valid``, ``lbc_start``,
+``lbc_valid``, ``lrd_valid``, ``ent_rd_valid`` and ``ent_wr_valid``) open
+the gate for that edge, besides the registered valids and the busy flags.
+Each raw valid comes from a flop at the pin on the top's side of the
+boundary, so the enable is still formed from registered state, and the
+gate's setup check on its enable times the path from that flop. The eight
+valid registers themselves stay on the free clock, so that between records
+only they and the tree above the gate are clocked.
 
 The top gates every branch that is idle without keypoints at its root in the
 same way, through ``smu_clock_gate``. Each enable is formed from registered
@@ -799,11 +863,29 @@ gate                            branch                   enabled while
                                                          after its last access
 =============================== ======================== =============================================
 
+On ``clk_pix`` each entry of a pixel FIFO (66 flops: eight pixels, ``sof``
+and ``eol``) has a gate of its own (``g_entry[i].u_gate``), enabled by the
+entry's write select, that is a push to its address. Its test enable is
+``scan_en``. An entry is written once in eight words, or once in 64
+``clk_pix`` cycles, so the storage stands still between words while the
+pixel clock and valid run on. The read side takes an entry only after its
+write pointer has passed the synchronizer.
+
 The registers that must sample every cycle stay on the free clock: the
 keypoint input's pin stage (``kp_valid``, ``kp_data`` and ``kp_ready``), the
-band control's copy of the frame status, the reset and request
-synchronizers, the read side of the pixel FIFOs, the registers on
-``clk_axil`` and the TAP.
+band control's copy of the frame status, the partitions' pin valid
+registers, the reset and request synchronizers, the pixel FIFOs' pointers
+and read side, the registers on ``clk_axil`` and the TAP.
+
+The keypoint input's pin stage (281 flops) stays on the free clock because a
+gate enabled from ``kp_valid`` does not meet timing with margin. The
+keypoint budget leaves the stage +1.051 ns on ``kp_valid`` and +0.667 ns on
+the worst ``kp_data`` flop (run 10, slow corner), and a gate sees its clock
+earlier than the flops below it (about 0.95 ns at the stage's branch roots),
+so its enable has that much less time. At any level of the tree the gate is
+left with about +0.10 to +0.16 ns on ``kp_valid`` and -0.19 to -0.27 ns on
+``kp_data`` before its own enable logic and setup. "Run 15: idle power of
+the pixel FIFOs and the partitions' pin fields" gives the figures.
 
 No other gate sits near a root, because its delay would skew the branches
 below it against the rest of the tree. Below these, synthesis turns register
@@ -819,11 +901,27 @@ the difference between the two delays.
 
 The tree builder gives the 101 registers of ``clk_axil`` a shorter tree than
 the 7,700 sinks of ``clk_core``, so a chain of ``sg13g2_buf_4`` beside the
-``clk_axil`` port makes up the difference. The count is the one that leaves
-the smaller worst gap of the two corners' mean insertion delays. Both gaps,
-and the gap between the partitions' registers and the top's registers on
-``clk_core``, must stay within 0.2 ns, which the clock tree check measures
-on the routed layout.
+``clk_axil`` port makes up the difference. The chain is set in the
+post-route ECO from the routed arrivals. The ECO measures the mean arrival
+of both clocks at the slow and fast corners on the routed parasitics, adds
+one stage to measure its delay at each corner, and then keeps the count that
+leaves the smaller worst gap of the two corners. Routing moves both
+insertion delays away from the placed estimate, which is why the count is
+not taken from the tree.
+
+Both gaps, and the gap between the partitions' registers and the top's
+registers on ``clk_core``, must stay within 0.2 ns, which the clock tree
+check measures on the routed layout:
+
+============================================================== ========== ========== =====
+gap of the mean arrivals                                       slow       fast       run
+============================================================== ========== ========== =====
+``clk_axil`` registers less ``clk_core``'s top registers       +0.011 ns  -0.011 ns  14
+``clk_core``'s partition registers less its top registers      -0.082 ns  -0.019 ns  14
+============================================================== ========== ========== =====
+
+In run 14 the ECO took the chain from 10 to 7 stages, and by its own timing
+left gaps of 0.049 ns at the slow corner and 0.017 ns at the fast one.
 
 In scan shift every clock runs at 25 MHz, ``scan_en`` is the test enable of
 every clock gate and ``test_mode`` holds the reset synchronizers' outputs
