@@ -1,12 +1,39 @@
-Cornerstone-SMU integration notes
+Cornerstone-SMU integration guide
 =================================
 
-``smu`` is delivered as one hard block in IHP SG13G2, about 3.4 x 2.55 mm
-(an estimate until the partitions are synthesized), with 20 SRAM macros
-inside. It takes keypoint records from the detector and both pixel streams,
-and sends stereo matches on an AXI4-Stream. These notes give what the SoC
-must provide around it. The ports, records and registers are in the
-Cornerstone-SMU interface description.
+``smu`` is delivered as one hard block in IHP SG13G2 of 4,022.16 x 3,016.44
+um (run 14), with 20 SRAM macros inside: eight strip banks of the top and
+three macros in each of the four matching partitions, which are merged into
+the block. It takes keypoint records from the detector and the pixel streams
+of both cameras, and sends stereo matches on an AXI4-Stream. This guide gives
+what your SoC must provide around the block and what you receive with it.
+The ports, records and registers are in the Cornerstone-SMU interface
+description, and the power figures in full in the Cornerstone-SMU power
+document.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. The
+block routes signals up to TopMetal1 and uses TopMetal2 for its own power
+straps across the whole die, so no SoC signal can cross it on any layer. The
+signal pins are 0.2 x 0.72 um, on Metal2 and Metal4 along the north edge and
+on Metal3 along the east edge.
+
+================ =========================================== ======================================
+edge             ports                                       position (run 14)
+================ =========================================== ======================================
+north            ``pix_left_*``, ``pix_right_*``,            x = 2,401.4 to 2,412.0 um
+                 ``clk_pix``, ``rst_pix_n``
+north            ``clk_core``, ``clk_axil``, ``rst_core_n``, x = 3,226.1 to 4,020.0 um
+                 ``rst_axil_n``, ``kp_*``, ``s_axil_*``,
+                 ``irq``, ``jtag_*``, ``scan_en``,
+                 ``test_mode``, ``scan_in``, ``scan_out``
+east             ``m_axis_*``                                y = 1,507.4 to 1,861.0 um
+north and south  TopMetal2 supply taps                       see Power taps
+================ =========================================== ======================================
+
+The west and south edges carry no signal pins.
 
 Clocks
 ------
@@ -14,7 +41,7 @@ Clocks
 ================ ========= ===========================================================
 clock            frequency what the SoC provides
 ================ ========= ===========================================================
-``clk_core``     117 MHz   the main clock
+``clk_core``     117 MHz   the main clock (8.547 ns)
 ``clk_axil``     58.5 MHz  ``clk_core`` divided by two, rising edges aligned with those
                            of ``clk_core`` at the block's pins
 ``clk_pix``      39 MHz    the sensors' pixel clock, asynchronous to the others
@@ -24,35 +51,77 @@ clock            frequency what the SoC provides
 Paths between ``clk_axil`` and ``clk_core`` are timed inside the block as
 synchronous, and the block builds the ``clk_axil`` tree to the insertion
 delay of ``clk_core`` at both corners. The block's timing takes the two pins
-as aligned, so any skew between them at the pins must be closed in the
-SoC's own timing.
+as aligned, so any skew between them at the pins must be closed in your own
+timing. Pixel words, the TAP's request and the BIST status cross between the
+asynchronous clocks through synchronizers inside the block.
+
+The constraints take a setup uncertainty of 3% of each period and a hold
+uncertainty of 0.05 ns, with on-chip variation of 5% on cells and wires. The
+mean clock arrival at the block's port registers, from the sign-off's clock
+check on the routed layout, is:
+
+================ =========== =========== =========== =====
+clock            slow        typical     fast        run
+================ =========== =========== =========== =====
+``clk_core``     3.004 ns    1.885 ns    1.245 ns    14
+``clk_axil``     2.908 ns    1.797 ns    1.196 ns    14
+``clk_pix``      1.252 ns    0.804 ns    0.552 ns    14
+``jtag_tck``     0.900 ns    0.576 ns    0.395 ns    14
+================ =========== =========== =========== =====
 
 Port timing
 -----------
 
-Each budget is the share of the period that the SoC takes outside the block.
-It counts from the mean clock arrival at the block's port registers, so add
-the block's clock insertion delay from its Liberty view when you time the
-SoC side. The SoC drives every input as strongly as ``sg13g2_buf_4`` at
-least and loads every output with 20 fF at most.
+Each budget below is the share of the period that your SoC takes outside the
+block. It counts from the mean clock arrival at the block's port registers,
+so add the block's insertion delay from its Liberty view when you time your
+side. Drive every input at least as strongly as ``sg13g2_buf_4`` and load
+every output with 20 fF at most.
 
-================================ ========== ===================================
-ports                            clock      budget outside the block
-================================ ========== ===================================
-``kp_*``                          clk_core   5.6 ns input and output delay
-``pix_left_*``, ``pix_right_*``  clk_pix    45% of the period
-``m_axis_*``                     clk_core   40% of the period
-``s_axil_*``, ``irq``            clk_axil   50% of the period
-``jtag_tms``, ``jtag_tdi``       jtag_tck   50% of the period
-``jtag_tdo``                     jtag_tck   25%, because it changes on the
-                                            falling edge
-``scan_*``, ``test_mode``        all        50% of the 40 ns shift period
-================================ ========== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``kp_valid``, ``kp_data``, ``kp_ready``
+     - clk_core
+     - 5.6 ns input and output delay
+   * - ``pix_left_*``, ``pix_right_*``
+     - clk_pix
+     - 45% of the period, inputs
+   * - ``m_axis_*``
+     - clk_core
+     - 40% of the period
+   * - ``s_axil_*``, ``irq``
+     - clk_axil
+     - 50% of the period
+   * - ``jtag_tms``, ``jtag_tdi``
+     - jtag_tck
+     - 50% of the period
+   * - ``jtag_tdo``
+     - jtag_tck
+     - 25% of the period, because it changes on the falling edge
+   * - ``scan_en``, ``test_mode``, ``scan_in[13:0]``, ``scan_out[13:0]``
+     - clk_core
+     - 50% of the period in functional use, and 50% of the 40 ns shift
+       period in scan shift
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - clk_axil
+     - the same
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - clk_pix
+     - the same
+   * - ``rst_core_n``, ``rst_axil_n``, ``rst_pix_n``, ``jtag_trst_n``
+     - none
+     - 8.547 ns from the pin, with no hold check
 
 The keypoint budget leaves 2.69 ns inside the block after the setup
 uncertainty, so ``kp_valid`` and ``kp_data`` go straight into flops at the
 pins and ``kp_ready`` comes straight from one. The route from the detector
-must fit in the 5.6 ns without a retiming stage.
+must fit in the 5.6 ns without a retiming stage. On the routed layout of run
+14, ``kp_ready`` meets its budget with 1.043 ns to spare at the slow corner.
 
 Resets
 ------
@@ -88,13 +157,13 @@ reset alone       what follows, and what the SoC does
 Keypoints and frames
 --------------------
 
-The SoC sends the records of band B (rows 4B to 4B+3) in raster order before
-the first pixel of row 4B+4 reaches the matcher, so it must delay the pixel
-streams by at least the detector's latency. Records of the next frame's
-first bands may arrive in the vertical blanking. A record that arrives
-before the pixels reach row 4B can find its slot still held by band B-2 and
-wait there with ``kp_ready`` low. A record more than two bands ahead of the
-pixels is dropped and counted.
+Your SoC sends the records of band B (rows 4B to 4B+3) in raster order
+before the first pixel of row 4B+4 reaches the matcher, so it must delay the
+pixel streams by at least the detector's latency. Records of the next
+frame's first bands may arrive in the vertical blanking. A record that
+arrives before the pixels reach row 4B can find its slot still held by band
+B-2 and wait there with ``kp_ready`` low. A record more than two bands ahead
+of the pixels is dropped and counted.
 
 On average a full band is 512 records in 15,600 cycles, but the detector may
 send them in bursts at one a cycle. ``kp_ready`` can then fall for about
@@ -104,42 +173,103 @@ records while it is low.
 The budgets assume lines of 1,300 pixel clocks and 30 frames a second, and
 a worst band still fits without horizontal blanking. A line has 1,280
 pixels, and the two cameras must start a frame within one line of each
-other. ``FRAME_HEIGHT`` sets the rows of a frame in steps
-of 12, from 12 to 960, for a cropped sensor window. It is copied at each
-start of frame, so write it before the frame that should use it.
+other. ``FRAME_HEIGHT`` sets the rows of a frame in steps of 12, from 12 to
+960, for a cropped sensor window. It is copied at each start of frame, so
+write it before the frame that should use it.
 
-Floorplan and power
--------------------
+Power
+-----
 
-================================ ==============================================
-edge                             ports
-================================ ==============================================
-north, east part                 ``kp_*``, ``clk_core``, ``rst_core_n``,
-                                 ``s_axil_*``, ``irq``, ``clk_axil``,
-                                 ``rst_axil_n``, ``jtag_*``, ``scan_en``,
-                                 ``test_mode``, ``scan_in``, ``scan_out``
-north, west part                 ``pix_*``, ``clk_pix``, ``rst_pix_n``
-east                             ``m_axis_*``
-================================ ==============================================
+Power taps
+~~~~~~~~~~
 
-The block routes signals up to TopMetal1 and uses TopMetal2 for its own
-power straps across the whole die, so no SoC signal can cross it. Each rail
-has six TopMetal2 taps, three on the north edge and three on the south edge,
-and the SoC grid must feed all twelve. Inside the block the static drop from
-the taps to any cell stays within 2% at 1.25 times the full-load power,
-which is 1.6% at full load, shared as 1.0% for the top and 0.6% for the
-partitions. The SoC's own drop up to the taps comes on top of this. The
-full-load power and the current at each tap come from the sign-off power
-analysis and are not measured yet.
+Each rail has six TopMetal2 taps, 5 um wide, three on the north edge and
+three on the south edge, and your grid must feed all twelve. Each tap runs
+from the edge to the block's outermost TopMetal2 strap of its rail. The
+positions below are the tap centres of run 14's layout.
+
+====== ====== ================================ ==========================
+rail   edge   x of the tap centres, um         y span, um
+====== ====== ================================ ==========================
+VDD    north  677.68, 1,997.68, 3,317.68       2,990.06 to 3,016.44
+VSS    north  657.68, 1,977.68, 3,297.68       2,960.06 to 3,016.44
+VDD    south  2,677.68, 3,197.68, 3,717.68     0 to 55.06
+VSS    south  2,657.68, 3,177.68, 3,697.68     0 to 25.06
+====== ====== ================================ ==========================
+
+Note that the south taps of VDD lie 40 um east of their place in run 10's
+layout.
+
+The currents below are estimates. They divide the total power of run 14 at
+the typical corner by 1.20 V and share it evenly among a rail's six taps.
+How the current actually divides among the taps was not analysed, and no
+peak or slow-corner current is given.
+
+=============================== =========== ============ ===========
+figure                          rail        tap (even    run
+                                            share)
+=============================== =========== ============ ===========
+full load, 73.48 mW             61.2 mA     10.2 mA      14
+1.25 times full load            76.5 mA     12.8 mA      14
+partial load, 12.52 mW          10.4 mA     1.7 mA       14
+idle, 6.24 mW                   5.2 mA      0.9 mA       14
+=============================== =========== ============ ===========
+
+Inside the block the static drop from the taps to any cell stays within 2%
+at 1.25 times full-load power, which is 1.6% at full load, shared as 1.0%
+for the top's grid and 0.6% for the partitions'. Your own grid's drop up to
+the taps comes on top of this. The last measured drop is that of run 10:
+0.74% on VDD and 0.75% on VSS at the top, at the sign-off's 59.0 mW, and
+about 0.97% and 0.98% scaled to that run's full load (estimates).
+
+Power figures
+~~~~~~~~~~~~~
+
+The figures are at the typical corner (1.20 V, 25 C), from testbench
+activity on the routed netlists of both levels over one band time. In every
+workload all four clocks run and both cameras stream pixels.
+
+==================== =========== ============ ========= =====
+figure, mW           full load   partial load idle      run
+==================== =========== ============ ========= =====
+total                73.48       12.52        6.24      14
+standard cells       53.44       9.99         5.04      14
+clock network        24.86       5.32         3.06      14
+SRAM macros          20.04       2.53         1.20      14
+==================== =========== ============ ========= =====
+
+Full load is 256 left and 256 right records a band, partial load 64 and 64,
+and idle none. Idle draws 9.4% and partial load 18.7% of full load's
+standard-cell power (limits 15% and 40%), and 98.0% of the flops sit behind
+a clock gate.
 
 Test
 ----
+
+Test modes
+~~~~~~~~~~
+
+============== =========== =============== ======================================
+mode           ``scan_en`` ``test_mode``   clocks and other ports
+============== =========== =============== ======================================
+functional     0           0               as in Clocks; tie ``scan_in`` low
+scan shift     1           1               every clock at 25 MHz from the tester
+memory test    0           0               functional clocks; ``clk_core`` must
+                                           run; the TAP starts and reads the run
+============== =========== =============== ======================================
+
+In scan shift ``scan_en`` opens every clock gate and ``test_mode`` holds the
+internal resets inactive. Only the shift is constrained and checked. No
+capture timing and no test patterns are delivered.
+
+Memory test
+~~~~~~~~~~~
 
 The TAP follows IEEE 1149.1 without boundary scan, and its instructions are
 listed in the interface description. To run the memory test:
 
 1. Load ``BIST_CTRL`` and shift in 1. The matcher enters the test hold at
-   Update-DR and the BIST starts on ``clk_core``, which must run.
+   Update-DR and the BIST starts on ``clk_core``.
 2. Load ``BIST_STATUS`` and shift out its 41 bits until bit 0 is set, after
    about 5,200 core cycles (about 44 us at 117 MHz).
 3. Read the fail bits of the 20 macros. Macros 0 to 3 are the left strip
@@ -151,31 +281,103 @@ listed in the interface description. To run the memory test:
 Bands in flight when the request arrives are abandoned, so start the BIST
 while no frames are sent, or accept the loss of those bands.
 
-The block has 16 scan chains of muxed scan flops, each within one clock
-domain. Chains 0 to 7 run through the partitions, two each, with partition p
-on ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]``, and chains 8 to 15 are the
-top's own. In shift mode ``scan_en`` and ``test_mode`` are high and every
-clock runs at 25 MHz. ``test_mode`` holds the internal resets inactive and
-``scan_en`` opens every clock gate. In functional use ``scan_en``,
-``test_mode`` and ``scan_in`` must be tied low.
+Scan chains
+~~~~~~~~~~~
 
-Hand-off views
+The block has 16 chains of muxed scan flops, each within one clock domain.
+Every flop but the TAP's 57 is on a chain, 27,537 in all. The lengths are
+those traced in run 14's final layouts, and a shift of the longest chain
+takes 2,310 cycles, or 92.4 us at 25 MHz.
+
+============== ====================== ====================== ========== ========== =====
+chains         inputs                 outputs                clock      flops      run
+============== ====================== ====================== ========== ========== =====
+0 to 7         ``scan_in[2p+1:2p]``   ``scan_out[2p+1:2p]``  clk_core   2,310 each 14
+               for partition p        for partition p
+8, 9, 11, 12   ``scan_in[n]``         ``scan_out[n]``        clk_core   1,288      14
+10, 13         ``scan_in[n]``         ``scan_out[n]``        clk_core   1,289      14
+14             ``scan_in[14]``        ``scan_out[14]``       clk_axil   101        14
+15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,226      14
+============== ====================== ====================== ========== ========== =====
+
+Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``.
+
+Hand-off files
 --------------
 
-``make handoff`` builds these from a clean checkout and copies them, for
-the top and for the partition, to ``build/handoff/smu`` and
-``build/handoff/smu_partition``.
+``make handoff`` writes the files of both levels to ``build/handoff/smu``
+and ``build/handoff/smu_partition``. You need the top's files to place the
+block. The partition's files are those the top was built on, and are
+delivered for reference.
 
-============ ==================================================================
-view         content
-============ ==================================================================
-GDS          the whole block, with the four partitions merged in
-LEF          the abstract: outline, pins and the TopMetal2 taps, with the
-             occupied layers blocked
-Liberty      the timing model at the slow, typical and fast corners, with the
-             clock insertion delays, each written in a session of its own
-netlist      the final netlist with the scan chains stitched
-SPEF         parasitics extracted at nominal RC; time the slow corner at 1.12
-             and the fast corner at 0.88 times its capacitance
-SDC          the constraints of the functional and the scan shift mode
-============ ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``smu.gds``
+     - the whole block, with the four partitions and the SRAM macros merged in
+   * - ``smu.lef``
+     - the abstract: outline, pins and the TopMetal2 taps, with the occupied
+       layers blocked
+   * - ``smu_slow.lib``, ``smu_typ.lib``, ``smu_fast.lib``
+     - the timing model at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C (SRAMs at -55 C), with the clock insertion delays, each corner
+       written in a session of its own and timed through the partition's views
+   * - ``smu.v``
+     - the final netlist, with the scan chains stitched
+   * - ``smu.spef``
+     - parasitics extracted at nominal RC; time the slow corner at 1.12 and the
+       fast corner at 0.88 times its capacitance
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The constraints take each port budget from the mean clock arrival through
+the sign-off command's SDC helper (``sdc.tcl``), so read them where that
+helper is installed, or put the arrivals of the Liberty view in its place.
+
+Sign-off status
+---------------
+
+**Pending, to be replaced with run 16's verdicts:** the whole sign-off runs
+of both levels on the layout of run 16 had not ended at the time of writing.
+
+The last whole runs are those of run 10, on the RTL frozen at commit
+fbdad8b. The partition's ended in SIGNOFF PASS, and the top's in SIGNOFF
+FAIL with the levels check failed and the electrical and SDC checks open.
+The RTL has changed since (see the Cornerstone-SMU specification, section
+RTL freeze), so neither verdict covers the layouts of run 14.
+
+On run 14 these sign-off checks and project scripts were run:
+
+============================ ======== =================================================
+check                        verdict  figures
+============================ ======== =================================================
+slack                        pass     setup +0.530 ns slow, hold +0.088 ns fast;
+                                      shift setup +2.889 ns, 45 of 45 items
+clocks                       pass     28 of 28, clock slew at most 68.9 ps (limit
+                                      150 ps)
+electrical                   pass     no pin over a slew, load or fanout limit at
+                                      any corner; the 20th item failed only on a
+                                      pending row for this check, since removed
+sdc                          pass     25 of 25, ``jtag_tdo``'s quarter period
+                                      included
+crossings                    pass     9 of 9
+routing, antenna             pass     no violation, open or short, no antenna fault
+flat timing (script)         pass     setup +0.555 ns slow, hold +0.074 ns fast;
+                                      shift +3.046 ns and +0.074 ns
+clock tree (script)          pass     ``clk_axil`` +0.011 ns slow and -0.011 ns
+                                      fast, partitions -0.082 and -0.019 ns
+                                      (limit 0.2 ns)
+power (script)               pass     partial 18.7%, idle 9.4% of full load
+gated flops (script)         pass     27,045 of 27,594, 98.0%
+scan shift (script)          pass     16 chains at the ports, 2 in the partition
+four-state (script)          pass     7,354 checks on RTL and final netlists
+BIST (script)                pass     all 20 macros on the final netlists;
+                                      planted faults reported as expected
+============================ ======== =================================================
+
+DRC, LVS, IR drop, the equivalence of the netlists to the RTL, gate-level
+simulation, mutants and coverage have not yet run on the RTL and layouts of
+run 14. They belong to the whole runs above.
