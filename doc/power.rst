@@ -5,9 +5,10 @@ Most of the block's power at full load goes into the comparator arrays of
 the four partitions and the clock trees that feed them. Every branch that
 has no work without keypoint records sits behind a clock gate at its root,
 so the partitions' core clocks, the matcher and the SAD slices stop at idle.
-What keeps running at idle is the pixel input, which stores both pixel
-streams whether or not records arrive, and the registers that must sample
-every cycle on a free clock.
+Each pixel FIFO entry is clocked only in the cycle that writes it. What keeps
+running at idle is the keypoint input's pin stage, the free part of the
+clock trees, the strip ring, which stores both pixel streams whether or not
+records arrive, and the other registers that must sample every cycle.
 
 All figures below are at the typical corner (1.20 V, 25 C). They come from
 testbench activity on the routed netlists of both levels, read with the
@@ -40,56 +41,109 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
-total                77.17      17.10        10.86     10
-standard cells       57.38      14.58        9.66      10
-clock network        27.69      8.98         6.86      10
-SRAM macros          19.79      2.52         1.20      10
+total                73.48      12.52        6.24      14
+standard cells       53.44      9.99         5.04      14
+clock network        24.86      5.32         3.06      14
+SRAM macros          20.04      2.53         1.20      14
 ==================== ========== ============ ========= =====
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
 
-=============== ==================== ==================== ==================== =====
-level           full load            partial load         idle                 run
-=============== ==================== ==================== ==================== =====
-top             19.49 (8.98), 6.00   8.35 (4.38), 2.30    6.42 (3.72), 1.20    10
-partition 0     9.49 (4.69), 3.46    1.56 (1.15), 0.05    0.81 (0.78), 0.00    10
-partition 1     9.49 (4.69), 3.46    1.56 (1.16), 0.05    0.81 (0.78), 0.00    10
-partition 2     9.46 (4.66), 3.43    1.56 (1.15), 0.05    0.81 (0.78), 0.00    10
-partition 3     9.46 (4.67), 3.44    1.55 (1.15), 0.05    0.81 (0.78), 0.00    10
-=============== ==================== ==================== ==================== =====
+=============== ======================== ======================== ======================== =====
+level           full load                partial load             idle                     run
+=============== ======================== ======================== ======================== =====
+top             16.959 (7.916), 6.000    6.291 (3.281), 2.304     4.503 (2.622), 1.197     14
+partition 0     9.127 (4.244), 3.517     0.924 (0.508), 0.055     0.134 (0.109), 0.001     14
+partition 1     9.133 (4.247), 3.520     0.930 (0.514), 0.056     0.134 (0.109), 0.001     14
+partition 2     9.109 (4.225), 3.497     0.926 (0.509), 0.055     0.134 (0.109), 0.001     14
+partition 3     9.114 (4.229), 3.506     0.921 (0.506), 0.055     0.134 (0.109), 0.001     14
+=============== ======================== ======================== ======================== =====
 
 The top's SRAMs are the eight strip banks, which the pixel input writes in
 every workload. Each partition holds three SRAMs, which stand still at idle.
 
-Largest units
--------------
+Units
+-----
 
 Standard-cell power in mW. A unit includes the clock cells that serve it
-alone. The partition units add up all four partitions.
+alone. The partition units add up all four partitions. The units add up to
+the totals above, with less than 0.01 mW in no unit.
+
+The largest units at full load:
 
 ========================================== ========== ============ ======= =====
 unit                                       full load  partial load idle    run
 ========================================== ========== ============ ======= =====
-partition comparators                      20.00      1.55         0.01    10
-partition clock trees below the root gate  5.57       0.53         0.00    10
-band control                               4.00       0.64         0.18    10
-SAD slices                                 2.44       0.58         0.03    10
-partition SRAM output capture              2.39       0.20         0.00    10
-partition pin fields                       2.37       2.07         1.97    10
-pixel FIFOs, write side                    2.02       2.02         2.02    10
-keypoint pin stage                         1.55       1.48         1.45    10
-partition clock trees, free clock          0.91       0.91         0.91    10
-top ``clk_core`` tree, free clock          0.81       0.81         0.81    10
+partition comparators                      19.18      1.50         0.01    14
+partition clock trees below the root gate  7.51       0.74         0.00    14
+band control                               3.97       0.65         0.19    14
+partition SRAM output capture              2.37       0.20         0.00    14
+matcher's ``clk_core`` tree below its gate 2.05       0.23         0.00    14
+SAD slices                                 1.62       0.38         0.01    14
+group control                              1.45       0.22         0.00    14
+match pass                                 1.29       0.15         0.00    14
+keypoint pin stage                         1.27       1.21         1.18    14
+partition write                            1.27       0.16         0.00    14
 ========================================== ========== ============ ======= =====
 
-At idle 6.43 of the 6.86 mW of the clock network are on free clocks, and
-most of the rest lies below gates that stay open. The largest shares are the
-``clk_pix`` tree to the FIFO storage, the free tree inside each partition to
-the leaf gates of its pin fields, and the tree to the keypoint pin stage's
-281 flops. Synthesis left the storage of one FIFO without a gate and gated
-the other's on the pixel valid, which is high in nearly every ``clk_pix``
-cycle, so both write their clock into all 1,056 storage flops although an
-entry is written once in 64 cycles.
+The largest units at idle:
+
+========================================== ========== ============ ======= =====
+unit                                       full load  partial load idle    run
+========================================== ========== ============ ======= =====
+keypoint pin stage                         1.27       1.21         1.18    14
+top ``clk_core`` tree, free clock          1.14       1.14         1.14    14
+partition pin valids                       0.42       0.41         0.41    14
+pixel FIFOs, write side                    0.38       0.38         0.38    14
+strip ring                                 0.42       0.36         0.35    14
+pixel packers                              0.32       0.32         0.32    14
+registers on ``clk_axil``                  0.29       0.29         0.29    14
+band control                               3.97       0.65         0.19    14
+pixel FIFOs, read side                     0.17       0.17         0.17    14
+pixel row and frame tracking               0.13       0.13         0.13    14
+========================================== ========== ============ ======= =====
+
+The keypoint pin stage's 281 flops run on the free clock and draw 0.71 mW
+of their 1.18 mW in the flops themselves. The stage stays on the free clock
+because a gate enabled from ``kp_valid`` does not meet the keypoint budget
+with margin (see the Cornerstone-SMU specification, section Clocking). The
+free ``clk_core`` tree of the top feeds this stage, the strip banks, the
+root gates and the partitions' clock pins.
+
+Clock network
+-------------
+
+At idle 2.88 of the 3.06 mW of the clock network are on free clocks, that
+is above every gate (run 14):
+
+=============== ============ ============ ============ =====
+clock           full load    partial load idle         run
+=============== ============ ============ ============ =====
+top clk_core    7.32         2.68         2.02         14
+top clk_pix     0.33         0.33         0.33         14
+top clk_axil    0.20         0.20         0.20         14
+top jtag_tck    0.07         0.07         0.07         14
+partitions      16.94        2.03         0.43         14
+=============== ============ ============ ============ =====
+
+Each row adds up the level's clock buffers, inverters and clock gates on
+that clock, in mW. The partitions' free trees draw 0.43 mW at idle in all.
+They feed only each partition's root gate and its eight pin valid
+registers.
+
+Idle power
+~~~~~~~~~~
+
+In run 10 idle power was 9.66 mW of standard cells, 16.8% of full load
+against the limit of 15%. The largest shares were the write side of the two
+pixel FIFOs (2.02 mW), whose 1,056 storage flops were clocked in every pixel
+cycle although an entry is written once in 64, and the pin fields of the
+partitions (1.97 mW), which ran behind leaf gates under a free tree. Each
+FIFO entry now has a clock gate of its own, and the pin fields take the
+partition's gated clock. In run 14 the FIFOs' write side draws 0.38 mW and
+the pin fields 0.002 mW at idle, and the four partitions together 0.54 mW
+against 3.24 mW. "Run 15: idle power of the pixel FIFOs and the
+partitions' pin fields" gives the breakdown before and after.
 
 Ratios
 ------
@@ -100,11 +154,9 @@ a share of full load.
 =================== ======= ========= ======== =====
 ratio               limit   measured  verdict  run
 =================== ======= ========= ======== =====
-partial / full load 40%     25.4%     pass     10
-idle / full load    15%     16.8%     fail     10
+partial / full load 40%     18.7%     pass     14
+idle / full load    15%     9.4%      pass     14
 =================== ======= ========= ======== =====
-
-Idle misses the limit by 1.05 mW of standard-cell power in run 10.
 
 Clock gating
 ------------
@@ -112,12 +164,16 @@ Clock gating
 =============================== ======= ============================== =====
 figure                          limit   measured                       run
 =============================== ======= ============================== =====
-flops behind a clock gate       90%     26,414 of 27,540, 95.9%        10
+flops behind a clock gate       90%     27,045 of 27,594, 98.0%        14
 =============================== ======= ============================== =====
 
-Each partition's flops are counted four times. Note that the share does not
-bound idle power, because a gate whose enable stays high, or the free tree
-above many small leaf gates, still toggles every cycle.
+Each partition's flops are counted four times. Of the 549 flops on a free
+clock, 403 are on ``clk_core`` (the keypoint pin stage, the band control's
+copy of the frame status, the FIFOs' read side, the synchronizers and the
+partitions' pin valid registers), 69 on ``clk_axil``, 57 in the TAP and 20
+on ``clk_pix``. Note that the share does not bound idle power, because a
+gate whose enable stays high, or the free tree above many small leaf gates,
+still toggles every cycle.
 
 IR drop
 -------
@@ -127,6 +183,10 @@ which is 1.6% at full load. It is shared as 1.0% for the top's grid, from the
 twelve taps to the partitions' pins and the top's cells, and 0.6% for each
 partition's grid, from its pins to its cells. Your own grid's drop up to the
 taps comes on top.
+
+The figures below are those of run 10's layouts and stay until the whole
+sign-off run of run 16 measures the drop again. They do not yet reflect the
+layout or the power of run 14.
 
 =========== ====== ========= ==================== ====================== =====
 level       rail   limit     static drop          analysed at            run
@@ -144,11 +204,13 @@ the eight strip banks enter one by one, and each partition enters as one
 block at its own run's 8.99 mW, which holds its three SRAMs.
 
 The sign-off's workload averages the whole run, reset and the first rows of
-the frame included, so its 59.0 mW lies below the 77.17 mW of the full-load
-window. Scaled by that ratio, the top's drop at full load is about 0.97% on
-VDD and 0.98% on VSS (estimates), within the 1.0% share but with little
-room. The partition's drop scaled to its 12.95 mW in the window is about
-0.036% (estimate).
+the frame included, so its 59.0 mW lay below the 77.17 mW of run 10's
+full-load window. Scaled by that ratio, the top's drop at full load was
+about 0.97% on VDD and 0.98% on VSS (estimates, run 10), within the 1.0%
+share but with little room. The partition's drop scaled to its 12.95 mW in
+that window was about 0.036% (estimate, run 10). Run 14's full load is
+73.48 mW, 4.8% below run 10's, and its layout has not yet been analysed for
+drop.
 
 Estimates
 ---------
