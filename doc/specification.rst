@@ -79,11 +79,11 @@ three times after that, each time to answer a report:
 commit   change                                       report it answers
 ======== ============================================ ==============================================
 4baddb7  Each bank column has its own copy of the     Placed timing of the top with the SAD slices
-         SAD control's slice registers (a, b, c,      under their columns, in a layout trial before
-         step and pair) and decodes its fill enables  run 14: setup missed by 2.21 ns from
-         from them.                                   ``b_offset_right`` to slice 2's
-                                                      ``right_row``, because one set of registers
-                                                      fed the slices across the die.
+         SAD control's slice registers (a, b, c,      and march engines under their columns, in
+         step and pair) and decodes its fill enables  one of run 14's placement steps: setup missed
+         from them.                                   by 2.21 ns from ``b_offset_right`` to slice
+                                                      2's ``right_row``, because one set of
+                                                      registers fed the slices across the die.
 59653aa  Each pixel FIFO entry has its own clock      The power run of run 10: idle at 16.8% of
          gate, enabled by its write select.           full load against the limit of 15%, with the
                                                       FIFOs' write side the largest unit at idle
@@ -93,10 +93,12 @@ commit   change                                       report it answers
          open the root gate.                          leaf gates on the free clock.
 ======== ============================================ ==============================================
 
-The power figures are in "Run 10: root gates, RTL freeze and the top's
-sign-off" (section "The top's whole run") and the breakdown by unit in "Run
-15: idle power of the pixel FIFOs and the partitions' pin fields". None of
-the three changes alters what is seen at the ports.
+The placement steps are in "Run 14: the SAD slices in their columns"
+(section "Placing the columns"), the power figures in "Run 10: root gates,
+RTL freeze and the top's sign-off" (section "The top's whole run") and the
+breakdown by unit in "Run 15: idle power of the pixel FIFOs and the
+partitions' pin fields". None of the three changes alters what is seen at
+the ports.
 
 The RTL is frozen again at commit 5061557. At that commit synthesis gives the
 top 40,430 cells with 9,114 registers and the partition 15,118 cells with
