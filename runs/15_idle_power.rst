@@ -76,7 +76,8 @@ Two RTL changes answer the report, and the RTL is frozen again after them
 
 Both levels were synthesized and laid out again with these changes in run
 14, together with the SAD slices placed under their bank columns and the
-``clk_axil`` chain set in the post-route ECO. ``make power`` and ``make
+``clk_axil`` chain set in the post-route ECO ("Run 14: the SAD slices in
+their columns"). ``make power`` and ``make
 gated-flops`` then ran on run 14's routed netlists, and the breakdown by unit
 was made from the same activity files without simulating again, with four
 threads:
