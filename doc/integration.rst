@@ -334,8 +334,9 @@ delivered for reference.
      - the constraints of the functional and the scan shift mode
 
 The constraints take each port budget from the mean clock arrival through
-the sign-off command's SDC helper (``sdc.tcl``), so read them where that
-helper is installed, or put the arrivals of the Liberty view in its place.
+the sign-off command's SDC procedures (``sdc.tcl``), so read them where
+that file is installed, or put the arrivals of the Liberty view in their
+place.
 
 Sign-off status
 ---------------
