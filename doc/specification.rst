@@ -454,11 +454,11 @@ banks. Row r lands in bank r mod 4 at word ((r mod 12) div 4) x 160 + x div 8,
 with pixel 8w+i of the row in bits 8i+7 to 8i of word w. The pixel writer has
 priority over the SAD reads of each bank.
 
-The SAD control starts the reads of a match in all four columns at once. Its
-slice registers (the a, b, c, step and pair stages of a read) are kept once
-for the logic that starts reads and once more in each column (``g_column[k]``), where
-they drive that column's slice: fill enables, rotation offsets, copy, shift,
-compute and add. Every copy takes the same value on the same cycle as the
+The SAD control starts the reads of a match in all four columns at once.
+Its slice registers (the a, b, c, step and pair stages of a read) are kept
+once for the logic that starts reads and once more in each column
+(``g_column[k]``), where they drive that column's slice: fill enables,
+rotation offsets, copy, shift, compute and add. Every copy takes the same value on the same cycle as the
 shared register, so that no control net has to cross the die from one
 register to four slices in a cycle.
 
