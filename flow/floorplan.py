@@ -93,9 +93,14 @@ def partition(args, settings):
         sys.exit(f"floorplan: the macro row needs {row_width:.2f} um, the core is {core_width:.2f} um wide")
     blocked = sum((size[0] + 2 * halo) * (size[1] + halo) for _, _, size in macros)
 
-    # core height from the utilization of the free area
-    core_height = snap((placed_area / utilization + blocked) / core_width, row)
-    die_height = core_height + 2 * margin
+    # Core height from the utilization of the free area, or the frozen
+    # outline's, which a hardened partition keeps when it is built again.
+    if settings.get("FP_DIE_HEIGHT"):
+        die_height = float(settings["FP_DIE_HEIGHT"])
+        core_height = die_height - 2 * margin
+    else:
+        core_height = snap((placed_area / utilization + blocked) / core_width, row)
+        die_height = core_height + 2 * margin
     free = core_width * core_height - blocked
     print(f"floorplan: standard cells {cell_area:.0f} um2 with scan, {placed_area:.0f} um2 placed")
     print(f"floorplan: {len(macros)} macros {sum(s[0] * s[1] for _, _, s in macros):.0f} um2, blocked with halos {blocked:.0f} um2")

@@ -22,6 +22,8 @@ export CORNERS = slow fast
 
 # floorplan
 export FP_DIE_WIDTH = 2380
+# outline at RTL freeze
+export FP_DIE_HEIGHT = 569.52
 export FP_CORE_MARGIN = 5.04
 export FP_ROW_HEIGHT = 3.78
 export FP_SITE_WIDTH = 0.48
