@@ -1,8 +1,8 @@
 Cornerstone-SMU integration guide
 =================================
 
-``smu`` is delivered as one hard block in IHP SG13G2 of 4,022.16 x 3,016.44
-um (run 14), with 20 SRAM macros inside: eight strip banks of the top and
+``smu`` is delivered as one hard block in IHP SG13G2 of 4,002 x 3,001.32 um
+(run 14), with 20 SRAM macros inside: eight strip banks of the top and
 three macros in each of the four matching partitions, which are merged into
 the block. It takes keypoint records from the detector and the pixel streams
 of both cameras, and sends stereo matches on an AXI4-Stream. This guide gives
@@ -25,11 +25,11 @@ edge             ports                                       position (run 14)
 ================ =========================================== ======================================
 north            ``pix_left_*``, ``pix_right_*``,            x = 2,401.4 to 2,412.0 um
                  ``clk_pix``, ``rst_pix_n``
-north            ``clk_core``, ``clk_axil``, ``rst_core_n``, x = 3,226.1 to 4,020.0 um
+north            ``clk_core``, ``clk_axil``, ``rst_core_n``, x = 3,226.1 to 3,999.8 um
                  ``rst_axil_n``, ``kp_*``, ``s_axil_*``,
                  ``irq``, ``jtag_*``, ``scan_en``,
                  ``test_mode``, ``scan_in``, ``scan_out``
-east             ``m_axis_*``                                y = 1,507.4 to 1,861.0 um
+east             ``m_axis_*``                                y = 1,950.9 to 2,993.3 um
 north and south  TopMetal2 supply taps                       see Power taps
 ================ =========================================== ======================================
 
@@ -63,10 +63,10 @@ check on the routed layout, is:
 ================ =========== =========== =========== =====
 clock            slow        typical     fast        run
 ================ =========== =========== =========== =====
-``clk_core``     3.004 ns    1.885 ns    1.245 ns    14
-``clk_axil``     2.908 ns    1.797 ns    1.196 ns    14
-``clk_pix``      1.252 ns    0.804 ns    0.552 ns    14
-``jtag_tck``     0.900 ns    0.576 ns    0.395 ns    14
+``clk_core``     2.538 ns    1.638 ns    1.133 ns    14
+``clk_axil``     2.477 ns    1.530 ns    1.004 ns    14
+``clk_pix``      1.002 ns    0.651 ns    0.455 ns    14
+``jtag_tck``     0.572 ns    0.373 ns    0.262 ns    14
 ================ =========== =========== =========== =====
 
 Port timing
@@ -121,7 +121,7 @@ The keypoint budget leaves 2.69 ns inside the block after the setup
 uncertainty, so ``kp_valid`` and ``kp_data`` go straight into flops at the
 pins and ``kp_ready`` comes straight from one. The route from the detector
 must fit in the 5.6 ns without a retiming stage. On the routed layout of run
-14, ``kp_ready`` meets its budget with 1.043 ns to spare at the slow corner.
+14, ``kp_ready`` meets its budget with 1.394 ns to spare at the slow corner.
 
 Resets
 ------
@@ -191,14 +191,11 @@ positions below are the tap centres of run 14's layout.
 ====== ====== ================================ ==========================
 rail   edge   x of the tap centres, um         y span, um
 ====== ====== ================================ ==========================
-VDD    north  677.68, 1,997.68, 3,317.68       2,990.06 to 3,016.44
-VSS    north  657.68, 1,977.68, 3,297.68       2,960.06 to 3,016.44
-VDD    south  2,677.68, 3,197.68, 3,717.68     0 to 55.06
+VDD    north  677.68, 1,997.68, 3,317.68       2,990.06 to 3,001.32
+VSS    north  657.68, 1,977.68, 3,297.68       2,960.06 to 3,001.32
+VDD    south  2,637.68, 3,157.68, 3,677.68     0 to 55.06
 VSS    south  2,657.68, 3,177.68, 3,697.68     0 to 25.06
 ====== ====== ================================ ==========================
-
-Note that the south taps of VDD lie 40 um east of their place in run 10's
-layout.
 
 The currents below are estimates. They divide the total power of run 14 at
 the typical corner by 1.20 V and share it evenly among a rail's six taps.
@@ -209,10 +206,10 @@ peak or slow-corner current is given.
 figure                          rail        tap (even    run
                                             share)
 =============================== =========== ============ ===========
-full load, 73.48 mW             61.2 mA     10.2 mA      14
-1.25 times full load            76.5 mA     12.8 mA      14
-partial load, 12.52 mW          10.4 mA     1.7 mA       14
-idle, 6.24 mW                   5.2 mA      0.9 mA       14
+full load, 74.50 mW             62.1 mA     10.3 mA      14
+1.25 times full load            77.6 mA     12.9 mA      14
+partial load, 12.87 mW          10.7 mA     1.8 mA       14
+idle, 6.53 mW                   5.4 mA      0.9 mA       14
 =============================== =========== ============ ===========
 
 Inside the block the static drop from the taps to any cell stays within 2%
@@ -232,14 +229,14 @@ workload all four clocks run and both cameras stream pixels.
 ==================== =========== ============ ========= =====
 figure, mW           full load   partial load idle      run
 ==================== =========== ============ ========= =====
-total                73.48       12.52        6.24      14
-standard cells       53.44       9.99         5.04      14
-clock network        24.86       5.32         3.06      14
-SRAM macros          20.04       2.53         1.20      14
+total                74.50       12.87        6.53      14
+standard cells       54.45       10.34        5.33      14
+clock network        26.01       5.67         3.33      14
+SRAM macros          20.05       2.53         1.20      14
 ==================== =========== ============ ========= =====
 
 Full load is 256 left and 256 right records a band, partial load 64 and 64,
-and idle none. Idle draws 9.4% and partial load 18.7% of full load's
+and idle none. Idle draws 9.8% and partial load 19.0% of full load's
 standard-cell power (limits 15% and 40%), and 98.0% of the flops sit behind
 a clock gate.
 
@@ -355,23 +352,22 @@ On run 14 these sign-off checks and project scripts were run:
 ============================ ======== =================================================
 check                        verdict  figures
 ============================ ======== =================================================
-slack                        pass     setup +0.530 ns slow, hold +0.088 ns fast;
-                                      shift setup +2.889 ns, 45 of 45 items
-clocks                       pass     28 of 28, clock slew at most 68.9 ps (limit
+slack                        pass     setup +0.583 ns slow, hold +0.054 ns fast;
+                                      shift setup +2.387 ns, 45 of 45 items
+clocks                       pass     28 of 28, clock slew at most 55.3 ps (limit
                                       150 ps)
-electrical                   pass     no pin over a slew, load or fanout limit at
-                                      any corner; the 20th item failed only on a
-                                      pending row for this check, since removed
+electrical                   pass     19 of 19, no pin over a slew, load or fanout
+                                      limit at any corner
 sdc                          pass     25 of 25, ``jtag_tdo``'s quarter period
                                       included
 crossings                    pass     9 of 9
 routing, antenna             pass     no violation, open or short, no antenna fault
-flat timing (script)         pass     setup +0.555 ns slow, hold +0.074 ns fast;
-                                      shift +3.046 ns and +0.074 ns
-clock tree (script)          pass     ``clk_axil`` +0.011 ns slow and -0.011 ns
-                                      fast, partitions -0.082 and -0.019 ns
+flat timing (script)         pass     setup +0.578 ns slow, hold +0.097 ns fast;
+                                      shift +2.599 ns and +0.097 ns
+clock tree (script)          pass     ``clk_axil`` +0.074 ns slow and -0.024 ns
+                                      fast, partitions +0.089 and +0.040 ns
                                       (limit 0.2 ns)
-power (script)               pass     partial 18.7%, idle 9.4% of full load
+power (script)               pass     partial 19.0%, idle 9.8% of full load
 gated flops (script)         pass     27,045 of 27,594, 98.0%
 scan shift (script)          pass     16 chains at the ports, 2 in the partition
 four-state (script)          pass     7,354 checks on RTL and final netlists

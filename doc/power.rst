@@ -41,10 +41,10 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
-total                73.48      12.52        6.24      14
-standard cells       53.44      9.99         5.04      14
-clock network        24.86      5.32         3.06      14
-SRAM macros          20.04      2.53         1.20      14
+total                74.50      12.87        6.53      14
+standard cells       54.45      10.34        5.33      14
+clock network        26.01      5.67         3.33      14
+SRAM macros          20.05      2.53         1.20      14
 ==================== ========== ============ ========= =====
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
@@ -52,11 +52,11 @@ By level, in mW as standard cells (of which clock network) and SRAM macros:
 =============== ======================== ======================== ======================== =====
 level           full load                partial load             idle                     run
 =============== ======================== ======================== ======================== =====
-top             16.959 (7.916), 6.000    6.291 (3.281), 2.304     4.503 (2.622), 1.197     14
-partition 0     9.127 (4.244), 3.517     0.924 (0.508), 0.055     0.134 (0.109), 0.001     14
-partition 1     9.133 (4.247), 3.520     0.930 (0.514), 0.056     0.134 (0.109), 0.001     14
-partition 2     9.109 (4.225), 3.497     0.926 (0.509), 0.055     0.134 (0.109), 0.001     14
-partition 3     9.114 (4.229), 3.506     0.921 (0.506), 0.055     0.134 (0.109), 0.001     14
+top             17.285 (8.274), 5.999    6.537 (3.525), 2.304     4.752 (2.855), 1.197     14
+partition 0     9.297 (4.441), 3.520     0.949 (0.535), 0.056     0.145 (0.120), 0.001     14
+partition 1     9.304 (4.444), 3.523     0.955 (0.541), 0.056     0.145 (0.120), 0.001     14
+partition 2     9.280 (4.422), 3.500     0.952 (0.536), 0.055     0.145 (0.120), 0.001     14
+partition 3     9.285 (4.426), 3.509     0.946 (0.532), 0.055     0.145 (0.120), 0.001     14
 =============== ======================== ======================== ======================== =====
 
 The top's SRAMs are the eight strip banks, which the pixel input writes in
@@ -74,16 +74,16 @@ The largest units at full load:
 ========================================== ========== ============ ======= =====
 unit                                       full load  partial load idle    run
 ========================================== ========== ============ ======= =====
-partition comparators                      19.18      1.50         0.01    14
-partition clock trees below the root gate  7.51       0.74         0.00    14
-band control                               3.97       0.65         0.19    14
-partition SRAM output capture              2.37       0.20         0.00    14
-matcher's ``clk_core`` tree below its gate 2.05       0.23         0.00    14
-SAD slices                                 1.62       0.38         0.01    14
-group control                              1.45       0.22         0.00    14
-match pass                                 1.29       0.15         0.00    14
-keypoint pin stage                         1.27       1.21         1.18    14
-partition write                            1.27       0.16         0.00    14
+partition comparators                      19.73      1.55         0.01    14
+partition clock trees below the root gate  7.37       0.72         0.00    14
+band control                               4.10       0.65         0.18    14
+partition SRAM output capture              2.40       0.20         0.00    14
+matcher's ``clk_core`` tree below its gate 1.86       0.21         0.00    14
+SAD slices                                 1.59       0.37         0.01    14
+group control                              1.56       0.23         0.00    14
+match pass                                 1.39       0.16         0.00    14
+keypoint pin stage                         1.39       1.34         1.31    14
+partition scan                             1.34       0.10         0.00    14
 ========================================== ========== ============ ======= =====
 
 The largest units at idle:
@@ -91,43 +91,44 @@ The largest units at idle:
 ========================================== ========== ============ ======= =====
 unit                                       full load  partial load idle    run
 ========================================== ========== ============ ======= =====
-keypoint pin stage                         1.27       1.21         1.18    14
-top ``clk_core`` tree, free clock          1.14       1.14         1.14    14
-partition pin valids                       0.42       0.41         0.41    14
-pixel FIFOs, write side                    0.38       0.38         0.38    14
-strip ring                                 0.42       0.36         0.35    14
-pixel packers                              0.32       0.32         0.32    14
-registers on ``clk_axil``                  0.29       0.29         0.29    14
-band control                               3.97       0.65         0.19    14
-pixel FIFOs, read side                     0.17       0.17         0.17    14
-pixel row and frame tracking               0.13       0.13         0.13    14
+keypoint pin stage                         1.39       1.34         1.31    14
+top ``clk_core`` tree, free clock          1.12       1.12         1.12    14
+partition pin valids                       0.48       0.47         0.47    14
+strip ring                                 0.47       0.41         0.39    14
+registers on ``clk_axil``                  0.39       0.39         0.38    14
+pixel FIFOs, write side                    0.37       0.37         0.37    14
+pixel packers                              0.31       0.31         0.31    14
+band control                               4.10       0.65         0.18    14
+top ``clk_core`` buffers to partition pins 0.18       0.18         0.18    14
+pixel FIFOs, read side                     0.16       0.16         0.16    14
 ========================================== ========== ============ ======= =====
 
 The keypoint pin stage's 281 flops run on the free clock and draw 0.71 mW
-of their 1.18 mW in the flops themselves. The stage stays on the free clock
+of their 1.31 mW in the flops themselves. The stage stays on the free clock
 because a gate enabled from ``kp_valid`` does not meet the keypoint budget
 with margin (see the Cornerstone-SMU specification, section Clocking). The
 free ``clk_core`` tree of the top feeds this stage, the strip banks, the
-root gates and the partitions' clock pins.
+root gates and the partitions' clock pins. Its buffers that serve the
+partitions' clock pins alone are counted as a unit of their own.
 
 Clock network
 -------------
 
-At idle 2.88 of the 3.06 mW of the clock network are on free clocks, that
+At idle 3.18 of the 3.33 mW of the clock network are on free clocks, that
 is above every gate (run 14):
 
 =============== ============ ============ ============ =====
 clock           full load    partial load idle         run
 =============== ============ ============ ============ =====
-top clk_core    7.32         2.68         2.02         14
-top clk_pix     0.33         0.33         0.33         14
-top clk_axil    0.20         0.20         0.20         14
-top jtag_tck    0.07         0.07         0.07         14
-partitions      16.94        2.03         0.43         14
+top clk_core    7.62         2.88         2.21         14
+top clk_pix     0.30         0.30         0.30         14
+top clk_axil    0.30         0.30         0.30         14
+top jtag_tck    0.05         0.05         0.05         14
+partitions      17.73        2.14         0.48         14
 =============== ============ ============ ============ =====
 
 Each row adds up the level's clock buffers, inverters and clock gates on
-that clock, in mW. The partitions' free trees draw 0.43 mW at idle in all.
+that clock, in mW. The partitions' free trees draw 0.48 mW at idle in all.
 They feed only each partition's root gate and its eight pin valid
 registers.
 
@@ -140,8 +141,8 @@ pixel FIFOs (2.02 mW), whose 1,056 storage flops were clocked in every pixel
 cycle although an entry is written once in 64, and the pin fields of the
 partitions (1.97 mW), which ran behind leaf gates under a free tree. Each
 FIFO entry now has a clock gate of its own, and the pin fields take the
-partition's gated clock. In run 14 the FIFOs' write side draws 0.38 mW and
-the pin fields 0.002 mW at idle, and the four partitions together 0.54 mW
+partition's gated clock. In run 14 the FIFOs' write side draws 0.37 mW and
+the pin fields 0.002 mW at idle, and the four partitions together 0.58 mW
 against 3.24 mW. "Run 15: idle power of the pixel FIFOs and the
 partitions' pin fields" gives the breakdown before and after.
 
@@ -154,8 +155,8 @@ a share of full load.
 =================== ======= ========= ======== =====
 ratio               limit   measured  verdict  run
 =================== ======= ========= ======== =====
-partial / full load 40%     18.7%     pass     14
-idle / full load    15%     9.4%      pass     14
+partial / full load 40%     19.0%     pass     14
+idle / full load    15%     9.8%      pass     14
 =================== ======= ========= ======== =====
 
 Clock gating
@@ -209,7 +210,7 @@ full-load window. Scaled by that ratio, the top's drop at full load was
 about 0.97% on VDD and 0.98% on VSS (estimates, run 10), within the 1.0%
 share but with little room. The partition's drop scaled to its 12.95 mW in
 that window was about 0.036% (estimate, run 10). Run 14's full load is
-73.48 mW, 4.8% below run 10's, and its layout has not yet been analysed for
+74.50 mW, 3.5% below run 10's, and its layout has not yet been analysed for
 drop.
 
 Estimates

@@ -101,7 +101,7 @@ partitions' pin fields". None of the three changes alters what is seen at
 the ports.
 
 The RTL is frozen again at commit 5061557. At that commit synthesis gives the
-top 40,430 cells with 9,114 registers and the partition 15,118 cells with
+top 40,667 cells with 9,114 registers and the partition 15,118 cells with
 4,620 registers (run 14). A later change to ``rtl/`` needs a reason from a
 sign-off report, a design review or a failing test, and the commit that
 makes it names that reason.
@@ -652,19 +652,21 @@ core height over the 2,332 um core width                     423
 height with the margins                                      about 470
 ============================================================ ===========
 
-At the RTL of commit 5061557, synthesis gives the partition 15,118 cells,
-4,620 of them registers (run 14). Their area with scan flops is 386,322 um²,
-and the floorplan allows 21% more for the clock tree, repair and port buffers
-(467,450 um²). At 52% of the free area this gives the outline below. It is
-one row (3.78 um) taller than at the first freeze, where 14,826 cells gave
-2,380 x 569.52 um, because the pin fields on the gated clock added 292
-cells. The placed cells fill 51.7% of the 904,514 um² of free area.
+At the first freeze, synthesis gave the partition 14,826 cells, and 52% of
+the free area gave the outline below. The partition keeps that outline,
+which its flow settings fix, because the top is built around it. At the RTL
+of commit 5061557 synthesis gives the partition 15,118 cells, 4,620 of them
+registers (run 14), 292 more than at the first freeze because the pin fields
+take the gated clock. Their area with scan flops is 386,322 um², and the
+floorplan allows 21% more for the clock tree, repair and port buffers
+(467,450 um²). This fills 52.2% of the 895,556 um² of free area, a little
+over the 52% that set the height, and the routed cells fill 52.3%.
 
 ============================================================ ===========
 item                                                         um
 ============================================================ ===========
-core                                                         2,369.92 x 563.22
-outline                                                      2,380 x 573.30
+core                                                         2,369.92 x 559.44
+outline                                                      2,380 x 569.52
 ============================================================ ===========
 
 Each 1 um² of average cell area moves the partition's height by about 12 um
@@ -708,7 +710,7 @@ Under each column the floorplan places that column's own logic: its SAD
 slice, the march engines of its two banks, which read the same data pins,
 and its copy of the SAD control's slice registers, together with every cell
 whose outputs feed that group alone. The four groups hold about 4,200 cells
-each and fill 51% of the channel (run 14). The read data of a bank and the
+each and fill 52% of the channel (run 14). The read data of a bank and the
 slice controls thus stay inside one column, and no net of a column crosses a
 bank row. The regions steer global placement only. They are released after
 it, so that repair and clock buffers can also stand in the channel.
@@ -723,28 +725,27 @@ upper bank row, ``RM_IHPSG13_1P_512x64``                     191.34
 strip channel, with both halos                               200
 lower bank row                                               191.34
 halo and clearance above the partition stack                 30.44
-four partitions, 4 x 573.30                                  2,293.2
+four partitions, 4 x 569.52                                  2,278.08
 three channels, 3 x 25                                       75
-core height                                                  3,001.32
+core height                                                  2,986.20
 two core margins, 2 x 7.56                                   15.12
-height                                                       3,016.44
+height                                                       3,001.32
 ============================================================ ===========
 
 The port band was 60 um and the channel 160 um until run 14. The 40 um moved
 from one to the other, so the height did not change with them. At 4:3 the
-width is 4,022.16 um. Along the north band it holds the strip block (4 x
-804.48 = 3,217.92 um with halos) and about 790 um of open core east of it.
+width is 4,002 um. Along the north band it holds the strip block (4 x
+804.48 = 3,217.92 um with halos) and about 770 um of open core east of it.
 Along the partitions it holds a partition (2,380 um), a 25 um channel and a
-spine of 1,602 um.
+spine of 1,582 um.
 
-At the RTL of commit 5061557 the top synthesizes to 40,430 cells (860,390 um²
+At the RTL of commit 5061557 the top synthesizes to 40,667 cells (861,366 um²
 with scan flops), against the first plan of 17,000 (run 14). The macros set
 the outline, so the top's cells fill only 20% of its free area, and the 52%
 utilization binds the partitions alone. The top is placed at a density of
 0.35, which leaves each bin room for the tree and repair buffers and spreads
-the cells at the partitions' pins. The outline of run 14 is 4,022.16 x
-3,016.44 um, 20.16 x 15.12 um more than at the first freeze (4,002 x
-3,001.32 um), because each partition grew by one row.
+the cells at the partitions' pins. The outline of run 14 is 4,002 x 3,001.32
+um, the same as at the first freeze.
 
 ================================ ==============================================
 edge                             ports
@@ -755,7 +756,7 @@ north, above the spine           ``kp_*``, ``clk_core``, ``rst_core_n``,
                                  ``test_mode``, ``scan_in``, ``scan_out``
 north, above the strip block     ``pix_left_*``, ``pix_right_*``, ``clk_pix``,
                                  ``rst_pix_n``
-east, beside the spine           ``m_axis_*``
+east                             ``m_axis_*``
 north and south                  TopMetal2 supply taps, three a rail on each
 ================================ ==============================================
 
@@ -918,12 +919,12 @@ check measures on the routed layout:
 ============================================================== ========== ========== =====
 gap of the mean arrivals                                       slow       fast       run
 ============================================================== ========== ========== =====
-``clk_axil`` registers less ``clk_core``'s top registers       +0.011 ns  -0.011 ns  14
-``clk_core``'s partition registers less its top registers      -0.082 ns  -0.019 ns  14
+``clk_axil`` registers less ``clk_core``'s top registers       +0.074 ns  -0.024 ns  14
+``clk_core``'s partition registers less its top registers      +0.089 ns  +0.040 ns  14
 ============================================================== ========== ========== =====
 
-In run 14 the ECO took the chain from 10 to 7 stages, and by its own timing
-left gaps of 0.049 ns at the slow corner and 0.017 ns at the fast one.
+In run 14 the ECO took the chain from 7 to 4 stages, and by its own timing
+left gaps of -0.036 ns at the slow corner and +0.006 ns at the fast one.
 
 In scan shift every clock runs at 25 MHz, ``scan_en`` is the test enable of
 every clock gate and ``test_mode`` holds the reset synchronizers' outputs

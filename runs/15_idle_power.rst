@@ -77,39 +77,44 @@ Two RTL changes answer the report, and the RTL is frozen again after them
 Both levels were synthesized and laid out again with these changes in run
 14, together with the SAD slices placed under their bank columns and the
 ``clk_axil`` chain set in the post-route ECO ("Run 14: the SAD slices in
-their columns"). ``make power`` and ``make
-gated-flops`` then ran on run 14's routed netlists, and the breakdown by unit
-was made from the same activity files without simulating again, with four
-threads:
+their columns"). The figures below are those of run 14's final layouts, on
+the partition's frozen outline. ``make power`` and ``make gated-flops`` ran
+on those routed netlists, and the breakdown by unit was made from the same
+activity files without simulating again, with four threads:
 
 .. code-block:: sh
 
-   make power-units THREADS=4 POWER=/var/cache/smu-docs15/power \
-     POWER_UNITS_FILE=/var/cache/smu-docs15/power/power_units_run14.txt \
-     -o /var/cache/smu-docs15/power/idle/pins.saif \
-     -o /var/cache/smu-docs15/power/workload/pins.saif \
-     -o /var/cache/smu-docs15/power/partial/pins.saif \
+   make power-units THREADS=4 POWER=/var/cache/smu-docs14/power \
+     -o /var/cache/smu-docs14/power/idle/pins.saif \
+     -o /var/cache/smu-docs14/power/workload/pins.saif \
+     -o /var/cache/smu-docs14/power/partial/pins.saif \
      -o $PWD/build/smu/final/smu.spef -o $PWD/build/smu_partition/final/smu_partition.spef
 
 The three ``pins.saif`` files in that folder are links to those of
 ``make power``.
+
+``make power-units`` first stopped on run 14's netlists with
+``power-units: FAIL, pattern u_pixel_path.u_pixel_in.u_fifo_*.storage* of
+unit fifo_write_side matches no cell``, because the entries' registers no
+longer carry that name. Commit 53a6f95 removed the pattern from
+``scripts/power_units.txt``, and the breakdown was made with that file.
 
 Result
 ------
 
 .. code-block:: text
 
-   power: idle (idle): standard cells 5.040 mW, 20 SRAMs 1.201 mW, total 6.241 mW, simulated activity on 100.0% of pins
-   power: partial/full 18.7% of standard-cell power, limit 40%: PASS
-   power: idle/full 9.4% of standard-cell power, limit 15%: PASS
+   power: idle (idle): standard cells 5.332 mW, 20 SRAMs 1.201 mW, total 6.533 mW, simulated activity on 100.0% of pins
+   power: partial/full 19.0% of standard-cell power, limit 40%: PASS
+   power: idle/full 9.8% of standard-cell power, limit 15%: PASS
    gated-flops: 27045 of 27594 flops behind a clock gate, 98.0% (limit 90%)
 
 ============================ =========== =========== ========
 figure                       run 10      run 14      limit
 ============================ =========== =========== ========
-full load, standard cells    57.38 mW    53.44 mW
-partial load                 25.4%       18.7%       40%
-idle                         16.8%       9.4%        15%
+full load, standard cells    57.38 mW    54.45 mW
+partial load                 25.4%       19.0%       40%
+idle                         16.8%       9.8%        15%
 flops behind a clock gate    95.9%       98.0%       90%
 ============================ =========== =========== ========
 
@@ -118,50 +123,44 @@ At idle, by unit:
 ========================================== ========== ==========
 unit, standard cells                       run 10     run 14
 ========================================== ========== ==========
-pixel FIFOs, write side                    2.02 mW    0.38 mW
+pixel FIFOs, write side                    2.02 mW    0.37 mW
 partition pin fields, all four             1.97 mW    0.00 mW
-keypoint pin stage                         1.45 mW    1.18 mW
-partition clock trees, free clock          0.91 mW    0.10 mW
-partition pin valid registers              0.33 mW    0.41 mW
-top ``clk_core`` tree, free clock          0.81 mW    1.14 mW
-top ``clk_pix`` tree, free clock           0.25 mW    0.10 mW
-four partitions                            3.24 mW    0.54 mW
-standard cells                             9.66 mW    5.04 mW
+keypoint pin stage                         1.45 mW    1.31 mW
+partition clock trees, free clock          0.91 mW    0.08 mW
+partition pin valid registers              0.33 mW    0.47 mW
+top ``clk_core`` tree, free clock          0.81 mW    1.12 mW
+top ``clk_pix`` tree, free clock           0.25 mW    0.09 mW
+four partitions                            3.24 mW    0.58 mW
+standard cells                             9.66 mW    5.33 mW
 ========================================== ========== ==========
 
-Idle fell by 4.62 mW. The units that the two changes touched fell by 4.41
-mW: 1.63 mW in the FIFOs' write side, 1.97 mW in the pin fields and 0.81 mW
+Idle fell by 4.32 mW. The units that the two changes touched fell by 4.45
+mW: 1.65 mW in the FIFOs' write side, 1.97 mW in the pin fields and 0.83 mW
 in the partitions' free trees. The ``clk_pix`` free tree, which no longer
 reaches the storage flops, fell by 0.15 mW. The pin valid registers rose by
-0.08 mW, because they now carry the clock cells that serve them alone.
+0.14 mW, because they now carry the clock cells that serve them alone.
 
-Full load fell by 3.94 mW. The FIFOs' write side fell by 1.64 mW, and the
-pin fields and the partitions' free trees by 2.47 mW, while the partitions'
+Full load fell by 2.93 mW. The FIFOs' write side fell by 1.65 mW, and the
+pin fields and the partitions' free trees by 2.21 mW, while the partitions'
 clock trees below the root gate, which now also feed the pin fields, rose
-by 1.94 mW (5.57 to 7.51 mW). The SAD slices in the channel fell by 0.82 mW
-(2.44 to 1.62 mW). Run 14 differs from run 10 in its layout as well, so the
+by 1.80 mW (5.57 to 7.37 mW). The SAD slices in the channel fell by 0.85 mW
+(2.44 to 1.59 mW). Run 14 differs from run 10 in its layout as well, so the
 units that the changes did not touch moved too.
 
 The pin fields on the gated clock added 292 cells to the partition (15,118
-against 14,826), which made it one row taller, 2,380 x 573.30 um, and the
-top 4,022.16 x 3,016.44 um.
+against 14,826). The partition keeps the outline of the first freeze,
+2,380 x 569.52 um (commit 53a6f95), so the top stays at 4,002 x 3,001.32 um.
 
 Not done and not checked
 ------------------------
 
 * The keypoint pin stage stays on the free clock, for the timing above. It
-  draws 1.18 mW at idle in run 14, the largest unit at idle.
-* The top's free ``clk_core`` tree grew from 0.81 to 1.14 mW at idle
+  draws 1.31 mW at idle in run 14, the largest unit at idle.
+* The top's free ``clk_core`` tree grew from 0.81 to 1.12 mW at idle
   between runs 10 and 14. Its cause was not analysed.
-* ``make power-units`` as committed stops on run 14's netlists with
-  ``power-units: FAIL, pattern u_pixel_path.u_pixel_in.u_fifo_*.storage* of
-  unit fifo_write_side matches no cell``, because the entries' registers no
-  longer carry that name. The breakdown above was made with a copy of
-  ``scripts/power_units.txt`` without that one pattern, and the committed
-  file still holds it.
-* The outlines of run 14 exceed the outline goals of both levels' sign-off
-  configuration, which hold the first freeze (1,364,454 against 1,355,500
-  um² for the partition and 12,132,636 against 12,011,300 um² for the top).
-  The goals check has not run on run 14.
+* The outlines of run 14 lie within the outline goals of both levels'
+  sign-off configuration (1,355,458 against 1,355,500 um² for the partition
+  and 12,011,283 against 12,011,300 um² for the top), but the goals check
+  itself has not run on run 14.
 * IR drop, DRC, LVS and the other whole-run checks have not run on run 14's
   layouts. They belong to the whole sign-off runs of run 16.
