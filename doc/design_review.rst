@@ -57,8 +57,10 @@ verification plan describes each of them.
      - A read of an entry with a pending write takes that write's data, and
        a read and a write of one entry never share a cycle. Matching ends
        only when every partition's ``res_busy`` is low after the last result
-       write.
-     - one_right
+       write. A scan ends only after its running-best write, so group g+1
+       reads the right's entry after that write, and the top never reads an
+       entry with a write pending.
+     - the entry rule in every run on the RTL, and the entry rule bad input
    * - R3
      - Only ``A_DLY`` was tied high, although the datasheet asks for
        ``B_DLY`` tied high as well on the two-port macros, and port B, which

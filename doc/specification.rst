@@ -427,6 +427,13 @@ after the last result write. The band's matching time, from its first
 ``lbc_start`` to that point, is kept in ``BAND_CYCLES_LAST`` and
 ``BAND_CYCLES_MAX``.
 
+The top never reads an entry while a write to that entry is pending in its
+partition, so the read bypass of the entry SRAM never acts at the top. A
+band is matched only after the credits of its records have returned, a scan
+ends only after its last running-best write, each group loads lefts that no
+earlier group writes, and the match pass starts only after matching has
+ended.
+
 Top level
 ---------
 

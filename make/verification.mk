@@ -1,0 +1,32 @@
+# Entry rule of the partitions, seen to fail
+
+ENTRY_RULE := $(CHECKS)/entry_rule
+ENTRY_RULE_BENCH := tb/smu_tb_pkg.sv $(filter-out tb/smu_tb_pkg.sv,$(wildcard tb/smu_tb*.sv))
+ENTRY_RULE_BAD := tests/entry_rule/smu_entry_rule_bad.sv
+ENTRY_RULE_MODELS := $(SRAM_DIR)/verilog/$(SRAM_512).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/models/$(SRAM_2P).v tests/entry_rule/sg13g2_slgcp_1.sv
+ENTRY_RULE_FAIL := left entry [0-9]* read with a result write pending
+ENTRY_RULE_JOBS ?= 4
+
+.PHONY: entry-rule-bad entry-rule-bad-sim entry-rule-bad-verilator
+
+# A read of a left entry sent to partition 0 beside the result write of that entry must
+# fail the one_right run on the testbench's entry rule, in the simulator and in Verilator.
+entry-rule-bad: entry-rule-bad-sim entry-rule-bad-verilator
+	@echo "entry-rule-bad: the entry rule failed in both, as it should"
+
+entry-rule-bad-sim:
+	@echo "entry-rule-bad: RTL with a forced entry read, simulator"
+	@! $(call simulate_bench,$(ENTRY_RULE)/sim,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_BAD),+test=one_right)
+	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/sim/log.txt
+
+entry-rule-bad-verilator:
+	@echo "entry-rule-bad: RTL with a forced entry read, Verilator"
+	@mkdir -p $(ENTRY_RULE)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  -j $(ENTRY_RULE_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module smu_tb --Mdir $(ENTRY_RULE)/verilator/obj -o bench \
+	  $(ENTRY_RULE_MODELS) $(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_BAD) > $(ENTRY_RULE)/verilator/build.log 2>&1
+	@{ $(ENTRY_RULE)/verilator/obj/bench +test=one_right +period_ns=8.547 2>&1; echo "bench exit $$?"; } | \
+	  tee $(ENTRY_RULE)/verilator/log.txt | grep --line-buffered -E '^(smu_tb: |smu_entry_rule_bad: |BENCH |bench exit [1-9])|Error' || true
+	@! { grep -qx 'BENCH PASS' $(ENTRY_RULE)/verilator/log.txt && grep -qx 'bench exit 0' $(ENTRY_RULE)/verilator/log.txt; }
+	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/verilator/log.txt
