@@ -85,8 +85,37 @@ Each camera sends one 8-bit pixel in each ``clk_pix`` cycle in which its
 valid is high, in raster order. ``sof`` marks the first pixel of a frame and
 ``eol`` the last pixel of a line. A line has 1280 pixels. A line that ends
 early writes zeros into the rest of its last 8-pixel word and leaves the
-columns after that word as they were. Pixels past column 1279 are ignored. The two cameras are expected to start a frame within one
-line of each other.
+columns after that word as they were. Pixels past column 1279 are ignored.
+
+The cameras need not run in step, and either may pause between lines. Each
+has its own FIFO, word packer and row count, and the core side takes each
+camera's words as they arrive, so neither the FIFOs nor the packing limit
+how far one camera runs ahead of the other. The rows do. Band B closes at
+the first pixel of row 4B+4 on the camera ahead, its SAD starts once the
+camera behind has completed row 4B+6, and the SAD must end before the
+camera ahead begins row 4B+8. In step that leaves one line time, 3,900 core
+cycles, and the time by which one camera is ahead comes out of it.
+
+================================= ==============================================================
+one camera ahead by               effect
+================================= ==============================================================
+up to 433 pixel clocks            none, because a band matched for its full 13,000 cycles starts
+(1,300 core cycles)               its SAD no earlier
+more, within a frame              the SAD of each band has that much less time. From a line on,
+                                  every match leaves with the overrun flag, except in the last
+                                  two bands of a frame, which have the vertical blanking as well.
+more than the vertical blanking   the camera ahead starts the next frame before the other has
+at the end of a frame             ended line H-1, and its rows count on from H for the bands
+                                  still open. The last two bands of the frame keep their SAD
+                                  time while it is ahead by at most 433 pixel clocks more than
+                                  the blanking.
+a second start of frame before    cuts the frame short, as any early start of frame
+the camera behind has ended
+line H-1
+================================= ==============================================================
+
+Records of the next frame are taken only once both cameras have ended line
+H-1. A record of that frame offered earlier is dropped as late.
 
 Match stream
 ------------
@@ -189,5 +218,6 @@ BYPASS      1111, others  1
 =========== ============= ======== ==============================================
 
 The BIST_CTRL value takes effect at Update-DR. A run of all 20 macros takes
-about 5,200 core cycles. A request that arrives while bands are in flight
-abandons them.
+about 5,200 core cycles from that Update-DR to the all-done bit, and never
+more than 5,300. A request that arrives while bands are in flight abandons
+them.

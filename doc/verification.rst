@@ -50,14 +50,16 @@ arithmetic:
 * L(x, y) = (x² + 3y² + 5xy + 11x + 7y + 13s) mod 256
 * R(x, y) = L(x + k, y) when x + k <= 1279, and (x + 2y + s) mod 256 otherwise
 
-The testbench drives both cameras in lockstep on ``clk_pix``. A line is 1,280
-valid pixels and then 20 idle cycles, and frames are separated by 8 idle line
-times. In the window_ratio and one_right runs each line goes on for one or
-three pixels past column 1279, which the matcher must ignore. The testbench
-sends the records in file order at up to one a cycle, each no earlier than
-the start of row 4 x min(B, H/4 - 1) of frame f on the pixel streams, where
-B is the record's band. Only in the frame_boundary run does it send records
-of band 0 during the blanking before their frame.
+The testbench drives both cameras on ``clk_pix`` from one timeline. A line
+is 1,280 valid pixels and then 20 idle cycles, and frames are separated by 8
+idle line times. In the window_ratio and one_right runs each line goes on for
+one or three pixels past column 1279, which the matcher must ignore. A camera
+can pause before a row and then trails the timeline, and it drops the same
+number of idle pixel times from the vertical blanking that follows. The
+testbench sends the records in file order at up to one a cycle, each no
+earlier than the start of row 4 x min(B, H/4 - 1) of frame f on the
+timeline, where B is the record's band. Only in the frame_boundary run does
+it send records of band 0 during the blanking before their frame.
 
 ================== ============================================================
 case               content
@@ -94,6 +96,9 @@ testbench checks that:
 * a record stays unchanged while ``m_axis_tvalid`` is high and
   ``m_axis_tready`` low,
 * no transfer is accepted on a port while the logic behind it is in reset,
+* no partition reads an entry of its entry SRAM while a write to that entry
+  is pending, by an assertion bound to ``smu_partition_entry`` wherever its
+  RTL is simulated (the netlists flatten it),
 * the counters and ``STATUS`` read back at the end equal the case's figures
   or the run's own count.
 
@@ -118,13 +123,16 @@ frame_boundary      frame_boundary The last two bands of a frame finishing
                                    in the next frame's first rows, band 0
                                    records in blanking, a stale record of
                                    the last band in blanking, border flags,
-                                   and a frame cut two rows short (flush
-                                   flags, ``RESYNC``).
-one_right           one_right,     Reads of entries whose running-best writes
-                    border_sad     are pending, the deciding left in a band's
-                                   last group, ties, then right keypoints at
-                                   the image columns that the three SAD
-                                   windows reach.
+                                   a frame cut two rows short (flush flags,
+                                   ``RESYNC``), then a frame cut short by
+                                   the right camera after the left one has
+                                   started the next.
+one_right           one_right,     The deciding left in a band's last group,
+                    border_sad     ties, one camera ahead by the blanking and
+                                   300 pixel times at each frame end (the
+                                   left into frame 1, the right into frame
+                                   2), then right keypoints at the image
+                                   columns that the three SAD windows reach.
 drops               drops          Each drop rule and its counter,
                                    ``STATUS.DROP`` and ``irq``, and a record
                                    that the testbench adds more than two
@@ -143,8 +151,9 @@ reset_core          none           A long and a 4 ns ``rst_core_n`` pulse in
                                    clean frame.
 reset_pix           none           A long and a short ``rst_pix_n`` pulse in
                                    mid-line, flush of the bands in flight,
-                                   ``RESYNC``, ``LINES_DISCARDED``, then a
-                                   clean frame.
+                                   a second pulse while the matcher waits
+                                   for the next start of frame, ``RESYNC``,
+                                   ``LINES_DISCARDED``, then a clean frame.
 reset_axil_tap      none           ``rst_axil_n`` in mid-band (registers and
                                    ``irq`` back to reset, matching goes on
                                    with the band's copy), an access in the
@@ -153,7 +162,8 @@ reset_axil_tap      none           ``rst_axil_n`` in mid-band (registers and
                                    first TCK edge after release.
 bist                none           A BIST request through the TAP in mid-band:
                                    the test hold, all 20 macros done without
-                                   a fail in ``BIST_STATUS``, then runs with a
+                                   a fail in ``BIST_STATUS`` within 5,300
+                                   cycles of the request, then runs with a
                                    read fault on port A of one entry SRAM and
                                    on port B of all four, requests withdrawn
                                    by ``jtag_trst_n`` one and two cycles into
@@ -216,6 +226,10 @@ power ratios           Standard-cell power of the routed netlists with the
 gated-flop count       At least 90% of the flops of both levels behind a
                        clock gate, each partition's flops counted four
                        times.
+entry rule bad input   The one_right run on the RTL, with a read of a
+                       left entry sent to partition 0 in the cycle of its
+                       result write (``tests/entry_rule``), must fail on
+                       the entry rule in the simulator and in Verilator.
 floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
@@ -260,6 +274,7 @@ How to run
    make bist-final bist-final-fault bist-final-bad
    make flat-timing flat-timing-bad clock-tree clock-tree-bad
    make power power-bad gated-flops gated-flops-bad
+   make entry-rule-bad
    make signoff
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
@@ -277,6 +292,8 @@ reference model, case generator  written, in CI
 cases in ``tests/cases``         generated, held to the generator in CI
 testbench ``smu_tb``             twelve runs, all pass on the RTL and the
                                  netlists, in CI
+entry rule                       asserted in every run on the RTL, seen to
+                                 fail by ``make entry-rule-bad``
 mutants                          both levels pass
 coverage                         both levels pass, in CI
 sign-off configuration           both levels written

@@ -624,7 +624,8 @@ module smu_tb;
                  params[P_DROPPED_FULL] != 0) << STATUS_DROP, 32'h0707, "after the case");
   endtask
 
-  // The case over two frames, a stale record in the blanking, then a third frame that cuts the second short.
+  // The case over two frames, a stale record in the blanking, then a third frame that cuts the second short,
+  // and a fourth that cuts the third short on the right camera alone.
   task automatic test_frame_boundary();
     int last_band;
     int cut_group;
@@ -635,7 +636,7 @@ module smu_tb;
     bit taken;
     case_name = "frame_boundary";
     load_case(case_name);
-    u_watchdog.limit_us = (3 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (4 * (height + SHORT_BLANKING) + 6) * 33.4 + 200.0;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -656,11 +657,16 @@ module smu_tb;
     split = first_record_after(0);
     expect_groups(2, 0, 0);
 
+    // Both cameras stop frame 1 two rows early, and only the right one stops frame 2. The
+    // left camera then starts frame 3 first, 24 pixel times before the right one, whose
+    // start cuts frame 2 short with the left camera ahead.
     u_keypoints.early_band_zero = 1'b1;
     u_sink.stall_percent = 10;
-    u_pixels.cut_frame = 1;
-    u_pixels.cut_row = cut_row;
-    start_frames(3);
+    u_pixels.cut_camera(0, 1, cut_row);
+    u_pixels.cut_camera(1, 1, cut_row);
+    u_pixels.cut_camera(1, 2, cut_row);
+    u_pixels.pause_camera(1, 3, 0, 24);
+    start_frames(4);
     send_in_background(0, record_total - 1, 0);
 
     // The frame height is copied at the start of frame, so a write in mid-frame waits for the next.
@@ -685,8 +691,12 @@ module smu_tb;
     if (u_checker.flushes_seen != flushed_records)
       fail($sformatf("%0d records with the flush flag, expected %0d", u_checker.flushes_seen, flushed_records));
     progress($sformatf("frame 1 cut after %0d rows, %0d records flushed", cut_row, u_checker.flushes_seen));
+
+    // frame 2 cut by the right camera with the left one in frame 3
+    u_pixels.wait_position(3, 1, 0);
+    progress($sformatf("frame 2 cut after %0d rows of the right camera", cut_row));
     check_counters(params[P_ACCEPTED] + split, params[P_DROPPED_RANGE], params[P_DROPPED_LATE] + stale,
-                   params[P_DROPPED_FULL], u_checker.records_seen, 0, 3, -1);
+                   params[P_DROPPED_FULL], u_checker.records_seen, 0, 4, -1);
     check_lines_discarded(0, 1);
     check_status(1 << STATUS_IN_SYNC | 1 << STATUS_DROP | 1 << STATUS_RESYNC, 32'h0707, "after the cut frame");
     check_interrupt(STATUS_RESYNC, "RESYNC");
@@ -740,8 +750,14 @@ module smu_tb;
     progress("records for band 4 in row 2 and for band 0 in row 4 offered");
   endtask
 
+  // A camera that pauses this long before row H-4 ends the frame after the other camera
+  // has started the next one. The bands before row H-4 have sent their matches by then,
+  // and band H/4-2 keeps about 1,000 pixel times for its SAD.
+  localparam int AHEAD_PIXELS = SHORT_BLANKING * LINE_SLOT + 300;
+
   // One_right, then border_sad in the next frame with its own pixels, on lines that run
-  // three pixels past column 1279.
+  // three pixels past column 1279. The left camera runs ahead into frame 1 and the right
+  // camera into frame 2.
   task automatic test_one_right();
     case_name = "one_right";
     load_case(case_name);
@@ -752,23 +768,35 @@ module smu_tb;
     expect_groups(0, 0, group_first.size() - 1);
     u_sink.stall_percent = 20;
     u_pixels.extra_pixels = 3;
-    start_frames(2);
+    u_pixels.pause_camera(1, 0, height - 4, AHEAD_PIXELS);
+    start_frames(3);
     send_in_background(0, record_total - 1, 0);
     watch_band_times();
     settle();
     wait_frames_ended(1);
-    check_case_counters(1);
+
+    // Frame 1 starts when the trailing camera ends frame 0, and nothing is discarded.
+    check_counters(params[P_ACCEPTED], params[P_DROPPED_RANGE], params[P_DROPPED_LATE], params[P_DROPPED_FULL],
+                   params[P_MATCHES], 0, 2);
+    check_status(1 << STATUS_IN_SYNC, 32'h0707, "after the left camera ran ahead");
+    progress($sformatf("left camera %0d pixel times ahead at the end of frame 0", AHEAD_PIXELS));
     clear_counters();
 
-    // next case during the blanking
+    // next case before its first band's rows
     load_case("border_sad");
     if (height != u_pixels.height || params[P_DISP_MIN] != 0 || params[P_DISP_MAX] != 127 || params[P_RATIO] != 204)
       fail("border_sad needs another setting than one_right");
-    if (line_slot >= u_pixels.slot_of(1, 0)) fail("border_sad loaded after its frame began");
+    if (line_slot >= u_pixels.slot_of(1, 4)) fail("border_sad loaded after its first band began");
+    u_pixels.pause_camera(0, 1, height - 4, AHEAD_PIXELS + u_pixels.lag(1));
     expect_groups(1, 0, group_first.size() - 1);
     send_in_background(0, record_total - 1, 1);
     settle();
+
+    // The left camera's start of frame 2 starts the frame.
+    u_pixels.wait_position(2, 1, 0);
     check_case_counters(1);
+    check_status(1 << STATUS_IN_SYNC, 32'h0707, "after the right camera ran ahead");
+    progress($sformatf("right camera %0d pixel times ahead at the end of frame 1", AHEAD_PIXELS));
   endtask
 
   // Workload, with the band time read back and bounded by the time seen at the ports.
@@ -1143,6 +1171,11 @@ module smu_tb;
     repeat (16) @(posedge clk_core);
     send_in_background(split, record_total - 1, 0);
 
+    // a second pulse while the matcher waits for the next start of frame
+    u_pixels.wait_position(0, pulse_row + 2, 600);
+    pulse_pixel_reset();
+    progress($sformatf("rst_pix_n pulsed again in row %0d", pulse_row + 2));
+
     // the rest of the frame is discarded
     wait_records_sent();
     wait_frames_ended(1);
@@ -1497,7 +1530,11 @@ module smu_tb;
     progress($sformatf("BIST request withdrawn %0d cycles into the hold", cycles));
   endtask
 
-  // Poll BIST_STATUS until the run ends, check it, and withdraw the request.
+  // A BIST run must report done within this many core cycles of its Update-DR.
+  localparam int BIST_CYCLES = 5300;
+
+  // Poll BIST_STATUS until the run ends, check it, and withdraw the request. Near the end
+  // only the done bit is shifted, which sees the end within about 30 cycles.
   task automatic run_bist(byte fault, int request_cycle);
     logic [63:0] status;
     logic [3:0] captured;
@@ -1511,16 +1548,25 @@ module smu_tb;
     u_jtag.load_ir(IR_BIST_STATUS, captured);
     polls = 0;
     do begin
-      repeat (50) @(posedge clk_core);
-      done_cycle = core_cycle;
-      u_jtag.scan_dr(BIST_STATUS_BITS, 64'd0, status);
+      if (core_cycle - request_cycle < BIST_CYCLES - 500) begin
+        repeat (50) @(posedge clk_core);
+        done_cycle = core_cycle;
+        u_jtag.scan_dr(BIST_STATUS_BITS, 64'd0, status);
+        if (!status[0] && status[40:0] != 0) fail($sformatf("BIST_STATUS %h before the run ended", status[40:0]));
+      end else begin
+        done_cycle = core_cycle;
+        u_jtag.scan_dr(1, 64'd0, status);
+      end
       polls++;
-      if (!status[0] && status[40:0] != 0) fail($sformatf("BIST_STATUS %h before the run ended", status[40:0]));
     end while (!status[0] && polls < 400);
     if (!status[0]) fail("BIST did not end");
+    u_jtag.scan_dr(BIST_STATUS_BITS, 64'd0, status);
     if (status[20:1] != {MACROS{1'b1}}) fail($sformatf("BIST done bits %h", status[20:1]));
     if (status[40:21] != fails_wanted)
       fail($sformatf("BIST fail bits %h, expected %h (fault plan %c)", status[40:21], fails_wanted, fault));
+    if (done_cycle - request_cycle > BIST_CYCLES)
+      fail($sformatf("BIST took %0d core cycles from its request, more than %0d", done_cycle - request_cycle,
+                     BIST_CYCLES));
     progress($sformatf("BIST ended within %0d core cycles of the request: done %h, fail %h",
                        done_cycle - request_cycle, status[20:1], status[40:21]));
 
