@@ -96,11 +96,14 @@ testbench checks that:
 * a record stays unchanged while ``m_axis_tvalid`` is high and
   ``m_axis_tready`` low,
 * no transfer is accepted on a port while the logic behind it is in reset,
-* no partition reads an entry of its entry SRAM while a write to that entry
-  is pending, by an assertion bound to ``smu_partition_entry`` wherever its
-  RTL is simulated (the netlists flatten it),
 * the counters and ``STATUS`` read back at the end equal the case's figures
   or the run's own count.
+
+The sign-off's testbench may not reach inside the design, so the rule that
+no partition reads an entry of its entry SRAM while a write to that entry is
+pending is checked by ``make entry-rule``, which runs all twelve runs on the
+RTL with a checker bound to ``smu_partition_entry`` (the netlists flatten
+it). CI runs it on every landing.
 
 =================== ============== ============================================
 run                 case           what it checks beyond that
@@ -292,8 +295,9 @@ reference model, case generator  written, in CI
 cases in ``tests/cases``         generated, held to the generator in CI
 testbench ``smu_tb``             twelve runs, all pass on the RTL and the
                                  netlists, in CI
-entry rule                       asserted in every run on the RTL, seen to
-                                 fail by ``make entry-rule-bad``
+entry rule                       asserted in all twelve runs on the RTL by
+                                 ``make entry-rule``, in CI, seen to fail by
+                                 ``make entry-rule-bad``
 mutants                          both levels pass
 coverage                         both levels pass, in CI
 sign-off configuration           both levels written

@@ -1,14 +1,25 @@
 # Entry rule of the partitions, seen to fail
 
 ENTRY_RULE := $(CHECKS)/entry_rule
-ENTRY_RULE_BENCH := tb/smu_tb_pkg.sv $(filter-out tb/smu_tb_pkg.sv,$(wildcard tb/smu_tb*.sv))
+ENTRY_RULE_BENCH := tb/models/$(SRAM_2P).v tb/smu_tb_pkg.sv $(filter-out tb/smu_tb_pkg.sv,$(wildcard tb/smu_tb*.sv)) tests/entry_rule/smu_entry_rule.sv
+ENTRY_RULE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][6:] for a in json.load(open('design.json'))['bench']['plusargs']))")
 ENTRY_RULE_BAD := tests/entry_rule/smu_entry_rule_bad.sv
 ENTRY_RULE_MODELS := $(SRAM_DIR)/verilog/$(SRAM_512).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  tb/models/$(SRAM_2P).v tests/entry_rule/sg13g2_slgcp_1.sv
+  tests/entry_rule/sg13g2_slgcp_1.sv
 ENTRY_RULE_FAIL := left entry [0-9]* read with a result write pending
 ENTRY_RULE_JOBS ?= 4
 
-.PHONY: entry-rule-bad entry-rule-bad-sim entry-rule-bad-verilator
+.PHONY: entry-rule entry-rule-bad entry-rule-bad-sim entry-rule-bad-verilator
+
+# Every run of the testbench, with the rule bound to each partition's entry SRAM.
+entry-rule:
+	@for run in $(ENTRY_RULE_RUNS); do \
+	  echo "entry-rule: $$run"; \
+	  plusargs="+test=$$run"; [ $$run = bist ] && plusargs="$$plusargs +fault=-ab"; \
+	  $(call simulate_bench,$(ENTRY_RULE)/$$run,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH),$$plusargs) > /dev/null || \
+	    { echo "entry-rule: FAIL in $$run, see $(ENTRY_RULE)/$$run/log.txt"; exit 1; }; \
+	done
+	@echo "entry-rule: all runs pass with the rule bound"
 
 # A read of a left entry sent to partition 0 beside the result write of that entry must
 # fail the one_right run on the testbench's entry rule, in the simulator and in Verilator.

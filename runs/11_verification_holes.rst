@@ -35,8 +35,13 @@ writes three kinds of word:
   g+1 while group g's running-best write is still in the pipeline, therefore
   cannot occur.
 
-The specification now states this under Group sequence, and the testbench
-asserts it in every run. A checker bound to ``smu_partition_entry`` follows
+The specification now states this under Group sequence, and a checker
+asserts it in every run of the testbench. It was first bound from the
+testbench itself, which the sign-off's design check refuses (``fail
+bench/inside: tb/smu_tb_checker.sv:183 bind smu_partition_entry``, seen in a
+CI trial), so it now lives in ``tests/entry_rule`` and ``make entry-rule``
+runs all twelve runs with it bound; CI runs that target. A checker bound to
+``smu_partition_entry`` follows
 the result queue from the module's pins and fails the run when port A reads
 an entry with a keypoint, queued, pushed or running-best write pending. It
 never fired in the twelve runs of either level. The netlists and the
