@@ -215,9 +215,10 @@ idle, 6.53 mW                   5.4 mA      0.9 mA       14
 Inside the block the static drop from the taps to any cell stays within 2%
 at 1.25 times full-load power, which is 1.6% at full load, shared as 1.0%
 for the top's grid and 0.6% for the partitions'. Your own grid's drop up to
-the taps comes on top of this. The last measured drop is that of run 10:
-0.74% on VDD and 0.75% on VSS at the top, at the sign-off's 59.0 mW, and
-about 0.97% and 0.98% scaled to that run's full load (estimates).
+the taps comes on top of this. The sign-off measured 0.69% on VDD and
+0.70% on VSS at the top, at its workload's 55.45 mW, and 0.021% in each
+partition (run 16); scaled to the 74.50 mW of full load the top's drop is
+about 0.94% (estimate).
 
 Power figures
 ~~~~~~~~~~~~~
@@ -338,16 +339,11 @@ place.
 Sign-off status
 ---------------
 
-**Pending, to be replaced with run 16's verdicts:** the whole sign-off runs
-of both levels on the layout of run 16 had not ended at the time of writing.
-
-The last whole runs are those of run 10, on the RTL frozen at commit
-fbdad8b. The partition's ended in SIGNOFF PASS, and the top's in SIGNOFF
-FAIL with the levels check failed and the electrical and SDC checks open.
-The RTL has changed since (see the Cornerstone-SMU specification, section
-RTL freeze), so neither verdict covers the layouts of run 14.
-
-On run 14 these sign-off checks and project scripts were run:
+Both levels are signed off. ``make signoff`` on a clean checkout rebuilt
+the layouts of run 14 byte for byte, and the sign-off command ended
+``SIGNOFF PASS smu_partition: 29 passed`` and ``SIGNOFF PASS smu: 30
+passed`` (run 16). ``signoff run --release`` has not been run. The sign-off
+checks and project scripts on these layouts gave:
 
 ============================ ======== =================================================
 check                        verdict  figures
@@ -375,6 +371,10 @@ BIST (script)                pass     all 20 macros on the final netlists;
                                       planted faults reported as expected
 ============================ ======== =================================================
 
-DRC, LVS, IR drop, the equivalence of the netlists to the RTL, gate-level
-simulation, mutants and coverage have not yet run on the RTL and layouts of
-run 14. They belong to the whole runs above.
+The whole runs also passed DRC, LVS, IR drop (top 0.70%, partition
+0.021%), the equivalence of the netlists to the RTL, gate-level simulation,
+mutants (top 86.7% and 85%, partition 90% and 75%) and coverage (top 98.0%
+and 97.5%, partition 97.5% and 97.6%), run 16. The sign-off's DRC notes
+twelve pads inside the partitions' east edge that it does not count; they
+exist only in its trimmed copy of the GDS, and the project's edge check
+finds none in the merged GDS (runs 13 and 16).

@@ -185,16 +185,15 @@ twelve taps to the partitions' pins and the top's cells, and 0.6% for each
 partition's grid, from its pins to its cells. Your own grid's drop up to the
 taps comes on top.
 
-The figures below are those of run 10's layouts and stay until the whole
-sign-off run of run 16 measures the drop again. They do not yet reflect the
-layout or the power of run 14.
+The figures below are the sign-off's, on the layouts of run 14 (run 16).
 
 =========== ====== ========= ==================== ====================== =====
 level       rail   limit     static drop          analysed at            run
 =========== ====== ========= ==================== ====================== =====
-top         VDD    1.0%      0.74% (estimate)     59.0 mW (estimate)     10
-top         VSS    1.0%      0.75% (estimate)     59.0 mW (estimate)     10
-partition   worse  0.6%      0.025%               8.99 mW                07
+top         VDD    1.0%      0.69% (estimate)     55.45 mW (estimate)    16
+top         VSS    1.0%      0.70% (estimate)     55.45 mW (estimate)    16
+partition   VDD    0.6%      0.021%               8.67 mW                16
+partition   VSS    0.6%      0.015%               8.67 mW                16
 =========== ====== ========= ==================== ====================== =====
 
 Both analyses are static, with ideal supplies at the feed points, the top's
@@ -202,23 +201,21 @@ at its twelve TopMetal2 taps and the partition's at its TopMetal1 pins. The
 power is that of the sign-off's own workload, the whole full-load testbench
 run from reset. SRAM currents come from the macros' Liberty power. At the top
 the eight strip banks enter one by one, and each partition enters as one
-block at its own run's 8.99 mW, which holds its three SRAMs.
+block at its own run's 8.67 mW, which holds its three SRAMs.
 
 The sign-off's workload averages the whole run, reset and the first rows of
-the frame included, so its 59.0 mW lay below the 77.17 mW of run 10's
-full-load window. Scaled by that ratio, the top's drop at full load was
-about 0.97% on VDD and 0.98% on VSS (estimates, run 10), within the 1.0%
-share but with little room. The partition's drop scaled to its 12.95 mW in
-that window was about 0.036% (estimate, run 10). Run 14's full load is
-74.50 mW, 3.5% below run 10's, and its layout has not yet been analysed for
-drop.
+the frame included, so its 55.45 mW lies below the 74.50 mW of run 14's
+full-load window. Scaled by that ratio, the top's drop at full load is about
+0.93% on VDD and 0.94% on VSS (estimates), within the 1.0% share. With the
+partition's drop at full load (about 0.03%, estimate) the two add to about
+0.97%, or 1.2% at 1.25 times full load, against 2%.
 
 Estimates
 ---------
 
 The figures marked as estimates rest on an abstract view or on scaling:
 
-* the top's drops and the 59.0 mW at which they were analysed, because the
+* the top's drops and the 55.45 mW at which they were analysed, because the
   top's analysis takes each partition as one block at its own run's power,
   not at its power in the top's workload;
 * the drops scaled to the full-load window, because static drop was analysed

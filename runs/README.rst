@@ -18,6 +18,10 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 07    smu_partition   sign-off   +1.039    0.00      +0.057    1          0         1,355,458   07_partition_signoff
 09    smu             GDS        -0.205    -0.44     not read  not read   1         12,011,283  09_top_first_signoff
 10    smu             GDS        +0.046    0.00      +0.063    35         0         12,011,283  10_top_signoff
+14    smu             placement  +0.216    0.00      not read  not run    not run   12,011,283  14_top_columns
+14    smu             GDS        +0.583    0.00      +0.054    0          0         12,011,283  14_top_columns
+16    smu_partition   sign-off   +0.654    0.00      +0.044    3          0         1,355,458   16_release
+16    smu             sign-off   +0.583    0.00      +0.054    0          0         12,011,283  16_release
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -48,6 +52,15 @@ run   command                                  result                           
 10    ``--only levels``, ``smu``               pass                                           10_top_signoff
 10    the project's scripts on the top         flat timing, scan, four-state, BIST and gated  10_top_signoff
                                                flops pass; clock tree and idle power miss
+12    ``make unit-cells``                      units 43,833 cells, flat 42,658                12_top_cell_count
+13    ``make edge-drc`` on run 10's top        no marker in the merged GDS; the five pads in  13_partition_edge_drc
+                                               the sign-off's checked GDS; bad input fails
+14    ``--only slack,electrical,clocks,sdc,``  all pass                                       14_top_columns
+      ``crossings,routing,antenna``, ``smu``
+14    the project's scripts on the top         all pass, ``clk_axil`` +0.074 ns slow          14_top_columns
+15    ``make power`` on run 14                 partial 19.0%, idle 9.8% of full load          15_idle_power
+16    ``make signoff``, clean checkout         SIGNOFF PASS at both levels, every script      16_release
+                                               passes
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
