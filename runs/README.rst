@@ -52,6 +52,10 @@ run   command                                  result                           
 10    ``--only levels``, ``smu``               pass                                           10_top_signoff
 10    the project's scripts on the top         flat timing, scan, four-state, BIST and gated  10_top_signoff
                                                flops pass; clock tree and idle power miss
+11    ``--only bench,mutants,coverage`` at     12 of 12 runs pass; top coverage 98.9% and     11_verification_holes
+      both levels, after release 1.0           98.6%, partition mutants 27 of 30 and 16 of 20
+11    ``make entry-rule``, ``entry-rule-bad``  the rule holds in all twelve runs; a forced     11_verification_holes
+                                               read beside a result write fails it
 12    ``make unit-cells``                      units 43,833 cells, flat 42,658                12_top_cell_count
 13    ``make edge-drc`` on run 10's top        no marker in the merged GDS; the five pads in  13_partition_edge_drc
                                                the sign-off's checked GDS; bad input fails
