@@ -78,7 +78,7 @@ BIST on final netlists      all 20 macros, planted faults as expected
 =========================== =====================================================
 
 Not run: ``signoff run --release`` at either level. A second run of the
-top's DRC (about two hours) did not fit the session, so the release's
-verdicts are those of the whole runs above. The testbench additions of run
+top's DRC (about two hours) did not fit before the release, so the
+release's verdicts are those of the whole runs above. The testbench additions of run
 11 landed after this run and are not part of release 1.0; their function
 checks are recorded in run 11.
