@@ -342,8 +342,9 @@ Sign-off status
 Both levels are signed off. ``make signoff`` on a clean checkout rebuilt
 the layouts of run 14 byte for byte, and the sign-off command ended
 ``SIGNOFF PASS smu_partition: 29 passed`` and ``SIGNOFF PASS smu: 30
-passed`` (run 16). ``signoff run --release`` has not been run. The sign-off
-checks and project scripts on these layouts gave:
+passed`` (run 16). ``signoff run --release`` passed at the partition and
+has not been run at the top. The sign-off checks and project scripts on
+these layouts gave:
 
 ============================ ======== =================================================
 check                        verdict  figures

@@ -77,8 +77,14 @@ four-state                  RTL and both final netlists
 BIST on final netlists      all 20 macros, planted faults as expected
 =========================== =====================================================
 
-Not run: ``signoff run --release`` at either level. A second run of the
-top's DRC (about two hours) did not fit before the release, so the
-release's verdicts are those of the whole runs above. The testbench additions of run
-11 landed after this run and are not part of release 1.0; their function
+After the tag, ``signoff run signoff/smu_partition.toml --release`` ran on
+the release commit in 22 minutes and ended ``SIGNOFF PASS smu_partition: 30
+passed``, its record check comparing all 16 figures of the whole run above
+(``PASS  record  16 of 16 items passed``). Its DRC left out the extra rules,
+as a release of over 10,000 cells does.
+
+Not run: ``signoff run --release`` at the top. A second run of the top's
+DRC (about two hours) did not fit before landing, so the top's release
+verdict is that of its whole run above. The testbench additions of run 11
+landed after this run and are not part of release 1.0; their function
 checks are recorded in run 11.

@@ -65,6 +65,7 @@ run   command                                  result                           
 15    ``make power`` on run 14                 partial 19.0%, idle 9.8% of full load          15_idle_power
 16    ``make signoff``, clean checkout         SIGNOFF PASS at both levels, every script      16_release
                                                passes
+16    ``--release``, ``smu_partition``         SIGNOFF PASS, record matches the whole run     16_release
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
