@@ -104,6 +104,10 @@ from = ["jtag_trst_n"]
 reason = "TRST resets the TAP asynchronously, and the tester holds TMS high while it releases TRST (IEEE 1149.1), so the TAP stays in Test-Logic-Reset at the first TCK edges"
 
 # The SoC feeds each rail at its six TopMetal2 taps alone, three on each of the north and south edges.
+# Power and drops are those of the full-load run's steady band time, whose
+# ends the workload prints.
 [power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 sources.VDD = [["TopMetal2", 677.68, 2999.0], ["TopMetal2", 1997.68, 2999.0], ["TopMetal2", 3317.68, 2999.0], ["TopMetal2", 2637.68, 2.0], ["TopMetal2", 3157.68, 2.0], ["TopMetal2", 3677.68, 2.0]]
 sources.VSS = [["TopMetal2", 657.68, 2999.0], ["TopMetal2", 1977.68, 2999.0], ["TopMetal2", 3297.68, 2999.0], ["TopMetal2", 2657.68, 2.0], ["TopMetal2", 3177.68, 2.0], ["TopMetal2", 3697.68, 2.0]]

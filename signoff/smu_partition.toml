@@ -60,3 +60,9 @@ reason = "with eight comparators a band of 256 lefts needs at most 32 groups, so
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset arrives synchronized from the top, whose synchronizer test mode already holds inactive"
+
+# Power and drops are those of the full-load run's steady band time, whose
+# ends the workload prints.
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"

@@ -70,6 +70,21 @@ module smu_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  // Power window: one band time from the start of row 8 of frame 0, while
+  // band 1 is matched and band 2 loaded. Every full-load band carries the
+  // same records, and this is the first band time in that steady state.
+  localparam int WINDOW_FIRST_SLOT = 8;
+  localparam int WINDOW_ROWS = 4;
+  longint window_from_ns = -1;
+  longint window_to_ns = -1;
+
+  initial begin
+    wait (line_slot == WINDOW_FIRST_SLOT);
+    window_from_ns = longint'($realtime / 1ns);
+    wait (line_slot == WINDOW_FIRST_SLOT + WINDOW_ROWS);
+    window_to_ns = longint'($realtime / 1ns);
+  end
+
   smu_tb_clocks u_clocks (
     .tck_enable (tck_enable),
     .clk_core   (clk_core),
@@ -815,6 +830,9 @@ module smu_tb;
     read_register(REG_BAND_CYCLES_LAST, band_cycles_last);
     $display("FIGURE band_cycles %0d", band_cycles_max[15:0]);
     $display("FIGURE comparators %0d", comparators);
+    if (window_to_ns < 0) fail("the workload ended before its power window closed");
+    $display("FIGURE window_from_ns %0d", window_from_ns);
+    $display("FIGURE window_to_ns %0d", window_to_ns);
 
     // Matching starts after the band closes and ends before its first record.
     bound = 0;
