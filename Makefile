@@ -35,10 +35,10 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
-        cts-partition route-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
+        cts-partition grt-partition route-partition eco-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -177,25 +177,50 @@ $(PART)/cts/smu_partition.odb: $(PART)/cts.sha
 
 cts-partition: $(PART)/cts/smu_partition.odb
 
-# Route globally with repair and antenna diodes, then in detail, and fill the rows.
-$(PART)/route/smu_partition.odb: $(PART)/cts/smu_partition.odb
-	@echo "route-partition: global and detailed routing of smu_partition"
+# Route globally with repair, and stop unless every gcell edge has the tracks for its wires.
+PART_LOGS := $(PART)/orfs/logs/ihp-sg13g2/smu_partition/base
+$(PART)/grt/smu_partition.odb: $(PART)/cts/smu_partition.odb
+	@echo "grt-partition: global routing of smu_partition"
 	@mkdir -p $(dir $@)
 	cp $(PART)/cts/smu_partition.odb $(PART_RESULTS)/4_cts.odb
 	cp $(PART)/cts/smu_partition.sdc $(PART_RESULTS)/4_cts.sdc
-	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-route,route)
-	cp $(PART_RESULTS)/5_route.sdc $(dir $@)smu_partition.sdc
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-5_1_grt,grt)
+	grep -A12 'GRT-0096' $(PART_LOGS)/5_1_grt.log | tail -13 > $(dir $@)congestion.txt
 	cp $(PART)/orfs/reports/ihp-sg13g2/smu_partition/base/congestion.rpt $(dir $@) 2>/dev/null || true
+	$(call stage_report,$(PART_RESULTS)/5_1_grt.odb,$(dir $@)timing.txt,placement,$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc)
+	@overflow=$$(awk '/^Total/ {last = $$NF} END {print last}' $(dir $@)congestion.txt); \
+	  echo "grt-partition: $$overflow gcell edges over capacity after global routing"; \
+	  test "$$overflow" = 0 || { grep 'GRT-9011\|GRT-9016' $(PART_LOGS)/5_1_grt.log | tail -2; exit 1; }
+	cp $(PART_RESULTS)/5_1_grt.odb $@
+	cp $(PART_RESULTS)/5_1_grt.sdc $(dir $@)smu_partition.sdc
+
+grt-partition: $(PART)/grt/smu_partition.odb
+
+# Route in detail with antenna repair, and fill the rows.
+$(PART)/route/smu_partition.odb: $(PART)/grt/smu_partition.odb
+	@echo "route-partition: detailed routing of smu_partition"
+	@mkdir -p $(dir $@)
+	cp $(PART)/grt/smu_partition.odb $(PART_RESULTS)/5_1_grt.odb
+	cp $(PART)/grt/smu_partition.sdc $(PART_RESULTS)/5_1_grt.sdc
+	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	cp $(PART_RESULTS)/5_route.sdc $(dir $@)smu_partition.sdc
 	$(call stage_report,$(PART_RESULTS)/5_route.odb,$(dir $@)timing.txt,extracted,$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc)
 	cp $(PART_RESULTS)/5_route.odb $@
 
 route-partition: $(PART)/route/smu_partition.odb
 
+# The partition's routed layout gets the same post-route repair, which should find little to do.
+$(PART)/eco/smu_partition.odb: $(PART)/route/smu_partition.odb flow/eco.tcl flow/scale_spef.py
+	@echo "eco-partition: post-route repair of smu_partition"
+	$(call post_route_eco,$(PART),$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc,)
+
+eco-partition: $(PART)/eco/smu_partition.odb
+
 # Write the final DEF, netlist and parasitics, and merge the cells' and macros' GDS.
-$(PART)/final/smu_partition.def: $(PART)/route/smu_partition.odb
+$(PART)/final/smu_partition.def: $(PART)/eco/smu_partition.odb
 	@echo "gds-partition: final layout and GDS of smu_partition"
 	@mkdir -p $(dir $@)
-	cp $(PART)/route/smu_partition.odb $(PART_RESULTS)/5_route.odb
+	cp $(PART)/eco/smu_partition.odb $(PART_RESULTS)/5_route.odb
 	cp $(PART)/route/smu_partition.sdc $(PART_RESULTS)/5_route.sdc
 	$(call flow_steps,$(PART),$(PART),$(PART_CONFIG),do-finish do-gds,final)
 	for kind in odb v spef sdc gds; do cp $(PART_RESULTS)/6_final.$$kind $(dir $@)smu_partition.$$kind || exit 1; done
@@ -269,12 +294,13 @@ TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_D
 # The sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88.
 SPEF_SLOW_FACTOR := 1.12
 SPEF_FAST_FACTOR := 0.88
-TOP_ECO_SLEW_MARGIN := 35
-TOP_ECO_CAP_MARGIN := 35
-TOP_ECO_HOLD_MARGIN := 0.03
-TOP_ECO_SETUP_MARGIN := 0.5
-TOP_ECO_CLOCK_SLEW := 0.11
-TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+include flow/repair.mk
+ECO_SLEW_MARGIN := $(SLEW_MARGIN)
+ECO_CAP_MARGIN := $(CAP_MARGIN)
+ECO_HOLD_MARGIN := 0.03
+ECO_SETUP_MARGIN := $(SETUP_SLACK_MARGIN)
+ECO_CLOCK_SLEW := 0.11
+ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/smu/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
                    $(wildcard constraints/smu/*.sdc)
 
@@ -323,23 +349,27 @@ $(TOP)/route/smu.odb: $(TOP)/grt/smu.odb
 
 route-top: $(TOP)/route/smu.odb
 
-# Repair the last slew, load and timing misses on the routed database, as an ECO.
-$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/scale_spef.py
-	@echo "eco-top: post-route repair of smu"
+# Repair the last slew, load and timing misses on a routed database, as an ECO:
+# $(1) level's build folder, $(2) slow and $(3) fast Liberty files, $(4) SDC, $(5) more settings.
+define post_route_eco
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/scale_spef.py $(TOP)/route/timing.spef --factor $(SPEF_SLOW_FACTOR) -o $(dir $@)slow.spef
-	$(PYTHON) flow/scale_spef.py $(TOP)/route/timing.spef --factor $(SPEF_FAST_FACTOR) -o $(dir $@)fast.spef
+	$(PYTHON) flow/scale_spef.py $(1)/route/timing.spef --factor $(SPEF_SLOW_FACTOR) -o $(dir $@)slow.spef
+	$(PYTHON) flow/scale_spef.py $(1)/route/timing.spef --factor $(SPEF_FAST_FACTOR) -o $(dir $@)fast.spef
 	SMU_DB=$< SMU_SPEF_SLOW=$(dir $@)slow.spef SMU_SPEF_FAST=$(dir $@)fast.spef SMU_ECO_DB=$@.new SMU_ECO_DIR=$(dir $@) \
-	SMU_SLOW_LIBS="$(TOP_SLOW_LIBS)" SMU_FAST_LIBS="$(TOP_FAST_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc \
-	SMU_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SMU_ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
-	SMU_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
-	SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
-	SMU_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SMU_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) SMU_ECO_CLOCK_BUFFER=sg13g2_buf_4 \
-	SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4 \
-	$(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
+	SMU_SLOW_LIBS="$(2)" SMU_FAST_LIBS="$(3)" SMU_SDC_FILE=$(SMU_ROOT)/$(4) \
+	SMU_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SMU_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	SMU_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
+	SMU_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SMU_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) SMU_ECO_CLOCK_BUFFER=sg13g2_buf_4 \
+	$(5) $(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco:' $(dir $@)eco.log
-	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc)
+	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(2),$(3),$(4))
 	mv $@.new $@
+endef
+
+$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py
+	@echo "eco-top: post-route repair of smu"
+	$(call post_route_eco,$(TOP),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc,\
+	  SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4)
 
 eco-top: $(TOP)/eco/smu.odb
 

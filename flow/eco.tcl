@@ -37,91 +37,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Set clk_axil's delay chain from the routed tree. Routing moves both
-# clocks' insertion delays away from the placement estimate that the chain
-# was first set by, so measure one stage at both corners and keep the count
-# that leaves the smaller of the two corners' worst gaps.
-lassign $::env(SMU_CLOCK_FOLLOWS) follower leader
-set units [$block getDbUnitsPerMicron]
-set port_box [[$block findBTerm $follower] getBBox]
-set port_location [list [expr {[$port_box xCenter] / double($units)}] [expr {[$port_box yCenter] / double($units)}]]
 set ::reroute {}
-proc chain_gap {follower leader corner} {
-  expr {[mean_clock_arrival $leader $corner] - [mean_clock_arrival $follower $corner]}
+set units [$block getDbUnitsPerMicron]
+if {[info exists ::env(SMU_CLOCK_FOLLOWS)]} {
+  source $::env(SMU_ROOT)/flow/eco_clock_chain.tcl
 }
-
-# Join a chain stage's output loads to its input and drop it.
-proc drop_stage {block inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend ::reroute $input
-}
-
-# The stages in order from the port.
-proc chain_stages {block port} {
-  set stages {}
-  set net [[$block findBTerm $port] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match ${port}_delay* [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      return $stages
-    }
-    lappend stages $next
-    set net [[$next findITerm X] getNet]
-  }
-}
-
-set stages [chain_stages $block $follower]
-foreach corner {slow fast} {
-  set gap($corner) [chain_gap $follower $leader $corner]
-}
-insert_buffer -buffer_cell $::env(SMU_CLOCK_DELAY_CELL) -net [[[$block findBTerm $follower] getNet] getName] \
-  -location $port_location -buffer_name ${follower}_delay_eco -net_name ${follower}_delay_eco
-foreach corner {slow fast} {
-  set step($corner) [expr {$gap($corner) - [chain_gap $follower $leader $corner]}]
-  puts "eco: $follower [format %.3f $gap($corner)] ns before $leader at $corner, [format %.3f $step($corner)] ns a stage, [llength $stages] stages"
-}
-set best 0
-set best_gap 1e9
-for {set change [expr {-[llength $stages]}]} {$change <= 10} {incr change} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set worst [expr {max($worst, abs($gap($corner) - $change * $step($corner)))}]
-  }
-  if {$worst < $best_gap} {
-    set best $change
-    set best_gap $worst
-  }
-}
-
-# Apply the change: the trial stage counts as the first added one.
-if {$best < 1} {
-  drop_stage $block [lindex [chain_stages $block $follower] 0]
-  foreach inst [lrange $stages 0 [expr {-$best - 1}]] {
-    drop_stage $block $inst
-  }
-}
-for {set count 1} {$count < $best} {incr count} {
-  insert_buffer -buffer_cell $::env(SMU_CLOCK_DELAY_CELL) -net [[[$block findBTerm $follower] getNet] getName] \
-    -location $port_location -buffer_name ${follower}_delay_eco$count -net_name ${follower}_delay_eco$count
-}
-foreach corner {slow fast} {
-  set left($corner) [chain_gap $follower $leader $corner]
-}
-puts "eco: $follower chain changed by $best stages, gap [format %.3f $left(slow)] ns slow, [format %.3f $left(fast)] ns fast"
 
 # Give each register clock pin that sees a slow edge a buffer of its own
 # beside the pin, which on a bank lies far from the bank's origin. Its leaf
@@ -142,34 +62,36 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $splits register clock pins given a buffer of their own for slow edges"
 
 # Buffer every input port that meets logic directly, beside its pin.
-set port_buffers 0
-set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-      lappend loads $iterm
+if {[info exists ::env(SMU_ECO_PORT_BUFFER)]} {
+  set port_buffers 0
+  set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match $family [$first getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set name input_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
+    insert_buffer -buffer_cell $::env(SMU_ECO_PORT_BUFFER) -net [$net getName] \
+      -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+      -buffer_name $name -net_name $name
+    incr port_buffers
   }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match $family [$first getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set name input_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
-  insert_buffer -buffer_cell $::env(SMU_ECO_PORT_BUFFER) -net [$net getName] \
-    -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
-    -buffer_name $name -net_name $name
-  incr port_buffers
+  puts "eco: $port_buffers input ports buffered"
 }
-puts "eco: $port_buffers input ports buffered"
 
 # Repair slew, load and timing, so that only new and resized cells move.
 # Repair takes no single-strength buffer, because the routed detours round
@@ -228,6 +150,7 @@ foreach name $held {
 # Unroute every net on a cell that is new, resized or moved.
 set changed 0
 set nets {}
+set causes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -235,6 +158,13 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  if {![info exists before($name)]} {
+    dict incr causes "new [regsub {_?[0-9]+$} $name {}]"
+  } elseif {[lindex $before($name) 0] ne [lindex $now 0]} {
+    dict incr causes resized
+  } else {
+    dict incr causes moved
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -252,6 +182,9 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+foreach cause [lsort [dict keys $causes]] {
+  puts "eco: cause $cause, [dict get $causes $cause] cells"
+}
 global_route -end_incremental
 
 # Route those nets, mend antennas and fill the rows again.

@@ -81,8 +81,13 @@ export SMU_TAPS = 3
 # where global routing overflowed. A target of 0.35 leaves each bin room for
 # the tree and repair buffers (15 to 20% more area) and spreads the pin
 # clusters over about twice the area.
+include $(SMU_ROOT)/flow/repair.mk
 export PLACE_DENSITY = 0.35
-export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/release_columns.tcl
+export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/post_global_place.tcl
+export SMU_RESET_TREE_SOURCE = u_core_reset_sync.stage2*
+export SMU_RESET_TREE_FANOUT = 5
+export SMU_RESET_TREE_SPAN = 300
+export SMU_RESET_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -60,8 +60,15 @@ export PRE_IO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2
 
-# placement
+# Placement. The cells fill 52% of the free area. Global routing ran
+# hottest where some 350 pins in the bottom 200 um of the east edge carry
+# their buses west under the left SRAM's pin field. Lower targets spread
+# logic into that corridor (0.56 gave 30 gcell edges over capacity) and
+# higher ones packed it round the comparators (0.65 gave 11), so the target
+# stays at 0.60, which gave 2.
+include $(SMU_ROOT)/flow/repair.mk
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SMU_ROOT)/flow/spares.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -75,7 +82,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(SMU_ROOT)/flow/global_route.tcl
-export SMU_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# The last edges over capacity lay in that corridor, horizontal on Metal3 and
+# vertical at the pin column, so Metal2 and Metal3 keep fewer tracks in reserve.
+export SMU_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 
 # Decap cells break the Metal1 spacing rule, so rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
