@@ -51,7 +51,7 @@ signoff-top: $(TOP)/final/smu.def signoff-partition
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the final layouts
-SIGNOFF_SCRIPTS := flat-timing clock-tree power gated-flops scan-shift four-state bist-final bist-final-fault
+SIGNOFF_SCRIPTS := flat-timing clock-tree power gated-flops scan-shift four-state bist-final bist-final-fault edge-drc spare-cells
 
 signoff-scripts: $(TOP)/final/smu.def
 	@failed=""; \

@@ -41,6 +41,7 @@ $(UNIT_CELLS)/units/cells.txt: $(TOP_RTL) constraints/smu/func.sdc tools/synth.t
 unit-cells: $(UNIT_CELLS)/flat/cells.txt $(UNIT_CELLS)/units/cells.txt scripts/unit_cells.py
 	$(UNIT_CELLS_SUM) --units $(UNIT_CELLS)/units/cells.txt --flat $(UNIT_CELLS)/flat/cells.txt \
 	  --table $(UNIT_CELLS)/units.rst 2>&1 | tee $(UNIT_CELLS)/units.txt
+	$(MAKE) --no-print-directory spare-cells
 
 # A report with one cell line of the SAD control taken out, and a unit whose module
 # is not in the design, must each fail.
@@ -56,3 +57,21 @@ unit-cells-bad: $(UNIT_CELLS)/flat/cells.txt $(UNIT_CELLS)/units/cells.txt scrip
 	  2>&1 | tee $(UNIT_CELLS)/bad/module.txt
 	grep -q '^unit-cells: FAIL, no module or cell smu_fit under smu' $(UNIT_CELLS)/bad/module.txt
 	@echo "unit-cells-bad: both bad inputs failed as they must"
+
+# Spare cells of the final layouts, counted apart from the units, each cluster held to the mix.
+SPARE_CELLS = $(PYTHON) scripts/spare_cells.py --mix "$(SMU_SPARE_MIX)" --tie $(SMU_SPARE_TIE)
+
+.PHONY: spare-cells spare-cells-bad
+
+spare-cells: scripts/spare_cells.py
+	$(call final_inputs,$(PART_DEF) $(TOP_DEF),spare-cells)
+	@mkdir -p $(UNIT_CELLS)
+	$(SPARE_CELLS) --def smu_partition=$(PART_DEF) --def smu=$(TOP_DEF) 2>&1 | tee $(UNIT_CELLS)/spares.txt
+
+# A layout whose second cluster lacks its XOR must fail.
+spare-cells-bad: scripts/spare_cells.py tests/cases/spares/bad.def
+	@echo "spare-cells-bad: tests/cases/spares/bad.def must fail"
+	@mkdir -p $(UNIT_CELLS)/bad
+	! $(SPARE_CELLS) --def smu_small=tests/cases/spares/bad.def 2>&1 | tee $(UNIT_CELLS)/bad/spares.txt
+	grep -q "^spare-cells: FAIL, smu_small cluster 1 differs from the mix: missing {'sg13g2_xor2_1': 1}" $(UNIT_CELLS)/bad/spares.txt
+	@echo "spare-cells-bad: the bad layout failed as it must"
