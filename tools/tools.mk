@@ -22,3 +22,6 @@ FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_TOOL=laypnr
 
 # equivalence of a layout netlist with the RTL
 EQUIV_RUN = $(SMU_ROOT)/tools/eqcheck.sh
+
+# settings of the router's own repair in the post-route ECO
+ECO_HOOK = $(SMU_ROOT)/tools/eco_hook.tcl
