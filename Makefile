@@ -210,7 +210,7 @@ $(PART)/route/smu_partition.odb: $(PART)/grt/smu_partition.odb
 route-partition: $(PART)/route/smu_partition.odb
 
 # The partition's routed layout gets the same post-route repair, which should find little to do.
-$(PART)/eco/smu_partition.odb: $(PART)/route/smu_partition.odb flow/eco.tcl flow/scale_spef.py
+$(PART)/eco/smu_partition.odb: $(PART)/route/smu_partition.odb flow/eco.tcl flow/scale_spef.py $(ECO_HOOK)
 	@echo "eco-partition: post-route repair of smu_partition"
 	$(call post_route_eco,$(PART),$(PART_SLOW_LIBS),$(PART_FAST_LIBS),constraints/smu_partition/func.sdc,)
 
@@ -360,13 +360,14 @@ define post_route_eco
 	SMU_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SMU_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	SMU_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" SMU_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
 	SMU_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SMU_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) SMU_ECO_CLOCK_BUFFER=sg13g2_buf_4 \
+	SMU_ECO_HOOK=$(ECO_HOOK) \
 	$(5) $(PNR_RUN) -log $(dir $@)eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco:' $(dir $@)eco.log
 	$(call stage_report,$@.new,$(dir $@)timing.txt,extracted,$(2),$(3),$(4))
 	mv $@.new $@
 endef
 
-$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py
+$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py $(ECO_HOOK)
 	@echo "eco-top: post-route repair of smu"
 	$(call post_route_eco,$(TOP),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc,\
 	  SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4)

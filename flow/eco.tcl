@@ -17,6 +17,11 @@ set_propagated_clock [all_clocks]
 # router's patches from the database.
 read_spef -corner slow $::env(SMU_SPEF_SLOW)
 read_spef -corner fast $::env(SMU_SPEF_FAST)
+
+# Settings of the router's own repair, where the tools give them.
+if {[info exists ::env(SMU_ECO_HOOK)]} {
+  source $::env(SMU_ECO_HOOK)
+}
 foreach corner {slow fast} {
   puts "eco: before, $corner setup wns [format %.3f [worst_slack -max -corner $corner]] ns, hold wns [format %.3f [worst_slack -min -corner $corner]] ns"
 }
@@ -181,7 +186,13 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed
+    dict incr causes "removed [regsub {_?[0-9]+$} $name {}]"
+  }
+}
+puts "eco: $changed cells new, resized, moved or removed, [dict size $nets] nets to route again"
 foreach cause [lsort [dict keys $causes]] {
   puts "eco: cause $cause, [dict get $causes $cause] cells"
 }
