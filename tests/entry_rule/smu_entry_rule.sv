@@ -28,8 +28,7 @@ module smu_tb_entry_rule
   string kind;
   string side;
 
-  // Find a write to the entry that port A reads. Only the port pins are used, so
-  // that the rule holds the same on any netlist that keeps this module.
+  // find a write to the entry that port A reads
   function automatic string pending_write();
     for (int r = 0; r < CREDITS; r++)
       if (keypoint_pending[r] && keypoint_pending_addr[r] == read_addr) return "keypoint entry write";
@@ -64,9 +63,23 @@ module smu_tb_entry_rule
 
 endmodule
 
-// The sign-off's bench may not reach inside the design, so the rule is
-// bound here, for the project's own entry-rule check.
-bind smu_partition_entry smu_tb_entry_rule #(.CREDITS($bits(keypoint_pending))) u_entry_rule (
-  .clk, .rst_n, .hold, .read_enable, .read_addr, .best_valid, .best_slot, .best_entry, .result_push,
-  .result_slot, .result_entry, .keypoint_pending, .keypoint_pending_addr, .write_enable, .wmask
+// The sign-off's bench may not reach inside the design, so the rule is bound here,
+// for the project's own entry-rule check. It watches the pins of the entry SRAM's port
+// logic, and the pending entry words inside the keypoint record buffers.
+bind smu_partition smu_tb_entry_rule #(.CREDITS(smu_pkg::KW_CREDITS)) u_entry_rule (
+  .clk(u_entry.clk),
+  .rst_n(u_entry.rst_n),
+  .hold(u_entry.hold),
+  .read_enable(u_entry.read_enable),
+  .read_addr(u_entry.read_addr),
+  .best_valid(u_entry.best_valid),
+  .best_slot(u_entry.best_slot),
+  .best_entry(u_entry.best_entry),
+  .result_push(u_entry.result_push),
+  .result_slot(u_entry.result_slot),
+  .result_entry(u_entry.result_entry),
+  .keypoint_pending(u_write.pending),
+  .keypoint_pending_addr(u_write.pending_addr),
+  .write_enable(u_entry.write_enable),
+  .wmask(u_entry.wmask)
 );
