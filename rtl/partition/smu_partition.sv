@@ -125,9 +125,6 @@ module smu_partition
   logic keypoint_grant;
   logic [7:0] keypoint_addr;
   logic [31:0] keypoint_word;
-  logic [KW_CREDITS-1:0] keypoint_pending;
-  logic [KW_CREDITS-1:0][7:0] keypoint_pending_addr;
-  logic [KW_CREDITS-1:0][31:0] keypoint_pending_word;
   logic write_busy;
 
   // left macro
@@ -314,9 +311,6 @@ module smu_partition
     .entry_grant(keypoint_grant),
     .entry_addr(keypoint_addr),
     .entry_word(keypoint_word),
-    .pending(keypoint_pending),
-    .pending_addr(keypoint_pending_addr),
-    .pending_word(keypoint_pending_word),
     .credit(kw_credit),
     .busy(write_busy)
   );
@@ -419,9 +413,6 @@ module smu_partition
     .keypoint_addr(keypoint_addr),
     .keypoint_word(keypoint_word),
     .keypoint_grant(keypoint_grant),
-    .keypoint_pending(keypoint_pending),
-    .keypoint_pending_addr(keypoint_pending_addr),
-    .keypoint_pending_word(keypoint_pending_word),
     .read_enable(entry_read_enable),
     .read_addr(entry_read_addr),
     .rdata(entry_rdata),

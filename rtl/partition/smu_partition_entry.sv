@@ -1,7 +1,5 @@
 // Entry memory ports
-module smu_partition_entry
-  import smu_pkg::*;
-(
+module smu_partition_entry (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         hold,
@@ -37,9 +35,6 @@ module smu_partition_entry
   input  logic [7:0]                   keypoint_addr,
   input  logic [31:0]                  keypoint_word,
   output logic                         keypoint_grant,
-  input  logic [KW_CREDITS-1:0]        keypoint_pending,
-  input  logic [KW_CREDITS-1:0][7:0]   keypoint_pending_addr,
-  input  logic [KW_CREDITS-1:0][31:0]  keypoint_pending_word,
 
   // macro
   output logic                         read_enable,
@@ -85,23 +80,11 @@ module smu_partition_entry
   write_kind_t select_kind;
   logic [7:0] select_addr;
   logic [31:0] select_data;
-  logic conflict;
 
-  // read bypass
-  logic bypass_hit;
-  write_kind_t bypass_kind;
-  logic [31:0] bypass_data;
-  logic issue_hit;
-  write_kind_t issue_kind;
-  logic [31:0] issue_data;
+  // read pipeline
   logic [2:0] issue_tag;
-  logic capture_hit;
-  write_kind_t capture_kind;
-  logic [31:0] capture_data;
   logic [2:0] capture_tag;
   logic [31:0] rdata_q;
-  logic [31:0] capture_mask;
-  logic [31:0] merged;
 
   // port A requests in priority order
   assign fetch_grant = fetch_request && !x_read && !entry_read && !hold;
@@ -167,10 +150,10 @@ module smu_partition_entry
     end
   end
 
-  // Hold back a write that meets a read of its own entry, because the macro has no
-  // read-write conflict handling. The read takes the write's data through the bypass.
-  assign conflict = read_enable && read_addr == select_addr;
-  assign write_enable = select_valid && !conflict && !hold;
+  // Port B writes without looking at port A. The macro has no read-write conflict
+  // handling, and a read returns the stored word, so an entry must never be read while
+  // a write to it is pending here. The top's group sequence keeps to that rule.
+  assign write_enable = select_valid && !hold;
   assign write_addr = select_addr;
   assign wdata = select_data;
 
@@ -185,38 +168,7 @@ module smu_partition_entry
   assign best_issue = write_enable && select_kind == WRITE_BEST;
   assign keypoint_grant = write_enable && select_kind == WRITE_FULL;
 
-  // find a pending write of the entry being read
-  always_comb begin
-    bypass_hit = 1'b0;
-    bypass_kind = WRITE_FULL;
-    bypass_data = '0;
-    for (int r = 0; r < KW_CREDITS; r++) begin
-      if (keypoint_pending[r] && keypoint_pending_addr[r] == read_addr) begin
-        bypass_hit = 1'b1;
-        bypass_kind = WRITE_FULL;
-        bypass_data = keypoint_pending_word[r];
-      end
-    end
-    for (int s = 0; s < RESULT_SLOTS; s++) begin
-      if (queue_valid[s] && {queue_addr[s][6], 1'b0, queue_addr[s][5:0]} == read_addr) begin
-        bypass_hit = 1'b1;
-        bypass_kind = WRITE_RESULT;
-        bypass_data = {1'b0, queue_data[s], 13'd0};
-      end
-    end
-    if (result_push && {result_slot, 1'b0, result_entry} == read_addr) begin
-      bypass_hit = 1'b1;
-      bypass_kind = WRITE_RESULT;
-      bypass_data = {1'b0, result_data, 13'd0};
-    end
-    if (best_valid && {best_slot, 1'b1, best_entry} == read_addr) begin
-      bypass_hit = 1'b1;
-      bypass_kind = WRITE_BEST;
-      bypass_data = {2'b00, best_left, best_distance, 13'd0};
-    end
-  end
-
-  // carry the bypass beside the read
+  // follow each read through the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_tag <= '0;
@@ -230,38 +182,14 @@ module smu_partition_entry
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      issue_hit <= bypass_hit;
-      issue_kind <= bypass_kind;
-      issue_data <= bypass_data;
-    end
-    if (|issue_tag) begin
-      capture_hit <= issue_hit;
-      capture_kind <= issue_kind;
-      capture_data <= issue_data;
-    end
-  end
-
   // capture the macro output with no logic in front
   always_ff @(posedge clk) begin
     rdata_q <= rdata;
   end
 
-  // merge a bypassed write over the stored word
-  always_comb begin
-    case (capture_kind)
-      WRITE_BEST: capture_mask = BEST_MASK;
-      WRITE_RESULT: capture_mask = RESULT_MASK;
-      default: capture_mask = FULL_MASK;
-    endcase
-  end
-
-  assign merged = capture_hit ? ((rdata_q & ~capture_mask) | capture_data) : rdata_q;
-
   assign fetch_valid = capture_tag[2];
-  assign fetch_x = merged[10:0];
-  assign fetch_stored = merged[21:13];
+  assign fetch_x = rdata_q[10:0];
+  assign fetch_stored = rdata_q[21:13];
 
   // response flops at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,10 +200,10 @@ module smu_partition_entry
     end else begin
       ent_rd_data_valid <= capture_tag[1] && !hold;
       if (capture_tag[0]) begin
-        lrd_x <= merged[10:0];
+        lrd_x <= rdata_q[10:0];
       end
       if (capture_tag[1]) begin
-        ent_rd_data <= merged;
+        ent_rd_data <= rdata_q;
       end
     end
   end

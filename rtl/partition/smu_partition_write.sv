@@ -29,11 +29,6 @@ module smu_partition_write
   output logic [7:0]                   entry_addr,
   output logic [31:0]                  entry_word,
 
-  // entry words not yet written, for the read bypass
-  output logic [KW_CREDITS-1:0]        pending,
-  output logic [KW_CREDITS-1:0][7:0]   pending_addr,
-  output logic [KW_CREDITS-1:0][31:0]  pending_word,
-
   output logic                         credit,
   output logic                         busy
 );
@@ -51,6 +46,9 @@ module smu_partition_write
   logic [KW_CREDITS-1:0][2:0] received;
   logic [KW_CREDITS-1:0][2:0] written;
   logic [KW_CREDITS-1:0] entry_done;
+  logic [KW_CREDITS-1:0] pending;
+  logic [KW_CREDITS-1:0][7:0] pending_addr;
+  logic [KW_CREDITS-1:0][31:0] pending_word;
 
   logic [RECORD_BITS-1:0] fill_record;
   logic [1:0] fill_word;
