@@ -4,12 +4,13 @@ ENTRY_RULE := $(CHECKS)/entry_rule
 ENTRY_RULE_BENCH := tb/models/$(SRAM_2P).v tb/smu_tb_pkg.sv $(filter-out tb/smu_tb_pkg.sv,$(wildcard tb/smu_tb*.sv)) tests/entry_rule/smu_entry_rule.sv
 ENTRY_RULE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][6:] for a in json.load(open('design.json'))['bench']['plusargs']))")
 ENTRY_RULE_BAD := tests/entry_rule/smu_entry_rule_bad.sv
+ENTRY_RULE_KEYPOINT_BAD := tests/entry_rule/smu_entry_rule_keypoint_bad.sv
 ENTRY_RULE_MODELS := $(SRAM_DIR)/verilog/$(SRAM_512).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tests/entry_rule/sg13g2_slgcp_1.sv
 ENTRY_RULE_FAIL := left entry [0-9]* read with a result write pending
 ENTRY_RULE_JOBS ?= 4
 
-.PHONY: entry-rule entry-rule-bad entry-rule-bad-sim entry-rule-bad-verilator
+.PHONY: entry-rule entry-rule-bad entry-rule-bad-sim entry-rule-bad-keypoint entry-rule-bad-verilator
 
 # Every run of the testbench, with the rule bound to each partition's entry SRAM.
 entry-rule:
@@ -23,13 +24,19 @@ entry-rule:
 
 # A read of a left entry sent to partition 0 beside the result write of that entry must
 # fail the one_right run on the testbench's entry rule, in the simulator and in Verilator.
-entry-rule-bad: entry-rule-bad-sim entry-rule-bad-verilator
+entry-rule-bad: entry-rule-bad-sim entry-rule-bad-keypoint entry-rule-bad-verilator
 	@echo "entry-rule-bad: the entry rule failed in both, as it should"
 
 entry-rule-bad-sim:
 	@echo "entry-rule-bad: RTL with a forced entry read, simulator"
 	@! $(call simulate_bench,$(ENTRY_RULE)/sim,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_BAD),+test=one_right)
 	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/sim/log.txt
+
+# A read of an entry whose keypoint word is pending must fail the rule as well.
+entry-rule-bad-keypoint:
+	@echo "entry-rule-bad: RTL with a forced read of a pending keypoint word, simulator"
+	@! $(call simulate_bench,$(ENTRY_RULE)/keypoint,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_KEYPOINT_BAD),+test=one_right)
+	grep -q 'entry [0-9]* read with a keypoint entry write pending' $(ENTRY_RULE)/keypoint/log.txt
 
 entry-rule-bad-verilator:
 	@echo "entry-rule-bad: RTL with a forced entry read, Verilator"
