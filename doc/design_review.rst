@@ -11,7 +11,7 @@ layers of the power taps and straps. Each fault was then fixed in the
 specification. Rows R12 to R15 come from a second
 pass, worked the same way, over the band and frame rules of the fixed
 specification. Row R16 comes from the power measured on the routed
-netlists.
+netlists, and row R17 from the coverage of run 11 and the entry rule.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
@@ -54,12 +54,11 @@ verification plan describes each of them.
        the cross-check rejects a correct match. The match pass can also read
        the last group's entries before their writes land.
      - moderate
-     - A read of an entry with a pending write takes that write's data, and
-       a read and a write of one entry never share a cycle. Matching ends
-       only when every partition's ``res_busy`` is low after the last result
-       write. A scan ends only after its running-best write, so group g+1
-       reads the right's entry after that write, and the top never reads an
-       entry with a write pending.
+     - Matching ends only when every partition's ``res_busy`` is low after
+       the last result write. A scan ends only after its running-best write,
+       so group g+1 reads the right's entry after that write, and the top
+       never reads an entry with a write pending. The rules at the partition
+       forbid such a read (R17).
      - the entry rule in every run on the RTL, and the entry rule bad input
    * - R3
      - Only ``A_DLY`` was tied high, although the datasheet asks for
@@ -206,3 +205,17 @@ verification plan describes each of them.
        frame event opens the gate before the edge that acts on it.
      - power ratios and gated-flop count on the routed netlists, and every
        testbench run
+   * - R17
+     - The entry SRAM's port logic compared each read address with every
+       pending write, merged a pending write's data into the read word and
+       held back a write that met a read of its own entry. With R2's fix the
+       top never reads an entry with a write pending, so none of it ever
+       acted. In run 11 its five branch points were never reached in the
+       twelve runs of either level, the entry rule never fired, and two of
+       the partition's control mutants inside it survived. It held 70
+       registers, and 484 of the 986 cells of the entry port logic built
+       alone (run 17).
+     - minor
+     - The bypass and the hold-back are removed. A read returns the stored
+       word, and port B writes without waiting for port A.
+     - the entry rule in every run on the RTL, and the entry rule bad input

@@ -73,7 +73,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL of both levels was first frozen at commit fbdad8b. It was changed
-three times after that, each time to answer a report:
+four times after that, each time to answer a report:
 
 ======== ============================================ ==============================================
 commit   change                                       report it answers
@@ -91,20 +91,27 @@ commit   change                                       report it answers
 5061557  The partition's pin fields are captured on   The same power run: the pin fields of the
          its gated clock, and the raw pin valids      four partitions took 1.97 mW at idle behind
          open the root gate.                          leaf gates on the free clock.
+a471017  The entry SRAM's read bypass and write       The coverage of run 11: the bypass's branch
+         hold-back are removed. A read returns the    points were never reached in the twelve runs
+         stored word, and port B no longer waits for  of either level, and the entry rule, asserted
+         port A.                                      in every run, never fired.
 ======== ============================================ ==============================================
 
 The placement steps are in "Run 14: the SAD slices in their columns"
 (section "Placing the columns"), the power figures in "Run 10: root gates,
 RTL freeze and the top's sign-off" (section "The top's whole run") and the
 breakdown by unit in "Run 15: idle power of the pixel FIFOs and the
-partitions' pin fields". None of the three changes alters what is seen at
-the ports.
+partitions' pin fields". The bypass and its coverage are in "Run 11: entry
+rule, cameras out of step and a BIST time bound" (sections "Entry SRAM read
+bypass" and "Open"). None of the four changes alters what is seen at the ports of a
+top that keeps to the rules at the partition.
 
-The RTL is frozen again at commit 5061557. At that commit synthesis gives the
-top 40,667 cells with 9,114 registers and the partition 15,118 cells with
-4,620 registers (run 14). A later change to ``rtl/`` needs a reason from a
-sign-off report, a design review or a failing test, and the commit that
-makes it names that reason.
+The RTL is frozen again at commit a471017, at which synthesis gives the
+partition 14,403 cells with 4,550 registers (run 17). At commit 5061557
+synthesis gave the top 40,667 cells with 9,114 registers and the partition
+15,118 cells with 4,620 registers (run 14). A later change to ``rtl/``
+needs a reason from a sign-off report, a design review or a failing test,
+and the commit that makes it names that reason.
 
 Clocks and resets
 -----------------
@@ -384,17 +391,21 @@ Rules at the partition:
   fixed latency.
 * Port B serves, in order of priority: running-best writes, result writes and
   keypoint entry writes. Result and keypoint writes wait in the partition.
-* A read of an entry whose write is still pending takes the data of that
-  write, never the stale word. A read and a write of one entry never fall in
-  the same cycle, because the macro has no conflict handling.
+* A read returns the stored word, and port B does not wait for port A. The
+  top must therefore never read an entry while a write to it is pending in
+  the partition: a keypoint entry word from the cycle after the record's
+  first beat until its ``kw_credit``, a result write from its
+  ``ent_wr_valid`` until ``res_busy``, once it covers that write, is low,
+  and a running-best write until the scan that makes it has sent
+  ``res_valid``. A read that meets a write of its entry in one cycle returns
+  undefined data, because the macro has no conflict handling.
 * ``res_busy`` covers every result write that reached the partition's port
   at least three cycles earlier.
 * A left read or a scan of a band's rights starts only after the credits of
   that band's records have returned, because words still in a record buffer
   are not forwarded.
 * An entry read in the cycle of a record's first beat returns the old entry
-  word, and from the next cycle the new one. An entry read in the cycle of a
-  result write to that entry returns the written data.
+  word.
 * After a BIST run the data outputs (``res_data``, ``lrd_data``,
   ``ent_rd_data``) keep their last values, and every valid and busy output
   returns to its reset state.
@@ -428,11 +439,10 @@ after the last result write. The band's matching time, from its first
 ``BAND_CYCLES_MAX``.
 
 The top never reads an entry while a write to that entry is pending in its
-partition, so the read bypass of the entry SRAM never acts at the top. A
-band is matched only after the credits of its records have returned, a scan
-ends only after its last running-best write, each group loads lefts that no
-earlier group writes, and the match pass starts only after matching has
-ended.
+partition, as the rules at the partition require. A band is matched only
+after the credits of its records have returned, a scan ends only after its
+last running-best write, each group loads lefts that no earlier group
+writes, and the match pass starts only after matching has ended.
 
 Top level
 ---------

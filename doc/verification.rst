@@ -102,8 +102,9 @@ testbench checks that:
 The sign-off's testbench may not reach inside the design, so the rule that
 no partition reads an entry of its entry SRAM while a write to that entry is
 pending is checked by ``make entry-rule``, which runs all twelve runs on the
-RTL with a checker bound to ``smu_partition_entry`` (the netlists flatten
-it). CI runs it on every landing.
+RTL with a checker bound to each ``smu_partition``. The checker watches the
+pins of the entry SRAM's port logic and the pending entry words in the
+record buffers, which the netlists flatten. CI runs it on every landing.
 
 =================== ============== ============================================
 run                 case           what it checks beyond that
@@ -233,6 +234,9 @@ entry rule bad input   The one_right run on the RTL, with a read of a
                        left entry sent to partition 0 in the cycle of its
                        result write (``tests/entry_rule``), must fail on
                        the entry rule in the simulator and in Verilator.
+                       A read of an entry whose keypoint word waits in
+                       the second record buffer must fail it in the
+                       simulator.
 floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
