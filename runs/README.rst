@@ -66,6 +66,10 @@ run   command                                  result                           
 16    ``make signoff``, clean checkout         SIGNOFF PASS at both levels, every script      16_release
                                                passes
 16    ``--release``, ``smu_partition``         SIGNOFF PASS, record matches the whole run     16_release
+17    ``--only bench,mutants,coverage``,       12 of 12 runs pass; lines 99.6%, branches      17_entry_bypass
+      ``smu_partition``, bypass removed        99.6%; mutants 28 of 30 and 17 of 20
+17    synthesis of ``smu_partition``, whole    14,403 cells against 15,118; entry port logic  17_entry_bypass
+      and by unit                              502 cells against 986
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
