@@ -125,37 +125,50 @@ proc plan_tree {points fanout span} {
 }
 
 # Insert the buffers from the leaves up, each taking its loads off the reset
-# net, which insert_buffer wants as STA pins. Returns the buffer's input.
-proc build_tree {tree root depth} {
-  lassign $tree kind x y children
-  if {$kind eq "leaf"} {
-    set loads $children
-  } else {
-    set loads {}
-    foreach child $children {
-      lappend loads [build_tree $child $root [expr {$depth + 1}]]
-    }
-  }
+# net, which insert_buffer wants as STA pins. A child farther than the span
+# gets repeaters on the way, evenly spaced. Returns the buffer's input.
+proc add_buffer {root loads cell x y} {
   set pins {}
   foreach pin [get_pins -of_objects [get_nets [$root getName]]] {
     dict set pins [sta::sta_to_db_pin $pin] $pin
   }
   set name reset_tree_[incr ::reset_tree_count]
-  set cell [lindex $::env(SMU_RESET_TREE_BUFFERS) [expr {$kind eq "leaf" ? 0 : 1}]]
-  if {$depth == 0} {
-    lassign $::reset_tree_driver x y
-  }
   insert_buffer -load_pins [lmap load $loads {dict get $pins $load}] -buffer_cell $cell \
     -location [list [expr {$x / $::reset_tree_units}] [expr {$y / $::reset_tree_units}]] -buffer_name $name -net_name $name
-  set buffer [[[lindex $loads 0] getNet] getITerms]
-  foreach iterm $buffer {
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
     }
   }
   lappend ::reset_tree_buffers $inst
-  set ::reset_tree_depth [expr {max($::reset_tree_depth, $depth + 1)}]
-  return [$inst findITerm A]
+  $inst findITerm A
+}
+proc build_tree {tree root depth} {
+  lassign $tree kind x y children
+  if {$depth == 0} {
+    lassign $::reset_tree_driver x y
+  }
+  set repeater [lindex $::env(SMU_RESET_TREE_BUFFERS) 1]
+  if {$kind eq "leaf"} {
+    set loads $children
+    set levels 1
+  } else {
+    set loads {}
+    set levels 0
+    foreach child $children {
+      lassign [build_tree $child $root [expr {$depth + 1}]] load child_x child_y child_levels
+      set stages [expr {int(ceil((abs($child_x - $x) + abs($child_y - $y)) / $::reset_tree_span)) - 1}]
+      for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {$stage / double($stages + 1)}]
+        set load [add_buffer $root [list $load] $repeater \
+          [expr {$x + ($child_x - $x) * $share}] [expr {$y + ($child_y - $y) * $share}]]
+      }
+      lappend loads $load
+      set levels [expr {max($levels, $child_levels + $stages + 1)}]
+    }
+  }
+  set cell [lindex $::env(SMU_RESET_TREE_BUFFERS) [expr {$kind eq "leaf" ? 0 : 1}]]
+  list [add_buffer $root $loads $cell $x $y] $x $y $levels
 }
 
 set points {}
@@ -170,12 +183,12 @@ set ::reset_tree_units [$block getDbUnitsPerMicron]
 set ::reset_tree_driver [list [$driver_box xCenter] [$driver_box yCenter]]
 set ::reset_tree_count 0
 set ::reset_tree_buffers {}
-set ::reset_tree_depth 0
-set tree [plan_tree $points $fanout [expr {$::env(SMU_RESET_TREE_SPAN) * $::reset_tree_units}]]
-build_tree $tree $root 0
+set ::reset_tree_span [expr {$::env(SMU_RESET_TREE_SPAN) * $::reset_tree_units}]
+set tree [plan_tree $points $fanout $::reset_tree_span]
+set depth [lindex [build_tree $tree $root 0] 3]
 
 # Keep repair from rebuilding the tree, once it is wired.
 foreach inst $::reset_tree_buffers {
   $inst setDoNotTouch 1
 }
-puts "reset_tree: [llength $::reset_tree_buffers] buffers, [llength $sinks] sinks at most $::reset_tree_depth buffers from [$root getName]"
+puts "reset_tree: [llength $::reset_tree_buffers] buffers, [llength $sinks] sinks at most $depth buffers from [$root getName]"

@@ -100,6 +100,7 @@ export SMU_CLOCK_DELAY_CELL = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+export POST_DETAIL_ROUTE_TCL = $(SMU_ROOT)/flow/route_again.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/diodes.tcl

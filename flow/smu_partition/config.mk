@@ -79,6 +79,7 @@ export POST_CTS_TCL = $(SMU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+export POST_DETAIL_ROUTE_TCL = $(SMU_ROOT)/flow/route_again.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(SMU_ROOT)/flow/global_route.tcl
