@@ -153,7 +153,7 @@ foreach site $chosen {
     $inst setPlacementStatus PLACED
     lappend members $inst
     incr x [$tie getWidth]
-    set net [odb::dbNet_create $block spare_${cluster}_tie_$tie_count]
+    set net [odb::dbNet_create $block spare_${cluster}_low_$tie_count]
     [$inst findITerm $::env(SMU_SPARE_TIE_PIN)] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $fanout - 1}]] {
       $iterm connect $net
