@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
   }
   incr changed
   if {![info exists before($name)]} {
-    dict incr causes "new [regsub {_?[0-9]+$} $name {}]"
+    dict incr causes "new [regsub {_?[0-9]+$} [regsub {^input_.*} $name input_port] {}]"
   } elseif {[lindex $before($name) 0] ne [lindex $now 0]} {
     dict incr causes resized
   } else {
