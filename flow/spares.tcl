@@ -134,7 +134,7 @@ foreach site $chosen {
       $inst setPlacementStatus PLACED
       lappend members $inst
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           lappend inputs [$inst findITerm [$mterm getName]]
         }
       }
