@@ -299,6 +299,7 @@ ECO_SLEW_MARGIN := $(SLEW_MARGIN)
 ECO_CAP_MARGIN := $(CAP_MARGIN)
 ECO_HOLD_MARGIN := 0.03
 ECO_SETUP_MARGIN := $(SETUP_SLACK_MARGIN)
+TOP_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' $(TOP_CONFIG))
 ECO_CLOCK_SLEW := 0.11
 ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/smu/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
@@ -370,7 +371,8 @@ endef
 $(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py $(ECO_HOOK)
 	@echo "eco-top: post-route repair of smu"
 	$(call post_route_eco,$(TOP),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc,\
-	  SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4)
+	  SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4 \
+	  SMU_ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN))
 
 eco-top: $(TOP)/eco/smu.odb
 

@@ -82,6 +82,11 @@ export SMU_TAPS = 3
 # the tree and repair buffers (15 to 20% more area) and spreads the pin
 # clusters over about twice the area.
 include $(SMU_ROOT)/flow/repair.mk
+# Repair at the top, and its post-route ECO, aim at 0.2 ns of setup slack.
+# At 0.5 repair rebuffered long paths between the spine and column 3, which
+# put 31 more nets over the lower bank row, where only TopMetal1 crosses,
+# and detailed routing did not close over bank 3.
+export SETUP_SLACK_MARGIN = 0.2
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/post_global_place.tcl
 export SMU_RESET_TREE_SOURCE = u_core_reset_sync.stage2*
