@@ -87,6 +87,9 @@ include $(SMU_ROOT)/flow/repair.mk
 # put 31 more nets over the lower bank row, where only TopMetal1 crosses,
 # and detailed routing did not close over bank 3.
 export SETUP_SLACK_MARGIN = 0.2
+# Repair before routing keeps the input port buffers that placement adds, as
+# the post-route ECO does. Removed, 45 of them came back in the ECO.
+export SKIP_BUFFER_REMOVAL = 1
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/post_global_place.tcl
 export SMU_RESET_TREE_SOURCE = u_core_reset_sync.stage2*
