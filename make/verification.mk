@@ -41,3 +41,50 @@ entry-rule-bad-verilator:
 	  tee $(ENTRY_RULE)/verilator/log.txt | grep --line-buffered -E '^(smu_tb: |smu_entry_rule_bad: |BENCH |bench exit [1-9])|Error' || true
 	@! { grep -qx 'BENCH PASS' $(ENTRY_RULE)/verilator/log.txt && grep -qx 'bench exit 0' $(ENTRY_RULE)/verilator/log.txt; }
 	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/verilator/log.txt
+
+# Survivors of the top's mutant check
+
+MUTANT_PROBE := $(CHECKS)/mutant_probe
+MUTANT_PROBE_BENCH := $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RULE_BENCH)) \
+  tests/mutant_probe/smu_mutant_probe.sv
+MUTANT_PROBE_SURVIVORS := 9 15 26 28 104 107 108
+MUTANT_PROBE_CAUGHT := 97
+MUTANT_PROBE_STRESS := dense:idle:26 bist_in_scan:workload:9 reset_after_start:workload:108 \
+  double_pixel_reset:workload:28
+
+.PHONY: mutant-probe mutant-probe-bad
+
+# Run the testbench with one mutant made by the probe: $(1) folder, $(2) plusargs, $(3) mutant.
+define mutant_probe_run
+$(MUTANT_PROBE)/$(1)/$(3)/log.txt: $(TOP_RTL) $(MUTANT_PROBE_BENCH)
+	@echo "mutant-probe: $(1) with mutant $(3)"
+	@$$(call simulate_bench,$(MUTANT_PROBE)/$(1)/$(3),smu_tb,$(TOP_RTL) $(MUTANT_PROBE_BENCH),$(2) +probe_mutant=$(3)) \
+	  > /dev/null || true
+endef
+
+$(foreach run,$(ENTRY_RULE_RUNS),$(foreach mutant,0 $(MUTANT_PROBE_SURVIVORS),\
+  $(eval $(call mutant_probe_run,$(run),+test=$(run) $(if $(filter bist,$(run)),+fault=-ab),$(mutant)))))
+$(eval $(call mutant_probe_run,window_ratio,+test=window_ratio,$(MUTANT_PROBE_CAUGHT)))
+$(foreach stress,$(MUTANT_PROBE_STRESS),$(foreach mutant,0 $(word 3,$(subst :, ,$(stress))),\
+  $(eval $(call mutant_probe_run,stress_$(word 1,$(subst :, ,$(stress))),\
+    +test=$(word 2,$(subst :, ,$(stress))) +probe_$(word 1,$(subst :, ,$(stress))),$(mutant)))))
+
+MUTANT_PROBE_LOGS := $(foreach run,$(ENTRY_RULE_RUNS),$(foreach mutant,0 $(MUTANT_PROBE_SURVIVORS),\
+  $(MUTANT_PROBE)/$(run)/$(mutant)/log.txt)) \
+  $(foreach stress,$(MUTANT_PROBE_STRESS),$(foreach mutant,0 $(word 3,$(subst :, ,$(stress))),\
+  $(MUTANT_PROBE)/stress_$(word 1,$(subst :, ,$(stress)))/$(mutant)/log.txt))
+
+# Each survivor in every run beside the unchanged design, then in the stress run that
+# reaches its condition: no port or readable register may differ.
+mutant-probe: $(MUTANT_PROBE_LOGS)
+	$(PYTHON) tests/mutant_probe/compare.py $(MUTANT_PROBE) --runs $(ENTRY_RULE_RUNS) --mutants $(MUTANT_PROBE_SURVIVORS)
+	@for stress in $(MUTANT_PROBE_STRESS); do \
+	  set -- $$(echo $$stress | tr : ' '); \
+	  $(PYTHON) tests/mutant_probe/compare.py $(MUTANT_PROBE) --runs stress_$$1 --mutants $$3 --bench-may-fail || exit 1; \
+	done
+
+# A mutant that the testbench catches must fail the same comparison.
+mutant-probe-bad: $(MUTANT_PROBE)/window_ratio/0/log.txt $(MUTANT_PROBE)/window_ratio/$(MUTANT_PROBE_CAUGHT)/log.txt
+	@! $(PYTHON) tests/mutant_probe/compare.py $(MUTANT_PROBE) --runs window_ratio --mutants $(MUTANT_PROBE_CAUGHT) \
+	  --bench-may-fail
+	@echo "mutant-probe-bad: mutant $(MUTANT_PROBE_CAUGHT) reaches the ports, as it should"
