@@ -26,11 +26,14 @@ simulate_bench = ( mkdir -p $(1) && cd $(1) && ln -sfn $(SMU_ROOT)/tests tests &
     tee log.txt | grep --line-buffered -E '^(smu_tb: |BENCH |simulator exit [1-9])|[Ee][Rr][Rr][Oo][Rr]'; \
     grep -qx 'BENCH PASS' log.txt && grep -qx 'simulator exit 0' log.txt; } )
 
+# The bench sets no time unit. Without 1 ns / 1 ps the simulator rounds its delays to whole
+# nanoseconds, and clk_core runs at 8 ns and clk_pix at 26 ns.
+SIM_TIMESCALE := --timescale 1ns/1ps
+
 # Run the testbench up to the end of a power window and record its nets' activity: $(1) folder,
 # $(2) tops, $(3) sources, $(4) plusargs, $(5) start of the window in ps, $(6) scope of the record.
-# Without a start nothing is recorded. The bench sets no time unit, so 1 ns / 1 ps is given to keep
-# clk_core at 8.547 ns, and registers without a reset start at random values instead of X.
-SIM_ACTIVITY_OPTIONS := --timescale 1ns/1ps -initreg random:1
+# Without a start nothing is recorded. Registers without a reset start at random values instead of X.
+SIM_ACTIVITY_OPTIONS := $(SIM_TIMESCALE) -initreg random:1
 simulate_activity = ( mkdir -p $(1) && cd $(1) && printf '%s\n' $(SIM_MODELS) $(abspath $(3)) > files.f && \
   { { poppy sim -f files.f $(addprefix --top ,$(2)) --threads $(SIM_THREADS) $(SIM_ACTIVITY_OPTIONS) $(4) \
       $(if $(5),--activity activity.saif --activity-scope $(6) --activity-from $(5)) 2>&1; \
