@@ -55,11 +55,12 @@ MUTANT_PROBE_STRESS := dense:idle:26 bist_in_scan:workload:9 reset_after_start:w
 .PHONY: mutant-probe mutant-probe-bad
 
 # Run the testbench with one mutant made by the probe: $(1) folder, $(2) plusargs, $(3) mutant.
+# The clocks run at their own periods, as in the sign-off's runs.
 define mutant_probe_run
 $(MUTANT_PROBE)/$(1)/$(3)/log.txt: $(TOP_RTL) $(MUTANT_PROBE_BENCH)
 	@echo "mutant-probe: $(1) with mutant $(3)"
-	@$$(call simulate_bench,$(MUTANT_PROBE)/$(1)/$(3),smu_tb,$(TOP_RTL) $(MUTANT_PROBE_BENCH),$(2) +probe_mutant=$(3)) \
-	  > /dev/null || true
+	@$$(call simulate_bench,$(MUTANT_PROBE)/$(1)/$(3),smu_tb,$(TOP_RTL) $(MUTANT_PROBE_BENCH),\
+	  $(SIM_TIMESCALE) $(2) +probe_mutant=$(3)) > /dev/null || true
 endef
 
 $(foreach run,$(ENTRY_RULE_RUNS),$(foreach mutant,0 $(MUTANT_PROBE_SURVIVORS),\
