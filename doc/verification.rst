@@ -237,6 +237,11 @@ floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
                        one clock domain, and routing layers.
+mutant probe           Each survivor of the top's mutant check made on the
+                       RTL and simulated beside the unchanged design in
+                       the twelve runs and four stress runs. No output port
+                       and no register that a read returns may differ. A
+                       mutant that the testbench catches must fail it.
 ====================== ====================================================
 
 Sign-off
@@ -265,6 +270,105 @@ CI runs on every landing:
 sign-off command on each and then the project scripts. It runs outside CI.
 A check that is not met yet stands in ``signoff/pending`` with its figure.
 
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws 30 mutants over the top and 20 more in its
+control logic, and the testbench must catch 26 and 14 of them. Seven survive
+on this testbench, four of the whole draw and three of the control draw, and
+none of them can be seen at a port or in a register that a read returns. The
+numbers are those of run 18's draw. An edit elsewhere in the RTL can renumber
+the draw, so each change is given in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - id
+     - change
+     - why no port or readable register shows it
+   * - 9
+     - ``!hold`` held at 1 in ``res_busy`` of partition 2
+       (``smu_partition``)
+     - ``res_busy`` then stays high one cycle longer when a BIST hold begins
+       while the partition scans or writes results, because the hold clears
+       ``scanning``, ``best_valid`` and the result queue at its first edge.
+       The partition's hold begins five cycles after the top's test hold and
+       ends inside it. In the test hold ``smu_group_ctrl`` is held in
+       ``GROUP_IDLE``, where ``busy_seen`` is not read. No run requests the
+       BIST during a scan. The stress run does, and only ``busy_seen`` and
+       ``settled`` change, for one cycle. Review item R19.
+   * - 15
+     - ``A_REN`` of right strip bank 1 held at 1 (``~write`` in
+       ``smu_sram_512x64``)
+     - In a pixel write to the bank the macro then writes the word through
+       to its output. ``smu_sad`` reads the ring only in cycles without a
+       pixel write (``issue`` needs ``~ring_write_busy``), and a slice fills
+       its right row from its capture only in the cycle after a read
+       (``b_valid``). The written-through word reaches ``right_capture`` but
+       never ``right_row``. BIST reads use the macro's BIST pins, which
+       ``A_REN`` does not reach.
+   * - 26
+     - bit 0 of the right pixel FIFO's read pointer after its synchronizer
+       into ``clk_pix`` stuck at 0 (``smu_async_fifo``)
+     - The pointer feeds only the full flag, which then compares against a
+       pointer one word off and can change only with seven or more words
+       counted by the write side. The core side pops each word within a few
+       cycles. The write side counted at most 2 words in the twelve runs,
+       and 3 with a word in every pixel clock on both cameras, the densest
+       input that the pixel ports allow (run 18).
+   * - 28
+     - ``stage1`` of the FIFOs' core-side reset synchronizer stuck at 1
+       (``smu_pixel_in``)
+     - The FIFOs' read sides, ``fifo_core_alive`` and ``pixel_side_ready``
+       leave reset one core cycle earlier. The write sides leave the same
+       reset two ``clk_pix`` edges after it, so no word is written while a
+       read side would still be in reset. An earlier ``pixel_side_ready``
+       only arms ``reset_seen``. That adds a reset event when a second pixel
+       reset starts within the cycle gained, and the event finds the frame
+       already out of sync and both cameras waiting, as the first reset left
+       them (stress run).
+   * - 104
+     - ``step_valid`` inverted as the condition that steps ``step_copy`` of
+       bank column 3 (``smu_sad``)
+     - ``step_copy`` then holds 0 through the three steps of a row, so
+       ``shift[3]`` is also high in step 2 and slice 3 shifts its right
+       window once more after the last compute. Only ``c_copy`` sets
+       ``step_valid``, and ``copy`` wins over ``shift`` in the slice, so the
+       window is reloaded before the next step 0 and the extra shift never
+       reaches ``pair`` or ``sum``. The ``step_copy != 2'd2`` term only saves
+       the toggling of that shift.
+   * - 107
+     - ``wr_camera`` of ``smu_pixel_track`` never reset
+     - The strip ring reads ``wr_camera`` only together with ``wr_valid``,
+       which is reset, and every cycle that sets ``wr_valid`` also loads
+       ``wr_camera``. Review item R17.
+   * - 108
+     - ``lbc_start_q`` of partition 1 never reset (``smu_partition``)
+     - The flop copies ``lbc_start``, which the top resets, on the free core
+       clock, so it is 0 from the first edge in reset. Only a core reset
+       pulse shorter than a period leaves a 1 in it. That 1 clears
+       comparators that the same reset has cleared already and opens the
+       partition's clock gate for one edge (stress run). Review item R18.
+
+``make mutant-probe`` backs each reason with a simulation. The probe in
+``tests/mutant_probe`` makes each survivor on the RTL, by a force on the
+changed node, or for a stuck term, a changed condition or a lost reset by a
+shadow register forced onto the node. Every run is simulated once unchanged and once with
+each survivor. The probe samples the output ports and every register that a
+read returns on each falling edge of ``clk_core``, TDO on each rising edge
+of ``jtag_tck``, and for each survivor the nodes next to its change and
+those where its effect must stop. The target fails when a port or register
+sample differs. Four stress runs reach what no testbench run reaches, which
+is a word in every pixel clock on both cameras from row 2 to row 10, a BIST
+request while partition 2 scans, a core reset pulse just after
+``lbc_start`` reaches partition 1, and a second pixel reset pulse three core
+edges after the first. They break the testbench's own checks, so only the
+comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
+(``kw_valid_q`` of partition 3 stuck at 1), which the testbench catches, and
+the comparison must fail on it. The probe runs outside CI, in about eight
+minutes with ``-j 2``.
+
 How to run
 ----------
 
@@ -278,6 +382,7 @@ How to run
    make flat-timing flat-timing-bad clock-tree clock-tree-bad
    make power power-bad gated-flops gated-flops-bad
    make entry-rule-bad
+   make -j 2 mutant-probe mutant-probe-bad
    make signoff
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
@@ -299,6 +404,9 @@ entry rule                       asserted in all twelve runs on the RTL by
                                  ``make entry-rule``, in CI, seen to fail by
                                  ``make entry-rule-bad``
 mutants                          both levels pass
+mutant probe                     the top's seven survivors reach no port or
+                                 readable register, outside CI, seen to fail
+                                 by ``make mutant-probe-bad``
 coverage                         both levels pass, in CI
 sign-off configuration           both levels written
 scan shift simulation            passes on the final netlists
