@@ -11,7 +11,9 @@ layers of the power taps and straps. Each fault was then fixed in the
 specification. Rows R12 to R15 come from a second
 pass, worked the same way, over the band and frame rules of the fixed
 specification. Row R16 comes from the power measured on the routed
-netlists.
+netlists. Rows R17 to R19 come from survivors of the top's mutant check
+whose logic serves no function (run 18). Their fixes are proposed for the
+next RTL change and are not in the frozen RTL.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
@@ -206,3 +208,37 @@ verification plan describes each of them.
        frame event opens the gate before the edge that acts on it.
      - power ratios and gated-flop count on the routed netlists, and every
        testbench run
+   * - R17
+     - ``smu_pixel_track`` resets ``wr_camera``, ``wr_bank`` and
+       ``wr_addr``, but the strip ring reads all three only together with
+       ``wr_valid``, which is reset, and every cycle that sets ``wr_valid``
+       loads all three. The resets change nothing at the ports, so the mutant
+       that removes the one on ``wr_camera`` can never be caught.
+     - minor
+     - Proposed: load the three registers without a reset, as the other
+       registers captured under a valid are loaded.
+     - mutant probe (mutant 107)
+   * - R18
+     - ``smu_partition`` resets ``lbc_start_q``, but the flop copies
+       ``lbc_start`` on the free core clock and the top resets
+       ``lbc_start``, so the flop is 0 from the first edge in reset. A 1 kept
+       through a reset pulse shorter than a period only clears comparators
+       that the same reset has cleared and opens the clock gate for one edge.
+       The reset changes nothing at the ports, so the mutant that removes it
+       can never be caught.
+     - minor
+     - Proposed: capture ``lbc_start`` without a reset at the next change of
+       the partition.
+     - mutant probe (mutant 108)
+   * - R19
+     - The ``!hold`` term of ``res_busy`` in ``smu_partition`` acts only in
+       the first cycle of a BIST hold, because the hold clears the scan and
+       the result queue at its first edge. That cycle lies inside the top's
+       test hold, in which the group control is idle and does not read
+       ``res_busy``, and the partition's rule that its busy outputs return
+       to reset after a BIST run holds without the term. The mutant that
+       holds it at 1 can therefore never be caught.
+     - minor
+     - Proposed: drop the term at the next change of the partition.
+       ``res_busy`` then falls one cycle later in a hold.
+     - mutant probe (mutant 9, with a BIST request during a scan)
