@@ -66,6 +66,10 @@ run   command                                  result                           
 16    ``make signoff``, clean checkout         SIGNOFF PASS at both levels, every script      16_release
                                                passes
 16    ``--release``, ``smu_partition``         SIGNOFF PASS, record matches the whole run     16_release
+18    ``--only bench,mutants,coverage``,       12 of 12 runs pass, 26 of 30 and 17 of 20      18_top_mutants
+      ``smu``                                  caught, coverage 98.9% and 98.6%
+18    ``make mutant-probe``,                   none of the seven survivors reaches a port or  18_top_mutants
+      ``mutant-probe-bad``                     readable register; a caught mutant does
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
