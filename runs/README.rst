@@ -70,6 +70,10 @@ run   command                                  result                           
       ``smu_partition``, bypass removed        99.6%; mutants 28 of 30 and 17 of 20
 17    synthesis of ``smu_partition``, whole    14,403 cells against 15,118; entry port logic  17_entry_bypass
       and by unit                              502 cells against 986
+18    ``--only bench,mutants,coverage``,       12 of 12 runs pass, 26 of 30 and 17 of 20      18_top_mutants
+      ``smu``                                  caught, coverage 98.9% and 98.6%
+18    ``make mutant-probe``,                   none of the seven survivors reaches a port or  18_top_mutants
+      ``mutant-probe-bad``                     readable register; a caught mutant does
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
