@@ -11,9 +11,10 @@ layers of the power taps and straps. Each fault was then fixed in the
 specification. Rows R12 to R15 come from a second
 pass, worked the same way, over the band and frame rules of the fixed
 specification. Row R16 comes from the power measured on the routed
-netlists, and row R17 from the coverage of run 11 and the entry rule. Rows R18 to R20 come from survivors of the top's mutant check
-whose logic serves no function (run 18). Their fixes are proposed for the
-next RTL change and are not in the frozen RTL.
+netlists, and row R17 from the coverage of run 11 and the entry rule. Rows
+R18 to R20 come from survivors of the top's mutant check whose logic serves
+no function (run 18). Their fixes are proposed for the next RTL change and
+are not in the frozen RTL.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
