@@ -355,6 +355,30 @@ the draw, so each change is given in full.
        comparators that the same reset has cleared already and opens the
        partition's clock gate for one edge (stress run). Review item R19.
 
+The partition's draw, which the sign-off makes on the partition's RTL and
+judges with the same testbench through ``u_partition_0``, leaves five
+survivors after the entry bypass was removed (run 17):
+
+======= ====== ============================================== =========================================
+draw    id     change                                         why no run shows it
+======= ====== ============================================== =========================================
+all     1      the hold term of the right SRAM's scan read    a read in the first held cycle reaches
+                                                              only the scan, which the hold has stopped
+all     23     ``ent_rd_data`` never reset                    the top reads it only with its valid
+control 91     ``ent_rd_data`` loaded in every cycle, not     the top reads it only with its valid
+               only with a read's response
+control 97     the window and right count captured every      the top holds them from a band's first
+               cycle                                          ``lbc_start`` to the end of its last scan
+control 104    the BIST done and fail cleared a cycle into    the top freezes the status when the last
+               the report                                     macro reports, and the four partitions
+                                                              report last, in the same cycle
+======= ====== ============================================== =========================================
+
+Number 91 breaks the partition's rule that ``ent_rd_data`` keeps its last
+value after a BIST run. Only a testbench of the partition alone could see
+it, by comparing ``ent_rd_data`` before and after a BIST run, and the
+project has none, so it stays a listed survivor.
+
 ``make mutant-probe`` backs each reason with a simulation. The probe in
 ``tests/mutant_probe`` makes each survivor on the RTL, by a force on the
 changed node, or for a stuck term, a changed condition or a lost reset by a
