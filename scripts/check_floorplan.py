@@ -244,9 +244,13 @@ def main():
 
     # scan flops in, and each chain traced from scan_in to scan_out
     pairs = dict(item.split(":") for item in settings["SMU_SCAN_CELLS"].split())
-    plain = [n for n, c in cells.items() if c["master"] in pairs and not fnmatch.fnmatchcase(n, settings.get("SMU_SCAN_EXEMPT", "-"))]
+    # Spare flops stay off the chains, so that a fix can take one without a scan path.
+    spares = [n for n, c in cells.items() if c["master"] in pairs and fnmatch.fnmatchcase(n, "spare_*")]
+    plain = [n for n, c in cells.items() if c["master"] in pairs and n not in spares
+             and not fnmatch.fnmatchcase(n, settings.get("SMU_SCAN_EXEMPT", "-"))]
     scanned = [n for n, c in cells.items() if c["master"] in pairs.values()]
-    report.check("scan flops", scanned and not plain, f"{len(scanned)} scan flops, {len(plain)} plain flops left {plain[:3]}")
+    report.check("scan flops", scanned and not plain,
+                 f"{len(scanned)} scan flops, {len(plain)} plain flops left {plain[:3]}, {len(spares)} spare flops off the chains")
     readers = {}
     pin_net = {}
     for net, pins in layout["nets"].items():
