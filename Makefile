@@ -35,7 +35,7 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/port_buffers.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
         cts-partition grt-partition route-partition eco-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
@@ -303,6 +303,7 @@ TOP_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' $(TOP_CO
 ECO_CLOCK_SLEW := 0.11
 ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ROUTE_FILES := $(TOP_CONFIG) flow/post_cts.tcl flow/smu/post_cts.tcl flow/global_route.tcl flow/stage_report.tcl flow/smu/diodes.tcl \
+                   flow/port_buffers.tcl \
                    $(wildcard constraints/smu/*.sdc)
 
 $(TOP)/cts.sha: $(TOP)/place/smu.def $(TOP_ROUTE_FILES) FORCE
@@ -368,7 +369,7 @@ define post_route_eco
 	mv $@.new $@
 endef
 
-$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/scale_spef.py $(ECO_HOOK)
+$(TOP)/eco/smu.odb: $(TOP)/route/smu.odb flow/eco.tcl flow/eco_clock_chain.tcl flow/port_buffers.tcl flow/scale_spef.py $(ECO_HOOK)
 	@echo "eco-top: post-route repair of smu"
 	$(call post_route_eco,$(TOP),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),constraints/smu/func.sdc,\
 	  SMU_ECO_PORT_BUFFER=sg13g2_buf_4 SMU_CLOCK_FOLLOWS="clk_axil clk_core" SMU_CLOCK_DELAY_CELL=sg13g2_buf_4 \

@@ -68,33 +68,8 @@ puts "eco: $splits register clock pins given a buffer of their own for slow edge
 
 # Buffer every input port that meets logic directly, beside its pin.
 if {[info exists ::env(SMU_ECO_PORT_BUFFER)]} {
-  set port_buffers 0
-  set family [regsub {_[0-9]+$} $::env(SMU_ECO_PORT_BUFFER) {}]_*
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match $family [$first getName]]} {
-      continue
-    }
-    set box [$bterm getBBox]
-    set name input_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
-    insert_buffer -buffer_cell $::env(SMU_ECO_PORT_BUFFER) -net [$net getName] \
-      -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
-      -buffer_name $name -net_name $name
-    incr port_buffers
-  }
+  set ::env(SMU_PORT_BUFFER) $::env(SMU_ECO_PORT_BUFFER)
+  source $::env(SMU_ROOT)/flow/port_buffers.tcl
   puts "eco: $port_buffers input ports buffered"
 }
 
