@@ -87,9 +87,6 @@ include $(SMU_ROOT)/flow/repair.mk
 # put 31 more nets over the lower bank row, where only TopMetal1 crosses,
 # and detailed routing did not close over bank 3.
 export SETUP_SLACK_MARGIN = 0.2
-# Repair before routing keeps the input port buffers that placement adds, as
-# the post-route ECO does. Removed, 45 of them came back in the ECO.
-export SKIP_BUFFER_REMOVAL = 1
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/post_global_place.tcl
 export SMU_RESET_TREE_SOURCE = u_core_reset_sync.stage2*
@@ -112,6 +109,11 @@ export POST_DETAIL_ROUTE_TCL = $(SMU_ROOT)/flow/route_again.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/diodes.tcl
+# Repair after global routing removed 45 of the input port buffers that
+# placement adds, and the post-route ECO put them back. Before global routing,
+# buffer the ports as the ECO would and keep every port buffer.
+export SMU_PORT_BUFFER = sg13g2_buf_4
+export SMU_PORT_BUFFER_KEEP = 1
 export SMU_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
 
 # Decap cells break the Metal1 spacing rule, so rows are filled with plain fill cells.

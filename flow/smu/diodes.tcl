@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
 }
 puts "diodes: $::diode_count antenna diodes at the partitions' pins"
 
+# Buffer the input ports that repair left bare, as the post-route ECO would.
+source $::env(SMU_ROOT)/flow/port_buffers.tcl
+puts "diodes: $port_buffers input ports buffered"
+
 # Legalize them and tie their supplies.
 detailed_placement
 global_connect
