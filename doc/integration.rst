@@ -300,6 +300,25 @@ chains         inputs                 outputs                clock      flops   
 
 Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``.
 
+Spare cells
+-----------
+
+For a fix on the metal layers alone, both levels carry clusters of spare
+cells, fixed in the rows and named ``spare_N_*``. Each cluster holds a
+``sg13g2_dfrbpq_1``, a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+``sg13g2_a21oi_1``, a ``sg13g2_xor2_1``, inverters ``sg13g2_inv_1`` and
+``sg13g2_inv_4``, buffers ``sg13g2_buf_2`` and ``sg13g2_buf_8``, and two
+``sg13g2_tielo`` that hold every input low, the flop's clock and reset
+included. The outputs are open. The top has 37 clusters (407 cells) and each
+partition 9 (99 cells), and every flop lies within about 250 um of one
+(run 19). The specification gives the mix and the spacing.
+
+To use a spare, disconnect its inputs from the tie net, wire it in, and
+reroute only the nets that changed. A spare flop is on no scan chain and
+behind no clock gate, so a flop taken into use is not scanned. The final
+netlists and DEFs list the spares like any other cell. ``make spare-cells``
+counts them in the final layouts and checks each cluster's mix.
+
 Hand-off files
 --------------
 

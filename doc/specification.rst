@@ -45,7 +45,12 @@ partition instances    ``smu_partition``                      4                 
 units, each alone                                                                    43,833
 partition              ``smu_partition``                      4 (``u_partition_0``   15,000 each
                                                               to ``u_partition_3``)
+spare cells, top       ``spare_*``, placed by the layout      37 clusters            407
+spare cells, partition ``spare_*``, placed by the layout      9 clusters each        99 each
 ====================== ====================================== ====================== ===============
+
+The spare cells are no part of the function and stand apart from its counts
+(see Spare cells under Floorplan).
 
 The top was first planned at 17,000 cells, before the pixel path and the
 matcher were written, and both outgrew that plan. The four SAD slices alone
@@ -776,6 +781,73 @@ north, above the strip block     ``pix_left_*``, ``pix_right_*``, ``clk_pix``,
 east                             ``m_axis_*``
 north and south                  TopMetal2 supply taps, three a rail on each
 ================================ ==============================================
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's core reset leaves its synchronizer at the north edge of the spine
+and reaches 1,548 register reset pins and the four partitions'
+``rst_core_n``. Its release is timed as recovery within one ``clk_core``
+period. Synthesis and placement buffer it as chains, which repair had grown
+to 41 buffers in series at the farthest march engine (about 6.2 ns of the
+8.5 ns period). The layout therefore replaces those buffers after global
+placement with a tree planned from the sinks' places. Each group of sinks
+is cut at the median of its longer side, twice over, until it holds at most
+five sinks (the fanout limit of eight less repair's 35% margin) within
+300 um. A ``sg13g2_buf_4`` drives each leaf group and a ``sg13g2_buf_8`` each
+node, at the middle of its group, and a wire longer than 300 um gets evenly
+spaced ``sg13g2_buf_8`` repeaters. Repair may not rebuild the tree's
+buffers. Run 19's tree has 513 buffers and at most 14 planned stages.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only fixes. A cluster
+holds one cell of each kind that a typical fix of this design needs, a
+register bit, a compare and a select, with drive to spare:
+
+==================================== =====================================
+cell                                 use
+==================================== =====================================
+``sg13g2_dfrbpq_1``                  a register bit with reset
+``sg13g2_nand2_1``                   logic, a compare's reduction
+``sg13g2_nor2_1``                    logic, a compare's reduction
+``sg13g2_a21oi_1``                   an AND-OR, a select
+``sg13g2_xor2_1``                    a bit compare
+``sg13g2_inv_1``, ``sg13g2_inv_4``   inversion, small and strong
+``sg13g2_buf_2``, ``sg13g2_buf_8``   buffering, small and strong
+``sg13g2_tielo``                     ties every input low, at most eight each
+==================================== =====================================
+
+A cluster of nine logic cells and two tie cells takes 11 cells. The
+clusters are placed after global placement, fixed once legal, and named
+``spare_N_*``. Their outputs are open, no spare is on a scan chain, and the
+spare flops' clock pins are tied low, so that none stands behind a clock
+gate. The logic cells are dont_touch. The flops are not, because the tree
+builder stops on a dont_touch flop.
+
+A fix must reach a spare on short wires, so every flop of a level lies
+within about 250 um of a cluster, the length that a ``sg13g2_buf_8``
+drives on Metal3 within the slew limit with repair's margin. The sites are
+chosen on a 25 um grid over the rows outside the macros' halos, each time
+the site that reaches the most flops not yet within 235 um, until every
+flop is. The 15 um left over covers legalization. The sites thus follow
+the logic: the partition's rows under its comparators and pins, and at the
+top the spine, each column of the strip channel and the open core east of
+the strip block.
+
+============== ========= ========= ============= ===================== =====
+level          clusters  cells     share         farthest flop         run
+============== ========= ========= ============= ===================== =====
+partition      9         99        0.7%          236 um                19
+top            37        407       0.8%          244 um                19
+============== ========= ========= ============= ===================== =====
+
+The shares are of the level's placed cells without fill. The spare cells
+are counted apart from the function's cells in the level table, in
+``make unit-cells`` (``make spare-cells``) and in the README, so that the
+function's counts stay comparable with release 1.0. Power, IR drop and the
+gated-flop count include them.
 
 Power grid
 ----------
