@@ -45,7 +45,7 @@ partition instances    ``smu_partition``                      4                 
 units, each alone                                                                    43,833
 partition              ``smu_partition``                      4 (``u_partition_0``   15,000 each
                                                               to ``u_partition_3``)
-spare cells, top       ``spare_*``, placed by the layout      37 clusters            407
+spare cells, top       ``spare_*``, placed by the layout      39 clusters            429
 spare cells, partition ``spare_*``, placed by the layout      9 clusters each        99 each
 ====================== ====================================== ====================== ===============
 
@@ -797,7 +797,8 @@ five sinks (the fanout limit of eight less repair's 35% margin) within
 300 um. A ``sg13g2_buf_4`` drives each leaf group and a ``sg13g2_buf_8`` each
 node, at the middle of its group, and a wire longer than 300 um gets evenly
 spaced ``sg13g2_buf_8`` repeaters. Repair may not rebuild the tree's
-buffers. Run 19's tree has 513 buffers and at most 14 planned stages.
+buffers. Run 19's tree has 522 buffers and at most 16 planned stages, and repair
+added 12 more on its longest wires.
 
 Spare cells
 ~~~~~~~~~~~
@@ -840,10 +841,10 @@ the strip block.
 level          clusters  cells     share         farthest flop         run
 ============== ========= ========= ============= ===================== =====
 partition      9         99        0.7%          236 um                19
-top            37        407       0.8%          244 um                19
+top            39        429       1.0%          242 um                19
 ============== ========= ========= ============= ===================== =====
 
-The shares are of the level's placed cells without fill. The spare cells
+The shares are of the level's synthesized cells (14,403 and 41,042). The spare cells
 are counted apart from the function's cells in the level table, in
 ``make unit-cells`` (``make spare-cells``) and in the README, so that the
 function's counts stay comparable with release 1.0. Power, IR drop and the
