@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import os
 import shlex
 import sys
@@ -28,6 +29,7 @@ def main(argv):
     parser.add_argument("--out", required=True)
     parser.add_argument("--title")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="instance name pattern, marked with a dot, such as spare_*")
     args = parser.parse_args(argv)
 
     # Read outlines and pins only
@@ -57,11 +59,13 @@ def main(argv):
 
     # Collect macros and bin the cell area at about six pixels per bin
     step = max(1, die.width() // (args.width // 6))
-    macros, area, count = [], collections.Counter(), 0
+    macros, area, count, marked = [], collections.Counter(), 0, []
     for inst in top.each_inst():
         box = inst.bbox_per_layer(layers["OUTLINE"])
         if inst.cell.name.startswith(NOT_LOGIC) or box.empty():
             continue
+        if args.mark and fnmatch.fnmatchcase(str(inst.property(1)), args.mark):
+            marked.append(box.center())
         if box.height() * um > MACRO_HEIGHT:
             macros.append((inst.property(1) or inst.cell.name, box))
         else:
@@ -100,6 +104,14 @@ def main(argv):
                     canvas.shapes(pin_layer).insert(shape.bbox().enlarged(round(2 * scale)))
     print(f"layout_picture: {len(pins)} signal pins")
 
+    # Mark the matching instances
+    mark_layer = picture.layer(5, 0)
+    radius = round(3 * scale)
+    for point in marked:
+        canvas.shapes(mark_layer).insert(db.Box(point.x - radius, point.y - radius, point.x + radius, point.y + radius))
+    if args.mark:
+        print(f"layout_picture: {len(marked)} instances marked as {args.mark}")
+
     # Put the title and the density key above the die
     frame = die.enlarged(margin, margin)
     frame.top += round(24 * scale)
@@ -107,6 +119,10 @@ def main(argv):
     if args.title:
         add_text(texts, args.title, db.Point(die.left, row))
     key = die.right - round(len(density_layers) * 50 * scale)
+    if args.mark:
+        spot = key - round(190 * scale)
+        canvas.shapes(mark_layer).insert(db.Box(spot, row - radius, spot + 2 * radius, row + radius))
+        add_text(texts, args.mark.rstrip("_*"), db.Point(spot + round(10 * scale), row))
     add_text(texts, "cell area", db.Point(key - round(8 * scale), row), db.HAlign.HAlignRight)
     for level, layer in enumerate(density_layers):
         x = key + round(level * 50 * scale)
@@ -121,8 +137,8 @@ def main(argv):
 
     # Stack the layers, density first
     styles = [(layer, color, color) for layer, color in zip(density_layers, DENSITY_COLORS)]
-    styles += [(macro_layer, 0xf4a340, 0x7a3e00), (pin_layer, 0xd62728, 0xd62728), (die_layer, None, 0x000000),
-               (text_layer, None, 0x000000)]
+    styles += [(macro_layer, 0xf4a340, 0x7a3e00), (pin_layer, 0xd62728, 0xd62728), (mark_layer, 0x2ca02c, 0x1a6e1a),
+               (die_layer, None, 0x000000), (text_layer, None, 0x000000)]
     for layer, fill, border in styles:
         node = lay.LayerPropertiesNode()
         node.source = f"{picture.get_info(layer).layer}/0@1"
