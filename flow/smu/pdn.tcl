@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 40.0 -spacing 17.8 
 # The TopMetal2 straps are 10 um wide: at 5 um the sign-off's drop at full
 # load was 1.04% against the top's 1.0% share, most of it in spreading the
 # six taps' current along the edges and down to the middle rows.
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -spacing 25.0 -offset 15 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -spacing 20.0 -offset 15 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
