@@ -309,7 +309,7 @@ cells, fixed in the rows and named ``spare_N_*``. Each cluster holds a
 ``sg13g2_a21oi_1``, a ``sg13g2_xor2_1``, inverters ``sg13g2_inv_1`` and
 ``sg13g2_inv_4``, buffers ``sg13g2_buf_2`` and ``sg13g2_buf_8``, and two
 ``sg13g2_tielo`` that hold every input low, the flop's clock and reset
-included. The outputs are open. The top has 39 clusters (429 cells) and each
+included. The outputs are open. The top has 38 clusters (418 cells) and each
 partition 9 (99 cells), and every flop lies within about 250 um of one
 (run 19). The specification gives the mix and the spacing.
 

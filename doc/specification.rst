@@ -45,7 +45,7 @@ partition instances    ``smu_partition``                      4                 
 units, each alone                                                                    43,833
 partition              ``smu_partition``                      4 (``u_partition_0``   15,000 each
                                                               to ``u_partition_3``)
-spare cells, top       ``spare_*``, placed by the layout      39 clusters            429
+spare cells, top       ``spare_*``, placed by the layout      38 clusters            418
 spare cells, partition ``spare_*``, placed by the layout      9 clusters each        99 each
 ====================== ====================================== ====================== ===============
 
@@ -797,8 +797,8 @@ five sinks (the fanout limit of eight less repair's 35% margin) within
 300 um. A ``sg13g2_buf_4`` drives each leaf group and a ``sg13g2_buf_8`` each
 node, at the middle of its group, and a wire longer than 300 um gets evenly
 spaced ``sg13g2_buf_8`` repeaters. Repair may not rebuild the tree's
-buffers. Run 19's tree has 522 buffers and at most 16 planned stages, and repair
-added 12 more on its longest wires.
+buffers. Run 19's tree has 523 buffers and at most 16 planned stages, and repair
+added 16 more on its longest wires.
 
 Spare cells
 ~~~~~~~~~~~
@@ -841,7 +841,7 @@ the strip block.
 level          clusters  cells     share         farthest flop         run
 ============== ========= ========= ============= ===================== =====
 partition      9         99        0.7%          236 um                19
-top            39        429       1.0%          242 um                19
+top            38        418       1.0%          241 um                19
 ============== ========= ========= ============= ===================== =====
 
 The shares are of the level's synthesized cells (14,403 and 41,042). The spare cells

@@ -112,20 +112,26 @@ Reset tree
 ----------
 
 The core reset's synthesis and placement buffers, 304 cells, are replaced
-after global placement by a tree of 522 planned buffers, at most 16 stages
-from the synchronizer's gate with the repeaters. Repair added 12 buffers on
-its longest wires. The routed top (``eco/timing.txt``) gives:
+after global placement by a tree of 523 planned buffers, at most 16 stages
+from the synchronizer's gate with the repeaters. Repair added 16 buffers on
+its longest wires. The final top, with run 20's grid (``eco/timing.txt``),
+gives:
 
 ================================== ====================== ======================
 figure                             run 16                 run 19
 ================================== ====================== ======================
 deepest reset sink, in buffers     41                     21
-of which repair's                  379 on the whole net   12 on the whole net
-worst recovery slack, ``clk_core``  +1.26 ns               +4.45 ns
+of which repair's                  379 on the whole net   16 on the whole net
+worst recovery slack, ``clk_core``  +1.26 ns               +4.35 ns
 ================================== ====================== ======================
 
 Results
 -------
+
+The figures are those of the final layouts, which take run 20's wider
+TopMetal2 straps at the top. The trial top before that change gave an ECO of
+111 cells (88 load repairs, 18 hold buffers, two slew repairs, one wire
+repair and two chain stages).
 
 ===================================== ============== =================
 figure                                run 14 and 16  run 19
@@ -134,9 +140,10 @@ partition, gcell edges over capacity  3              0
 partition, ECO cells                  no ECO         29
 top, gcell edges over capacity        0              0
 top, limit violations before the ECO  1              0
-top, setup before the ECO (1.12 C)    -0.416 ns      -0.337 ns
-top, ECO cells                        1,315          111
-top, spare cells                      none           429 in 39 clusters
+top, setup before the ECO (1.12 C)    -0.416 ns      +0.625 ns
+top, hold before the ECO (0.88 C)     +0.006 ns      +0.014 ns
+top, ECO cells                        1,315          85
+top, spare cells                      none           418 in 38 clusters
 partition, spare cells                none           99 in 9 clusters
 ===================================== ============== =================
 
@@ -144,18 +151,17 @@ The top's ECO, cause by cause:
 
 .. code-block:: text
 
-   eco: clk_axil chain changed by -2 stages, gap 0.026 ns slow, 0.022 ns fast
+   eco: clk_axil chain changed by -3 stages, gap -0.022 ns slow, 0.001 ns fast
    eco: 0 register clock pins given a buffer of their own for slow edges
    eco: 0 input ports buffered
-   eco: 111 cells new, resized, moved or removed, 219 nets to route again
-   eco: cause new hold, 18 cells
+   eco: 0 drivers upsized against their extracted loads
+   eco: 85 cells new, resized, moved or removed, 165 nets to route again
+   eco: cause new hold, 25 cells
    eco: cause new load_slew, 2 cells
-   eco: cause new max_cap, 88 cells
-   eco: cause new wire, 1 cells
-   eco: cause removed clk_axil_delay, 2 cells
+   eco: cause new max_cap, 55 cells
+   eco: cause removed clk_axil_delay, 3 cells
 
-Once the ECO has dropped two stages of the ``clk_axil`` chain, its timing
-repair finds no setup violation at the 0.2 ns margin (RSZ-0098) and adds no
+Its timing repair finds no setup violation at the 0.2 ns margin and adds no
 cell. The partition's ECO added 18 load repairs, 7 hold buffers, 2 clock
 pin buffers and 2 slew repairs.
 
@@ -167,15 +173,16 @@ Spare cells
 .. code-block:: text
 
    spare-cells: smu_partition: 99 spare cells in 9 clusters, 0.46% of 21406 cells without fill, counted apart from the units
-   spare-cells: smu: 429 spare cells in 39 clusters, 0.74% of 58175 cells without fill, counted apart from the units
+   spare-cells: smu: 418 spare cells in 38 clusters, 0.72% of 58288 cells without fill, counted apart from the units
    spare-cells: PASS
 
-The reach rule sets the count. At the top 39 clusters keep every flop within
-242 um of one, about 1% of the 41,042 synthesized cells. The partition's
+The reach rule sets the count. At the top 38 clusters keep every flop within
+241 um of one, about 1% of the 41,042 synthesized cells. The partition's
 flops lie in a band under its SRAMs, which 9 clusters reach within 236 um,
 so it has 99 spare cells, 0.7% of its 14,403 synthesized cells and fewer
 than the 150 that 1% would give. The spare flops enter the gated-flop count
-as flops not behind a gate, 75 of 27,389 (0.3 points of the share).
+as flops not behind a gate, 38 at the top and 9 in each partition, 74 of
+the 27,388 flops that the count reads (0.3 points of the share).
 
 Not done and not checked
 ------------------------
