@@ -58,10 +58,17 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
   stop "report_parasitic_annotation gave no counts"
 }
 set annotation_limit $::env(SMU_UNANNOTATED_LIMIT)
-puts "$::tag: $unannotated unannotated and $partial partly annotated drivers (limit $annotation_limit)"
+
+# The spare cells' outputs are open by design, so they drive no wire.
+with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+set spares [llength [regexp -all -inline -line {^\s*(?:\S+/)?spare_\d+_\S+$} $listing]]
+set unannotated [expr {$unannotated - $spares}]
+puts "$::tag: $unannotated unannotated and $partial partly annotated drivers (limit $annotation_limit), $spares open spare outputs apart"
+if {$unannotated < 0} {
+  stop "the unannotated drivers could not be told apart from the spare outputs"
+}
 if {$unannotated + $partial > $annotation_limit} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  puts [join [lrange [split $text "\n"] 0 20] "\n"]
+  puts [join [lrange [split $listing "\n"] 0 20] "\n"]
   stop "[expr {$unannotated + $partial}] drivers lack parasitics, more than $annotation_limit"
 }
 
