@@ -67,3 +67,19 @@ signoff: handoff
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# SHA-256 of both levels' final DEF and GDS, the GDS with its write times cleared,
+# so that a rebuild can be compared with a release.
+.PHONY: layout-digest layout-digest-bad
+layout-digest: scripts/layout_digest.py
+	$(call final_inputs,$(PART_DEF) $(PART)/final/smu_partition.gds $(TOP_DEF) $(TOP)/final/smu.gds,layout-digest)
+	$(PYTHON) scripts/layout_digest.py $(PART_DEF) $(PART)/final/smu_partition.gds $(TOP_DEF) $(TOP)/final/smu.gds
+
+# A GDS cut short must fail.
+layout-digest-bad: scripts/layout_digest.py
+	@echo "layout-digest-bad: a GDS cut short must fail"
+	@mkdir -p $(BUILD)/checks/digest
+	head -c 1000 $(PART)/final/smu_partition.gds > $(BUILD)/checks/digest/cut.gds
+	! $(PYTHON) scripts/layout_digest.py $(BUILD)/checks/digest/cut.gds 2>&1 | tee $(BUILD)/checks/digest/bad.txt
+	grep -q '^layout-digest: FAIL' $(BUILD)/checks/digest/bad.txt
+	@echo "layout-digest-bad: the cut GDS failed as it must"
