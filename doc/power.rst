@@ -41,11 +41,19 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
+total                72.57      12.37        6.17      21
+standard cells       52.54      9.84         4.97      21
+SRAM macros          20.03      2.53         1.20      21
 total                74.50      12.87        6.53      14
 standard cells       54.45      10.34        5.33      14
 clock network        26.01      5.67         3.33      14
 SRAM macros          20.05      2.53         1.20      14
 ==================== ========== ============ ========= =====
+
+Release 1.1 (run 21) gives partial load at 18.7% and idle at 9.5% of the
+full load's standard-cell power. Its standard cells include the spare cells,
+whose inputs are tied and which draw leakage only. The breakdown below is
+run 14's, on release 1.0's layouts.
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
 
@@ -155,6 +163,8 @@ a share of full load.
 =================== ======= ========= ======== =====
 ratio               limit   measured  verdict  run
 =================== ======= ========= ======== =====
+partial / full load 40%     18.7%     pass     21
+idle / full load    15%     9.5%      pass     21
 partial / full load 40%     19.0%     pass     14
 idle / full load    15%     9.8%      pass     14
 =================== ======= ========= ======== =====
@@ -165,8 +175,15 @@ Clock gating
 =============================== ======= ============================== =====
 figure                          limit   measured                       run
 =============================== ======= ============================== =====
+flops behind a clock gate       90%     26,765 of 27,388, 97.7%        21
 flops behind a clock gate       90%     27,045 of 27,594, 98.0%        14
 =============================== ======= ============================== =====
+
+In run 21 the 74 spare flops (38 at the top and 9 in each partition) count
+as flops that are not gated, because their clock pins are tied low and no
+gate stands in front of them. They lower the share by 0.3 points. The
+partitions' flops are fewer than in run 14 because the entry bypass's 70
+registers went with it.
 
 Each partition's flops are counted four times. Of the 549 flops on a free
 clock, 403 are on ``clk_core`` (the keypoint pin stage, the band control's
@@ -185,41 +202,40 @@ twelve taps to the partitions' pins and the top's cells, and 0.6% for each
 partition's grid, from its pins to its cells. Your own grid's drop up to the
 taps comes on top.
 
-The figures below are the sign-off's, on the layouts of run 14 (run 16).
+The figures below are the sign-off's, on the layouts of release 1.1 (run
+21), over the full-load window that the workload prints (one band time from
+the start of row 8 of frame 0).
 
 =========== ====== ========= ==================== ====================== =====
 level       rail   limit     static drop          analysed at            run
 =========== ====== ========= ==================== ====================== =====
-top         VDD    1.0%      0.69% (estimate)     55.45 mW (estimate)    16
-top         VSS    1.0%      0.70% (estimate)     55.45 mW (estimate)    16
-partition   VDD    0.6%      0.021%               8.67 mW                16
-partition   VSS    0.6%      0.015%               8.67 mW                16
+top         VDD    1.0%      0.79%                full load              21
+top         VSS    1.0%      0.79%                full load              21
+partition   VDD    0.6%      0.022%               13.39 mW               21
+partition   VSS    0.6%      0.021%               13.39 mW               21
 =========== ====== ========= ==================== ====================== =====
 
 Both analyses are static, with ideal supplies at the feed points, the top's
 at its twelve TopMetal2 taps and the partition's at its TopMetal1 pins. The
-power is that of the sign-off's own workload, the whole full-load testbench
-run from reset. SRAM currents come from the macros' Liberty power. At the top
-the eight strip banks enter one by one, and each partition enters as one
-block at its own run's 8.67 mW, which holds its three SRAMs.
+power is that of the sign-off's own workload over the window. SRAM currents
+come from the macros' Liberty power. At the top the eight strip banks enter
+one by one, and each partition enters as one block at its own power over
+the same window, 13.39 mW with its three SRAMs. The worst drop lies at
+partition 1, in the middle rows, farthest from the taps on the north and
+south edges.
 
-The sign-off's workload averages the whole run, reset and the first rows of
-the frame included, so its 55.45 mW lies below the 74.50 mW of run 14's
-full-load window. Scaled by that ratio, the top's drop at full load is about
-0.93% on VDD and 0.94% on VSS (estimates), within the 1.0% share. With the
-partition's drop at full load (about 0.03%, estimate) the two add to about
-0.97%, or 1.2% at 1.25 times full load, against 2%.
+At 1.25 times full load the two levels' drops add to about (0.79 + 0.02) x
+1.25 = 1.0%, against the requirement's 2%. Only that scaling is
+arithmetic. The top's TopMetal2 straps are 10 um wide, because at 5 um the
+drop at full load was 1.04% (run 20).
 
 Estimates
 ---------
 
-The figures marked as estimates rest on an abstract view or on scaling:
-
-* the top's drops and the 55.45 mW at which they were analysed, because the
-  top's analysis takes each partition as one block at its own run's power,
-  not at its power in the top's workload;
-* the drops scaled to the full-load window, because static drop was analysed
-  at the sign-off's power only.
+No figure above is an estimate. The top's analysis takes each partition as
+one block at the partition's own sign-off power over the same window, and
+the partition's testbench position (``u_partition_0``) stands for all four,
+whose full-load powers lie within 0.4% of each other (run 14).
 
 The power figures of the workloads come from the flat routed netlists and
 need no such view. No power figure is given at the slow or fast corner.
