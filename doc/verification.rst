@@ -246,6 +246,15 @@ mutant probe           Each survivor of the top's mutant check made on the
                        the twelve runs and four stress runs. No output port
                        and no register that a read returns may differ. A
                        mutant that the testbench catches must fail it.
+partition-edge check   The merged GDS of the top, flat along every
+                       partition edge, holds no shape under a layer's
+                       minimum area. A generated bad GDS must fail.
+spare cell count       Each level's final layout holds spare clusters, and
+                       every cluster holds exactly the specification's mix.
+                       A layout whose cluster lacks its XOR must fail.
+layout digests         The SHA-256 of both levels' final DEF and GDS, the
+                       GDS with its write times cleared. A GDS cut short
+                       must fail.
 ====================== ====================================================
 
 Sign-off
