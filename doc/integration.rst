@@ -358,43 +358,44 @@ place.
 Sign-off status
 ---------------
 
-Both levels are signed off. ``make signoff`` on a clean checkout rebuilt
-the layouts of run 14 byte for byte, and the sign-off command ended
-``SIGNOFF PASS smu_partition: 29 passed`` and ``SIGNOFF PASS smu: 30
-passed`` (run 16). ``signoff run --release`` passed at the partition and
-has not been run at the top. The sign-off checks and project scripts on
-these layouts gave:
+Release 1.1 is signed off at both levels. ``signoff run --release`` ended
+``SIGNOFF PASS smu_partition: 30 passed`` and ``SIGNOFF PASS smu: 31 passed`` (run 21). The
+sign-off checks and project scripts on these layouts gave:
 
 ============================ ======== =================================================
 check                        verdict  figures
 ============================ ======== =================================================
-slack                        pass     setup +0.583 ns slow, hold +0.054 ns fast;
-                                      shift setup +2.387 ns, 45 of 45 items
-clocks                       pass     28 of 28, clock slew at most 55.3 ps (limit
-                                      150 ps)
-electrical                   pass     19 of 19, no pin over a slew, load or fanout
-                                      limit at any corner
+slack                        pass     top setup +0.716 ns slow, hold +0.084 ns fast,
+                                      recovery +4.222 ns; partition +1.268 ns and
+                                      +0.063 ns
+clocks                       pass     clock slew at most 63.7 ps at the top and
+                                      66.8 ps in the partition (limit 150 ps)
+electrical                   pass     19 of 19 at both levels, no pin over a slew,
+                                      load or fanout limit at any corner
 sdc                          pass     25 of 25, ``jtag_tdo``'s quarter period
                                       included
 crossings                    pass     9 of 9
 routing, antenna             pass     no violation, open or short, no antenna fault
-flat timing (script)         pass     setup +0.578 ns slow, hold +0.097 ns fast;
-                                      shift +2.599 ns and +0.097 ns
-clock tree (script)          pass     ``clk_axil`` +0.074 ns slow and -0.024 ns
-                                      fast, partitions +0.089 and +0.040 ns
+IR drop at full load         pass     top 0.79% on both rails (share 1.0%),
+                                      partition 0.022% (share 0.6%)
+flat timing (script)         pass     setup +0.642 ns slow, hold +0.087 ns fast
+clock tree (script)          pass     ``clk_axil`` +0.069 ns slow and -0.023 ns
+                                      fast, partitions -0.023 and +0.002 ns
                                       (limit 0.2 ns)
-power (script)               pass     partial 19.0%, idle 9.8% of full load
-gated flops (script)         pass     27,045 of 27,594, 98.0%
+power (script)               pass     partial 18.7%, idle 9.5% of full load
+gated flops (script)         pass     26,765 of 27,388, 97.7%
 scan shift (script)          pass     16 chains at the ports, 2 in the partition
 four-state (script)          pass     7,354 checks on RTL and final netlists
 BIST (script)                pass     all 20 macros on the final netlists;
                                       planted faults reported as expected
+partition edges (script)     pass     no marker in the merged GDS
+spare cells (script)         pass     418 at the top, 99 in each partition, every
+                                      cluster's mix held
 ============================ ======== =================================================
 
-The whole runs also passed DRC, LVS, IR drop (top 0.70%, partition
-0.021%), the equivalence of the netlists to the RTL, gate-level simulation,
-mutants (top 86.7% and 85%, partition 90% and 75%) and coverage (top 98.0%
-and 97.5%, partition 97.5% and 97.6%), run 16. The sign-off's DRC notes
-twelve pads inside the partitions' east edge that it does not count; they
-exist only in its trimmed copy of the GDS, and the project's edge check
-finds none in the merged GDS (runs 13 and 16).
+The runs also passed DRC, LVS, the equivalence of the netlists to the RTL,
+gate-level simulation, mutants (top 86.7% and 85%, partition 93.3% and 85%)
+and coverage (top 99.5% and 99.1%, partition 99.6% and 99.6%). The
+sign-off's DRC notes pads inside the partitions' east edge that it does not
+count; they exist only in its trimmed copy of the GDS, and the project's edge
+check finds none in the merged GDS (runs 13 and 21).

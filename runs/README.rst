@@ -22,6 +22,10 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 14    smu             GDS        +0.583    0.00      +0.054    0          0         12,011,283  14_top_columns
 16    smu_partition   sign-off   +0.654    0.00      +0.044    3          0         1,355,458   16_release
 16    smu             sign-off   +0.583    0.00      +0.054    0          0         12,011,283  16_release
+19    smu_partition   GDS        +1.343    0.00      +0.087    0          0         1,355,458   19_spares_small_eco
+19    smu             GDS        +0.642    0.00      +0.098    0          0         12,011,283  19_spares_small_eco
+21    smu_partition   sign-off   +1.268    0.00      +0.063    0          0         1,355,458   21_release_1_1
+21    smu             sign-off   +0.716    0.00      +0.084    0          0         12,011,283  21_release_1_1
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -74,6 +78,21 @@ run   command                                  result                           
       ``smu``                                  caught, coverage 98.9% and 98.6%
 18    ``make mutant-probe``,                   none of the seven survivors reaches a port or  18_top_mutants
       ``mutant-probe-bad``                     readable register; a caught mutant does
+19    ``make grt-partition`` at other          0.56: 30 edges over capacity, 0.60: 2, 0.65:   19_spares_small_eco
+      densities and reserves                   11; Metal2 0.5 and Metal3 0.4: none
+19    ``make eco-top``, ``eco-partition``      85 and 29 cells changed, each cause counted    19_spares_small_eco
+19    ``make spare-cells``                     418 spares in 38 clusters at the top, 99 in 9  19_spares_small_eco
+                                               in the partition, every cluster's mix held
+20    ``--only`` all but DRC, ``smu``, 5 um    IR 1.04% and 1.06% at full load, fail; the     20_ir_full_load
+      TopMetal2 straps                         run was stopped
+21    whole run, ``smu_partition``             SIGNOFF PASS, 29 checks                        21_release_1_1
+21    ``--release``, ``smu_partition``         SIGNOFF PASS, 30 checks, record matches        21_release_1_1
+21    ``--only`` all but DRC, ``smu``          28 checks pass, IR 0.79% on both rails         21_release_1_1
+21    ``--release``, ``smu``                   SIGNOFF PASS, 31 checks, record matches        21_release_1_1
+21    ``--release``, ``smu_partition``, on     SIGNOFF PASS, 30 checks, record matches        21_release_1_1
+      the top's release commit
+21    the project's scripts on the final       every script passes                            21_release_1_1
+      layouts
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
