@@ -844,7 +844,7 @@ partition      9         99        0.7%          236 um                19
 top            38        418       1.0%          241 um                19
 ============== ========= ========= ============= ===================== =====
 
-The shares are of the level's synthesized cells (14,403 and 41,042). The spare cells
+The shares are of the level's synthesized cells (14,403 and 41,246). The spare cells
 are counted apart from the function's cells in the level table, in
 ``make unit-cells`` (``make spare-cells``) and in the README, so that the
 function's counts stay comparable with release 1.0. Power, IR drop and the

@@ -123,6 +123,7 @@ figure                             run 16                 run 19
 deepest reset sink, in buffers     41                     21
 of which repair's                  379 on the whole net   16 on the whole net
 worst recovery slack, ``clk_core``  +1.26 ns               +4.35 ns
+the sign-off's recovery, slow      +1.090 ns (strip 6)    +4.222 ns (run 21)
 ================================== ====================== ======================
 
 Results
@@ -177,7 +178,7 @@ Spare cells
    spare-cells: PASS
 
 The reach rule sets the count. At the top 38 clusters keep every flop within
-241 um of one, about 1% of the 41,042 synthesized cells. The partition's
+241 um of one, about 1% of the 41,246 synthesized cells. The partition's
 flops lie in a band under its SRAMs, which 9 clusters reach within 236 um,
 so it has 99 spare cells, 0.7% of its 14,403 synthesized cells and fewer
 than the 150 that 1% would give. The spare flops enter the gated-flop count
