@@ -19,6 +19,8 @@ include tools/tools.mk
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 PARTITION_RTL := rtl/common/smu_pkg.sv $(filter-out rtl/common/smu_pkg.sv,$(filter rtl/common/% rtl/partition/%,$(RTL_FILES)))
 TOP_RTL := rtl/common/smu_pkg.sv $(filter-out rtl/common/smu_pkg.sv,$(RTL_FILES))
+# the RTL that the checks of a final top simulate, the ECO's patched copy for its top
+CHECK_RTL ?= $(TOP_RTL)
 
 # libraries
 STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -35,7 +37,7 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/port_buffers.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/eco_map.tcl flow/eco_route.tcl flow/eco_views.tcl flow/port_buffers.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
         cts-partition grt-partition route-partition eco-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
@@ -426,11 +428,13 @@ CHECKS := $(BUILD)/checks
 FOUR_STATE := $(CHECKS)/four_state
 SCAN := $(CHECKS)/scan
 FOUR_STATE_TB := tests/four_state/smu_x_tb.sv
-TOP_ONLY_RTL := $(filter-out rtl/partition/%,$(TOP_RTL))
+TOP_ONLY_RTL := $(filter-out %rtl/partition/%,$(CHECK_RTL))
 PART_NETLIST := $(PART)/final/smu_partition.v
 PART_DEF := $(PART)/final/smu_partition.def
-TOP_NETLIST := $(TOP)/final/smu.v
-TOP_DEF := $(TOP)/final/smu.def
+# The checks read the final top from TOP_FINAL, which the ECO's targets point elsewhere.
+TOP_FINAL ?= $(TOP)/final
+TOP_NETLIST := $(TOP_FINAL)/smu.v
+TOP_DEF := $(TOP_FINAL)/smu.def
 SCAN_SHIFTER := tests/scan/smu_scan_shifter.sv
 
 .PHONY: four-state four-state-rtl four-state-top four-state-partition four-state-gates four-state-bad \
@@ -448,7 +452,7 @@ four-state: four-state-rtl four-state-top four-state-partition four-state-gates
 
 four-state-rtl:
 	@echo "four-state: RTL"
-	@$(call simulate,$(FOUR_STATE)/rtl,smu_x_tb,$(TOP_RTL) $(FOUR_STATE_TB))
+	@$(call simulate,$(FOUR_STATE)/rtl,smu_x_tb,$(CHECK_RTL) $(FOUR_STATE_TB))
 
 four-state-top:
 	@echo "four-state: top final netlist, partition RTL"

@@ -2,21 +2,21 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/tests.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 .PHONY: eco-sources eco-synth
 
 # Apply the patches to a copy of rtl/ and tb/, and stop if a hunk does not apply exactly.
-$(ECO_SRC)/applied.sha: $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.v) $(ECO_PATCHES) FORCE
+$(ECO_SRC)/applied.sha: $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.v) tests/four_state/smu_x_tb.sv $(ECO_PATCHES) FORCE
 	@mkdir -p $(ECO)
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
+	@mkdir -p $(ECO_SRC).new/tests && cp -r rtl tb $(ECO_SRC).new/ && cp -r tests/four_state $(ECO_SRC).new/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco-sources: applying $$patch"; \
 	  patch -d $(ECO_SRC).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@(cd $(ECO_SRC).new && find rtl tb -type f | sort | xargs sha256sum) > $(ECO_SRC).new/applied.sha.new
+	@(cd $(ECO_SRC).new && find rtl tb tests -type f | sort | xargs sha256sum) > $(ECO_SRC).new/applied.sha.new
 	@if cmp -s $(ECO_SRC).new/applied.sha.new $@; then rm -rf $(ECO_SRC).new; \
 	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv $(ECO_SRC)/applied.sha.new $@ && echo "eco-sources: patched copy changed"; fi
 
@@ -28,3 +28,64 @@ $(ECO)/synth/smu.v: $(ECO_SRC)/applied.sha $(TOP)/synth.sha
 	$(call synthesize,smu,$(ECO)/synth,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(ECO_TOP_RTL),constraints/smu/func.sdc)
 
 eco-synth: $(ECO)/synth/smu.v
+
+# ---------------------------------------------------------------- the ECO on release 1.1's routed top
+
+ECO_FINAL := $(ECO)/final
+ECO_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef
+# A new net over this span is driven by a spare buf_8.
+ECO_LONG_NET := 300
+
+.PHONY: eco-map eco-route eco-top-final eco-gds
+
+# Map the gate patch onto free spares of the routed top and unroute the nets it changes.
+$(ECO)/map/smu.def: $(TOP)/final/smu.def eco/patch.v flow/eco_map.tcl
+	@echo "eco-map: gate patch on the spares of release 1.1's routed top"
+	@mkdir -p $(dir $@)
+	SMU_ECO_BASE_DB=$(TOP)/final/smu.odb SMU_ECO_PATCH=$(SMU_ROOT)/eco/patch.v SMU_ECO_NETS=$(dir $@)nets.txt \
+	SMU_ECO_PATCHED_DEF=$@.new SMU_ECO_LONG_NET=$(ECO_LONG_NET) \
+	$(PNR_RUN) -log $(dir $@)map.log flow/eco_map.tcl > /dev/null || { grep '^eco-map' $(dir $@)map.log; exit 1; }
+	@grep '^eco-map' $(dir $@)map.log
+	mv $@.new $@
+
+eco-map: $(ECO)/map/smu.def
+
+# Route the changed nets alone, every other net held, on Metal1 to Metal4.
+$(ECO)/route/smu.def: $(ECO)/map/smu.def flow/eco_route.tcl
+	@echo "eco-route: the changed nets of smu"
+	@mkdir -p $(dir $@)
+	SMU_ECO_LEFS="$(ECO_LEFS)" SMU_ECO_DEF=$< SMU_ECO_NETS=$(ECO)/map/nets.txt SMU_ECO_ROUTED_DEF=$@.new \
+	$(PNR_RUN) -log $(dir $@)route.log flow/eco_route.tcl > /dev/null || { grep '^eco-route' $(dir $@)route.log; exit 1; }
+	@grep '^eco-route' $(dir $@)route.log | grep -v ' um$$'
+	mv $@.new $@
+
+eco-route: $(ECO)/route/smu.def
+
+# Splice the routed nets into the patched layout, which then differs from the base in them alone.
+$(ECO_FINAL)/smu.def: $(ECO)/route/smu.def $(ECO)/map/smu.def scripts/def_splice.py
+	@echo "eco-top-final: spliced layout of smu"
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/def_splice.py splice --patched $(ECO)/map/smu.def --routed $< --nets $(ECO)/map/nets.txt \
+	  --base $(TOP)/final/smu.def --output $@.new | tee $(dir $@)splice.txt
+	mv $@.new $@
+
+# Database, netlist, parasitics and constraints of the ECO'd top.
+$(ECO_FINAL)/smu.odb: $(ECO_FINAL)/smu.def flow/eco_views.tcl
+	SMU_ECO_LEFS="$(ECO_LEFS)" SMU_ECO_FINAL_DEF=$< SMU_ECO_FINAL=$(ECO_FINAL) SMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_RUN) -log $(ECO_FINAL)/views.log flow/eco_views.tcl > /dev/null || { tail -5 $(ECO_FINAL)/views.log; exit 1; }
+	cp $(TOP)/final/smu.sdc $(ECO_FINAL)/smu.sdc
+	@grep '^eco-views' $(ECO_FINAL)/views.log
+
+$(ECO_FINAL)/smu.v $(ECO_FINAL)/smu.spef: $(ECO_FINAL)/smu.odb
+
+# The stock flow's merge streams the spliced DEF with the cells, macros and the partition's GDS.
+ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/smu/base
+$(ECO_FINAL)/smu.gds: $(ECO_FINAL)/smu.def $(PART)/final/smu_partition.def
+	@echo "eco-gds: GDS of the ECO'd smu"
+	@rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS) $(ECO)/logs $(ECO)/orfs/logs/ihp-sg13g2/smu/base
+	cp $(ECO_FINAL)/smu.def $(ECO_RESULTS)/6_final.def
+	$(call flow_steps,$(ECO),$(TOP),$(TOP_CONFIG),do-gds,gds)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco-top-final: $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
+eco-gds: $(ECO_FINAL)/smu.gds

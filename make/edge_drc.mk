@@ -11,9 +11,9 @@ EDGE_DRC_RUN = $(EDGE_DRC_PYTHON) scripts/edge_drc.py --band $(EDGE_DRC_BAND)
 # and the wire under it are one polygon. The GDS is read where the layout targets
 # left it and is never rebuilt.
 edge-drc: scripts/edge_drc.py
-	$(call final_inputs,$(TOP)/final/smu.gds,edge-drc)
+	$(call final_inputs,$(TOP_FINAL)/smu.gds,edge-drc)
 	@mkdir -p $(EDGE_DRC)
-	$(EDGE_DRC_RUN) $(TOP)/final/smu.gds 2>&1 | tee $(EDGE_DRC)/smu.txt
+	$(EDGE_DRC_RUN) $(TOP_FINAL)/smu.gds 2>&1 | tee $(EDGE_DRC)/smu.txt
 
 # A lone Metal4 pad 2 um inside a partition's edge must fail as M4.d.
 edge-drc-bad: scripts/edge_drc.py tests/cases/edge_drc/bad.gds

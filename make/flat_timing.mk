@@ -3,7 +3,7 @@
 FLAT := $(CHECKS)/flat
 FLAT_TOP_NETLIST := $(FLAT)/netlists/smu.v
 FLAT_PART_NETLIST := $(FLAT)/netlists/smu_partition.v
-FLAT_TOP_SPEF := $(TOP)/final/smu.spef
+FLAT_TOP_SPEF := $(TOP_FINAL)/smu.spef
 FLAT_PART_SPEF := $(PART)/final/smu_partition.spef
 FLAT_UNANNOTATED ?= 10
 FLAT_TIMEOUT ?= 1800
@@ -19,7 +19,7 @@ define flat_netlist
 	  grep -E '^flat: |ERROR|^Error'
 endef
 
-$(FLAT_TOP_NETLIST): $(TOP)/final/smu.odb scripts/flat_netlist.tcl
+$(FLAT_TOP_NETLIST): $(TOP_FINAL)/smu.odb scripts/flat_netlist.tcl
 	$(flat_netlist)
 
 $(FLAT_PART_NETLIST): $(PART)/final/smu_partition.odb scripts/flat_netlist.tcl
@@ -84,7 +84,7 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	@echo "flat-timing-bad: the final netlists without their diodes must fail"
 	@! $(call flat_run,flat_timing.tcl,$(FLAT)/bad/netlist.log,slow,$(SMU_ROOT)/constraints/smu/func.sdc,\
 	  SMU_MODE=func SMU_JUDGE=setup SMU_REPORT=$(FLAT)/bad/netlist.rpt \
-	  SMU_TOP_NETLIST=$(TOP)/final/smu.v SMU_PARTITION_NETLIST=$(PART)/final/smu_partition.v)
+	  SMU_TOP_NETLIST=$(TOP_FINAL)/smu.v SMU_PARTITION_NETLIST=$(PART)/final/smu_partition.v)
 	grep -q '^flat: FAIL [0-9]* warnings while reading the parasitics' $(FLAT)/bad/netlist.log
 	@echo "flat-timing-bad: all three bad inputs failed as they must"
 

@@ -4,9 +4,10 @@ POWER := $(CHECKS)/power
 POWER_RUNS := workload partial idle
 POWER_TOPS := smu_tb smu_power_window
 POWER_WINDOW_TB := tests/power/smu_power_window.sv
-POWER_BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-POWER_NETLISTS := $(PART)/final/smu_partition.v $(TOP)/final/smu.v
-POWER_SPEFS := $(TOP)/final/smu.spef $(PART)/final/smu_partition.spef
+CHECK_DESIGN ?= design.json
+POWER_BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))")
+POWER_NETLISTS := $(PART)/final/smu_partition.v $(TOP_FINAL)/smu.v
+POWER_SPEFS := $(TOP_FINAL)/smu.spef $(PART)/final/smu_partition.spef
 POWER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
 POWER_IDLE_LIMIT := 15
@@ -19,10 +20,10 @@ GATED_FLOPS_LIMIT := 90
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run)/,window.txt activity.saif pins.saif))
 
 # Find where the window opens on the RTL, whose clocks and bench match the netlists' cycle for cycle.
-$(POWER)/%/window.txt: $(TOP_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB) tools/sim.mk
+$(POWER)/%/window.txt: $(CHECK_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB) tools/sim.mk
 	@echo "power: $* run on the RTL, to find its window"
 	@mkdir -p $(POWER)/$*/rtl && ln -sfn $(SMU_ROOT)/tests $(POWER)/$*/rtl/tests
-	@$(call simulate_activity,$(POWER)/$*/rtl,$(POWER_TOPS),$(TOP_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB),+test=$*)
+	@$(call simulate_activity,$(POWER)/$*/rtl,$(POWER_TOPS),$(CHECK_RTL) $(POWER_BENCH) $(POWER_WINDOW_TB),+test=$*)
 	sed -n 's/^power: window opens at \([0-9]*\) ps.*/\1/p' $(POWER)/$*/rtl/log.txt > $@
 	@test -s $@ || { echo "power: FAIL, the $* run on the RTL never opened its window"; rm -f $@; exit 1; }
 
@@ -44,7 +45,7 @@ $(POWER)/%/pins.saif: $(POWER)/%/activity.saif scripts/saif_pins.py scripts/veri
 
 # One run at the typical corner, read with both levels' parasitics: $(1) run, $(2) activity.
 power_inputs = SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu \
-  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP)/final/smu.spef \
+  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP_FINAL)/smu.spef \
   SMU_PARTITION_SPEF=$(PART)/final/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
   SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED)
 

@@ -53,7 +53,7 @@ signoff-top: $(TOP)/final/smu.def signoff-partition
 # the project's own checks on the final layouts
 SIGNOFF_SCRIPTS := flat-timing clock-tree power gated-flops scan-shift four-state bist-final bist-final-fault edge-drc spare-cells
 
-signoff-scripts: $(TOP)/final/smu.def
+signoff-scripts: $(TOP_FINAL)/smu.def
 	@failed=""; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

@@ -160,6 +160,13 @@ def splice(patched, routed, names):
     return taken
 
 
+def leading_comments(lines):
+    count = 0
+    while count < len(lines) and lines[count].startswith("#"):
+        count += 1
+    return count
+
+
 def first_difference(left, right):
     for number, (one, other) in enumerate(zip(left, right)):
         if one != other:
@@ -260,6 +267,11 @@ def main():
     # Splice, and write the result only once it passes
     patched = Layout(arguments.patched)
     taken = splice(patched, Layout(arguments.routed), names)
+
+    # The tool's comment lines at the top name the run that wrote the DEF: keep the base's.
+    kept = leading_comments(base.before)
+    patched.before = base.before[:kept] + patched.before[leading_comments(patched.before):]
+    say(f"kept the base's {kept} comment lines at the top")
     say(f"took the wiring of {taken} nets from {arguments.routed}")
     compare(base, patched, names)
     partial = arguments.output + ".part"

@@ -5,33 +5,59 @@ import collections
 import re
 import sys
 
-SPARE = re.compile(r"^\s*-\s+(spare_(\d+)_\S+)\s+(\S+)")
+SPARE = re.compile(r"^\s*-\s+(spare_(\d+)_\S+)\s+(\S+)(?:.*\(\s*(-?\d+)\s+(-?\d+)\s*\))?")
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+OUTPUTS = {"X", "Y", "Q", "L_LO", "L_HI"}
 COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+)")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 def read_spares(path):
-    """Masters of the spare cells of a DEF, cluster by cluster, and the number of other cells, fill left out."""
+    """Masters of the spare cells of a DEF, cluster by cluster, the number of other cells, fill left out,
+    the spares that a change has joined to the logic, and each cluster's place."""
     clusters = collections.defaultdict(collections.Counter)
+    spares = {}
+    places = collections.defaultdict(list)
     others = 0
-    in_components = False
+    section = None
+    statement = []
+    used = set()
     with open(path) as handle:
         for line in handle:
             if line.startswith("COMPONENTS"):
-                in_components = True
+                section = "COMPONENTS"
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not in_components or not line.lstrip().startswith("-"):
+            if line.startswith("NETS"):
+                section = "NETS"
                 continue
-            match = SPARE.match(line)
-            if match:
-                clusters[int(match.group(2))][match.group(3)] += 1
-            elif not FILL.match(COMPONENT.match(line).group(1)):
-                others += 1
-    if not in_components:
-        raise ValueError(f"{path} has no COMPONENTS section")
-    return clusters, others
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "COMPONENTS" and line.lstrip().startswith("-"):
+                match = SPARE.match(line)
+                if match:
+                    clusters[int(match.group(2))][match.group(3)] += 1
+                    spares[match.group(1)] = (int(match.group(2)), match.group(3))
+                    if match.group(4) is not None:
+                        places[int(match.group(2))].append((int(match.group(4)) / 1000, int(match.group(5)) / 1000))
+                elif not FILL.match(COMPONENT.match(line).group(1)):
+                    others += 1
+            elif section == "NETS":
+                statement.append(line)
+                if ";" not in line:
+                    continue
+                pins = PIN.findall(" ".join(statement).split("+")[0])
+                statement = []
+                # A spare is free while its inputs sit on a net that a spare tie drives and its output is open.
+                tied = any(spares.get(inst, (0, ""))[1] == "sg13g2_tielo" and pin == "L_LO" for inst, pin in pins)
+                for inst, pin in pins:
+                    if inst not in spares or spares[inst][1] == "sg13g2_tielo":
+                        continue
+                    if (pin in OUTPUTS and len(pins) > 1) or (pin not in OUTPUTS and not tied):
+                        used.add(inst)
+    if not clusters:
+        raise ValueError(f"{path} has no spare cells in a COMPONENTS section")
+    return clusters, others, {name: spares[name] for name in sorted(used)}, places
 
 
 def main():
@@ -49,7 +75,7 @@ def main():
         level, _, path = level_file.partition("=")
         print(f"spare-cells: reading {path}", flush=True)
         try:
-            clusters, others = read_spares(path)
+            clusters, others, used, places = read_spares(path)
         except (OSError, ValueError) as error:
             sys.exit(f"spare-cells: FAIL, {error}")
         if not clusters:
@@ -71,6 +97,25 @@ def main():
         share = 100.0 * cells / (cells + others)
         print(f"spare-cells: {level}: {cells} spare cells in {len(clusters)} clusters, {share:.2f}% of "
               f"{cells + others} cells without fill, counted apart from the units")
+
+        # the spares that a change has used, and what each cluster has left
+        by_kind = collections.Counter(master for _, master in used.values())
+        print(f"spare-cells: {level}: {len(used)} spares used" +
+              (", " + ", ".join(f"{count} {master}" for master, count in sorted(by_kind.items())) if used else ""))
+        for cluster, masters in sorted(clusters.items()):
+            taken = collections.Counter(master for number, master in used.values() if number == cluster)
+            if not taken:
+                continue
+            x, y = (sum(point[axis] for point in places[cluster]) / len(places[cluster]) for axis in (0, 1))
+            left = collections.Counter({master: count for master, count in masters.items()
+                                        if master != arguments.tie}) - taken
+            print(f"spare-cells: {level}: cluster {cluster} at ({x:.0f}, {y:.0f}) um used "
+                  f"{', '.join(sorted(taken.elements()))}; left {', '.join(sorted(left.elements())) or 'none'}")
+        free = collections.Counter()
+        for masters in clusters.values():
+            free.update({master: count for master, count in masters.items() if master != arguments.tie})
+        free.subtract(by_kind)
+        print(f"spare-cells: {level}: free {', '.join(f'{count} {master}' for master, count in sorted(free.items()))}")
     for failure in failures:
         print(f"spare-cells: FAIL, {failure}")
     if failures:

@@ -18,6 +18,35 @@ synth = "$build/eco/synth/smu.v"
 def = "$build/eco/final/smu.def"
 gds = "$build/eco/final/smu.gds"
 
+# Release 1.2 changes release 1.1's routed top on the metal layers alone. The
+# splice holds every other net's wiring, so the layers above Via3 stay as
+# they are.
+[frozen]
+start = "$build/smu/final/smu.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# no cell added, moved, removed or resized, and no net rerouted beyond the patch's
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 51
+
 [[mode]]
 name = "func"
 sdc = ["constraints/smu/func.sdc"]

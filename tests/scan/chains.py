@@ -6,6 +6,16 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq_\w+")
+# logic that a scan select built of gates may hold, with the inversion from each input
+SELECT_CELLS = {
+    re.compile(r"sg13g2_a21oi_\w+"): ("Y", True),
+    re.compile(r"sg13g2_nand2_\w+"): ("Y", True),
+    re.compile(r"sg13g2_nor2_\w+"): ("Y", True),
+    re.compile(r"sg13g2_inv_\w+"): ("Y", True),
+    re.compile(r"sg13g2_buf_\w+"): ("X", False),
+}
+SELECT_DEPTH = 4
 # single-input cells that a chain may pass through, with their inversion
 PASS_CELLS = {
     re.compile(r"sg13g2_(buf|dlygate\w*|dly)\w*"): ("A", "X", False),
@@ -59,6 +69,40 @@ class Design:
             for pin in pins:
                 self.net_of[pin] = net
         self.members = []
+        self.pins_of = {}
+        for (inst, pin), net in self.net_of.items():
+            self.pins_of.setdefault(inst, {})[pin] = net
+        self.scan_enables = {net for net, pins in self.nets.items()
+                             if any(pin == "SCE" and SCAN_FLOP.match(self.masters.get(inst, "")) for inst, pin in pins)}
+
+    def select(self, net):
+        """Plain flops whose D the net reaches through a scan select of a few gates.
+
+        The first gate that the net enters must also take a scan enable net, so
+        that functional logic between two chain flops is never taken for a link.
+        """
+        found = []
+        queue = [(net, False, 0, False)]
+        while queue:
+            current, inverted, depth, enabled = queue.pop()
+            for inst, pin in self.nets.get(current, []):
+                master = self.masters.get(inst, "")
+                if pin == "D" and PLAIN_FLOP.fullmatch(master) and enabled:
+                    found.append((inst, pin, inverted))
+                    continue
+                if depth == SELECT_DEPTH:
+                    continue
+                for pattern, (output, inverts) in SELECT_CELLS.items():
+                    if not pattern.fullmatch(master):
+                        continue
+                    following = self.net_of.get((inst, output))
+                    if following is None or following == current:
+                        continue
+                    inputs = {net for net in self.pins_of[inst].values() if net != following}
+                    if depth == 0 and not inputs & self.scan_enables:
+                        continue
+                    queue.append((following, inverted ^ inverts, depth + 1, True))
+        return list(dict.fromkeys(found))
 
     def stops(self, net, blocks):
         """Scan inputs, block scan inputs and ports behind a net, through buffers and inverters."""
@@ -85,6 +129,8 @@ class Design:
                             following = self.net_of.get((inst, output))
                             if following is not None:
                                 queue.append((following, inverted ^ inverts))
+            if current not in self.scan_enables:
+                found.extend(stop for stop in self.select(current) if stop not in found)
         return found
 
     def trace(self, chain, blocks):
@@ -109,7 +155,7 @@ class Design:
             inst, pin, inverts = links[0]
             inverted ^= inverts
             master = self.masters[inst]
-            if pin == "SCD":
+            if pin in ("SCD", "D"):
                 flops += 1
                 self.members.append((inst, net))
                 net = self.net_of.get((inst, "Q"))
@@ -150,9 +196,11 @@ def main():
     lines = []
     broken = 0
     on_chains = 0
+    selected = 0
     for chain in range(first, last + 1):
         flops, inverted, net, arrived = design.trace(chain, blocks)
-        on_chains += len(design.members)
+        on_chains += sum(1 for inst, _ in design.members if SCAN_FLOP.match(design.masters[inst]))
+        selected += sum(1 for inst, _ in design.members if PLAIN_FLOP.fullmatch(design.masters[inst]))
         if arrived:
             print(f"chains: chain {chain} has {flops} flops{', inverted' if inverted else ''}")
         else:
@@ -166,6 +214,8 @@ def main():
             handle.write("\n".join(lines) + "\n")
     scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master))
     print(f"chains: {on_chains} of the level's {scan_flops} scan flops are on its chains")
+    if selected:
+        print(f"chains: {selected} plain flops join them through a scan select of gates")
     print(f"chains: {last - first + 1 - broken} of {last - first + 1} chains reach their scan_out")
 
 

@@ -1,0 +1,30 @@
+# Database, netlist and parasitics of the spliced ECO layout
+
+foreach lef $::env(SMU_ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(SMU_ECO_FINAL_DEF)
+write_db $::env(SMU_ECO_FINAL)/smu.odb
+
+# Leave out fill, taps, diodes and other cells without logic, as the flow's netlist does.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0 || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $::env(SMU_ECO_FINAL)/smu.v -remove_cells $physical
+
+# Extract with the platform's rules, as the flow's final step does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(SMU_RCX_RULES)
+write_spef $::env(SMU_ECO_FINAL)/smu.spef
+puts "eco-views: database, netlist and parasitics in $::env(SMU_ECO_FINAL)"
