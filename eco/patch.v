@@ -1,7 +1,7 @@
 // Release 1.2 gate patch on release 1.1's routed top
 //
 // Cells named after a base instance keep their place and get the listed pins
-// moved; an empty connection leaves that pin open. Every other cell is a spare
+// moved. Every other cell is a spare
 // of the given kind, chosen by the mapping script. Nets named here that are not
 // in the base netlist are new.
 module smu_eco_patch;
@@ -31,9 +31,10 @@ module smu_eco_patch;
   sg13g2_nor2_1 read_taken_gate (.A(net13533), .B(eco_read_mapped), .Y(eco_read_taken));
   sg13g2_buf_8 read_taken_buffer (.A(eco_read_taken), .X(eco_read_taken_far));
 
-  // read response port, driven by its own buffer in place of the tie
+  // Drive the read response port from a buffer of its own. The old tie keeps
+  // a net with no load, as an emptied spare tie does, and stays in the netlist.
   sg13g2_buf_8 rresp_port_buffer (.A(eco_read_error), .X(s_axil_rresp[1]));
-  sg13g2_tielo smu_4 (.L_LO());
+  sg13g2_tielo smu_4 (.L_LO(eco_rresp_tie_open));
 
   // write decode from the held write address: above 0x010 unless bits 9:8 are
   // zero and bits 7:4 are zero, or bits 7:4 are 1 and bits 3:0 are zero
@@ -48,7 +49,7 @@ module smu_eco_patch;
 
   // write response port
   sg13g2_buf_2 bresp_port_buffer (.A(eco_write_error), .X(s_axil_bresp[1]));
-  sg13g2_tielo smu_2 (.L_LO());
+  sg13g2_tielo smu_2 (.L_LO(eco_bresp_tie_open));
 
   // ID reads 0x534D5531. Net _33211_ is bit 0 of the read value before the
   // hold, which is 0 whenever word 0 is addressed, so an XOR with that decode

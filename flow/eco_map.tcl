@@ -225,6 +225,15 @@ foreach gate $gates {
   }
 }
 
+# List the spares used, for the records and the layout picture.
+set handle [open $::env(SMU_ECO_SPARES) w]
+foreach name [lsort [array names placed]] {
+  set spare [lindex $placed($name) 0]
+  regexp {^spare_(\d+)_} [$spare getName] -> cluster
+  puts $handle "[$spare getName] [[$spare getMaster] getName] $cluster $name"
+}
+close $handle
+
 # Connect a pin to a net of the patch, creating the net if it is new.
 proc attach {iterm netname} {
   $iterm disconnect

@@ -1,18 +1,19 @@
 # BIST on the final netlists
 
 BIST := $(CHECKS)/bist
-BENCH_FILES := tb/smu_tb_pkg.sv $(filter-out tb/smu_tb_pkg.sv,$(wildcard tb/smu_tb*.sv))
+CHECK_TB ?= tb
+BENCH_FILES := $(CHECK_TB)/smu_tb_pkg.sv $(filter-out $(CHECK_TB)/smu_tb_pkg.sv,$(wildcard $(CHECK_TB)/smu_tb*.sv))
 BIST_NETLISTS := $(PART_NETLIST) $(TOP_NETLIST)
-FAULT_MODEL := tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+FAULT_MODEL := $(CHECK_TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
 # fail bits that the planted faults must give, from the testbench's package
-FAULT_MACRO := $(shell sed -n 's/.*int FAULT_MACRO = \([0-9]*\);.*/\1/p' tb/smu_tb_pkg.sv)
-ENTRY_MACROS := $(shell sed -n "s/.*ENTRY_MACROS = 20'h\([0-9a-fA-F]*\);.*/\1/p" tb/smu_tb_pkg.sv)
+FAULT_MACRO := $(shell sed -n 's/.*int FAULT_MACRO = \([0-9]*\);.*/\1/p' $(CHECK_TB)/smu_tb_pkg.sv)
+ENTRY_MACROS := $(shell sed -n "s/.*ENTRY_MACROS = 20'h\([0-9a-fA-F]*\);.*/\1/p" $(CHECK_TB)/smu_tb_pkg.sv)
 PORT_A_FAILS := $(if $(FAULT_MACRO),$(shell printf '%05x' $$((1 << $(FAULT_MACRO)))))
 PORT_B_FAILS := $(if $(ENTRY_MACROS),$(shell printf '%05x' $$((16#$(ENTRY_MACROS)))))
 
 define fault_macros
-	@test -n "$(PORT_A_FAILS)" -a -n "$(PORT_B_FAILS)" || { echo "$(1): FAIL no fault macros in tb/smu_tb_pkg.sv"; exit 1; }
+	@test -n "$(PORT_A_FAILS)" -a -n "$(PORT_B_FAILS)" || { echo "$(1): FAIL no fault macros in $(CHECK_TB)/smu_tb_pkg.sv"; exit 1; }
 endef
 
 .PHONY: bist-final bist-final-fault bist-final-bad

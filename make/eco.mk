@@ -43,6 +43,7 @@ $(ECO)/map/smu.def: $(TOP)/final/smu.def eco/patch.v flow/eco_map.tcl
 	@echo "eco-map: gate patch on the spares of release 1.1's routed top"
 	@mkdir -p $(dir $@)
 	SMU_ECO_BASE_DB=$(TOP)/final/smu.odb SMU_ECO_PATCH=$(SMU_ROOT)/eco/patch.v SMU_ECO_NETS=$(dir $@)nets.txt \
+	SMU_ECO_SPARES=$(dir $@)spares.txt \
 	SMU_ECO_PATCHED_DEF=$@.new SMU_ECO_LONG_NET=$(ECO_LONG_NET) \
 	$(PNR_RUN) -log $(dir $@)map.log flow/eco_map.tcl > /dev/null || { grep '^eco-map' $(dir $@)map.log; exit 1; }
 	@grep '^eco-map' $(dir $@)map.log
@@ -89,3 +90,42 @@ $(ECO_FINAL)/smu.gds: $(ECO_FINAL)/smu.def $(PART)/final/smu_partition.def
 
 eco-top-final: $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
 eco-gds: $(ECO_FINAL)/smu.gds
+
+# ---------------------------------------------------------------- views, sign-off and checks of the ECO'd top
+
+.PHONY: views-eco handoff-eco signoff-eco signoff-scripts-eco layout-digest-eco eco-picture
+
+$(ECO)/views/smu.lef: $(ECO_FINAL)/smu.odb flow/abstract.tcl
+	@echo "views-eco: LEF and timing views of the ECO'd smu"
+	$(call top_views,$(ECO_FINAL),$(ECO)/logs)
+
+views-eco: $(ECO)/views/smu.lef
+
+handoff-eco: $(ECO)/views/smu.lef $(ECO_FINAL)/smu.gds
+	@echo "handoff: smu of release 1.2"
+	@mkdir -p $(HANDOFF)/smu_eco
+	cp $(ECO_FINAL)/smu.gds $(ECO_FINAL)/smu.v $(ECO_FINAL)/smu.spef $(ECO)/views/smu.lef \
+	  $(ECO)/views/smu_slow.lib $(ECO)/views/smu_typ.lib $(ECO)/views/smu_fast.lib $(HANDOFF)/smu_eco/
+	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu_eco/
+
+# The ECO's sign-off reads the patched copy and its synthesis, and release 1.1's top as its start.
+signoff-eco: eco-sources $(ECO)/synth/smu.v $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
+	signoff run signoff/smu_eco.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-function-smu_eco: eco-sources
+
+# The project's checks of a final top, on the ECO'd top with the patched RTL and benches.
+ECO_CHECK_SETTINGS = TOP_FINAL=$(ECO_FINAL) CHECKS=$(BUILD)/checks_eco CHECK_RTL="$(ECO_TOP_RTL)" \
+  CHECK_DESIGN=designs/smu_eco.json FOUR_STATE_TB=$(ECO_SRC)/tests/four_state/smu_x_tb.sv
+
+signoff-scripts-eco: eco-sources $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
+	$(MAKE) --no-print-directory signoff-scripts $(ECO_CHECK_SETTINGS)
+
+layout-digest-eco: scripts/layout_digest.py
+	$(call final_inputs,$(ECO_FINAL)/smu.def $(ECO_FINAL)/smu.gds,layout-digest)
+	$(PYTHON) scripts/layout_digest.py $(ECO_FINAL)/smu.def $(ECO_FINAL)/smu.gds
+
+# The routed top with the spares that the ECO uses marked, for the README.
+eco-picture: $(ECO_FINAL)/smu.def scripts/layout_picture.py
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $< --lef $(ECO_LEFS) --out doc/images/smu_eco.png \
+	  --title "smu, release 1.2" --mark-names $(ECO)/map/spares.txt --mark-label "spares used"

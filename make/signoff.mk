@@ -5,7 +5,7 @@ CORNER_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
 CORNER_LIBS_typ := sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C
 CORNER_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
 
-.PHONY: handoff handoff-partition handoff-top signoff signoff-partition signoff-top signoff-scripts
+.PHONY: handoff handoff-partition handoff-top signoff signoff-partition signoff-top signoff-top-alone signoff-scripts
 
 # The partition's views are those that the top was built on.
 handoff-partition: $(PART)/views/routed.sha
@@ -16,20 +16,25 @@ handoff-partition: $(PART)/views/routed.sha
 	  $(PART)/views/smu_partition_fast.lib $(HANDOFF)/smu_partition/
 	cp constraints/smu_partition/func.sdc constraints/smu_partition/shift.sdc $(HANDOFF)/smu_partition/
 
-# The top's views are timed through its partitions' views, one corner a session.
-$(TOP)/views/smu.lef: $(TOP)/final/smu.def flow/abstract.tcl
-	@echo "views-top: LEF and timing views of the routed smu"
-	@mkdir -p $(dir $@)
+# The top's views are timed through its partitions' views, one corner a session:
+# $(1) folder of the final top, $(2) logs.
+define top_views
+	@mkdir -p $(dir $@) $(2)
 	grep -v set_driving_cell constraints/smu/func.sdc > $(dir $@)views.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in slow) std=slow_1p08V_125C; sram=slow_1p08V_125C;; typ) std=typ_1p20V_25C; sram=typ_1p20V_25C;; \
 	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
-	  SMU_DB=$(TOP)/final/smu.odb SMU_SPEF=$(TOP)/final/smu.spef SMU_DESIGN=smu \
+	  SMU_DB=$(1)/smu.odb SMU_SPEF=$(1)/smu.spef SMU_DESIGN=smu \
 	  SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc SMU_SDC_DIR=$(dir $@) \
 	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(TOP_VIEWS)/smu_partition_$$corner.lib" \
-	  $(PNR_RUN) -log $(TOP)/logs/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	  $(PNR_RUN) -log $(2)/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
-	@grep -h '^abstract:' $(TOP)/logs/views_*.log
+	@grep -h '^abstract:' $(2)/views_*.log
+endef
+
+$(TOP)/views/smu.lef: $(TOP)/final/smu.def flow/abstract.tcl
+	@echo "views-top: LEF and timing views of the routed smu"
+	$(call top_views,$(TOP)/final,$(TOP)/logs)
 
 views-top: $(TOP)/views/smu.lef
 
@@ -40,14 +45,18 @@ handoff-top: $(TOP)/views/smu.lef
 	  $(TOP)/views/smu_slow.lib $(TOP)/views/smu_typ.lib $(TOP)/views/smu_fast.lib $(HANDOFF)/smu/
 	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu/
 
-handoff: handoff-partition handoff-top
-	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in $(HANDOFF)"
+handoff: handoff-partition handoff-top handoff-eco
+	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and of the ECO'd top in $(HANDOFF)"
 
 # The top's run reads the partition's run, so the partition goes first.
 signoff-partition: $(PART)/views/routed.sha
 	signoff run signoff/smu_partition.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/final/smu.def signoff-partition
+	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
+
+SIGNOFF_HALF := $(shell echo $$(( $$(nproc) / 2 )))
+signoff-top-alone: $(TOP)/final/smu.def
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the final layouts
@@ -61,12 +70,20 @@ signoff-scripts: $(TOP_FINAL)/smu.def
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every script passed"
 
-# Rebuild both levels to GDS, ECO included, and judge them.
+# Rebuild both levels to GDS and the ECO'd top, and judge them. Both tops are judged
+# side by side once the partition has passed, each with half the jobs.
 signoff: handoff
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory signoff-partition || failed="$$failed partition"; \
+	$(MAKE) --no-print-directory signoff-top-alone SIGNOFF_JOBS=$(SIGNOFF_HALF) > $(BUILD)/signoff/smu.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(SIGNOFF_HALF) > $(BUILD)/signoff/smu_eco.log 2>&1 & eco=$$!; \
+	wait $$top || failed="$$failed top"; \
+	wait $$eco || failed="$$failed eco"; \
+	tail -3 $(BUILD)/signoff/smu.log $(BUILD)/signoff/smu_eco.log; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory signoff-scripts-eco || failed="$$failed eco-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the ECO'd top passed"
 
 # SHA-256 of both levels' final DEF and GDS, the GDS with its write times cleared,
 # so that a rebuild can be compared with a release.

@@ -30,7 +30,15 @@ def main(argv):
     parser.add_argument("--title")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", help="instance name pattern, marked with a dot, such as spare_*")
+    parser.add_argument("--mark-names", help="file whose lines begin with the names of instances to mark")
+    parser.add_argument("--mark-label", help="key text of the marked instances")
     args = parser.parse_args(argv)
+    names = set()
+    if args.mark_names:
+        with open(args.mark_names) as handle:
+            names = {line.split()[0] for line in handle if line.strip()}
+    marking = bool(args.mark or names)
+    label = args.mark_label or (args.mark or "").rstrip("_*")
 
     # Read outlines and pins only
     options = db.LoadLayoutOptions()
@@ -64,7 +72,7 @@ def main(argv):
         box = inst.bbox_per_layer(layers["OUTLINE"])
         if inst.cell.name.startswith(NOT_LOGIC) or box.empty():
             continue
-        if args.mark and fnmatch.fnmatchcase(str(inst.property(1)), args.mark):
+        if (args.mark and fnmatch.fnmatchcase(str(inst.property(1)), args.mark)) or str(inst.property(1)) in names:
             marked.append(box.center())
         if box.height() * um > MACRO_HEIGHT:
             macros.append((inst.property(1) or inst.cell.name, box))
@@ -109,8 +117,10 @@ def main(argv):
     radius = round(3 * scale)
     for point in marked:
         canvas.shapes(mark_layer).insert(db.Box(point.x - radius, point.y - radius, point.x + radius, point.y + radius))
-    if args.mark:
-        print(f"layout_picture: {len(marked)} instances marked as {args.mark}")
+    if marking:
+        print(f"layout_picture: {len(marked)} instances marked as {label}")
+    if names and len(marked) != len(names):
+        sys.exit(f"layout_picture: FAIL, {len(names)} names to mark but {len(marked)} instances found")
 
     # Put the title and the density key above the die
     frame = die.enlarged(margin, margin)
@@ -119,10 +129,10 @@ def main(argv):
     if args.title:
         add_text(texts, args.title, db.Point(die.left, row))
     key = die.right - round(len(density_layers) * 50 * scale)
-    if args.mark:
+    if marking:
         spot = key - round(190 * scale)
         canvas.shapes(mark_layer).insert(db.Box(spot, row - radius, spot + 2 * radius, row + radius))
-        add_text(texts, args.mark.rstrip("_*"), db.Point(spot + round(10 * scale), row))
+        add_text(texts, label, db.Point(spot + round(10 * scale), row))
     add_text(texts, "cell area", db.Point(key - round(8 * scale), row), db.HAlign.HAlignRight)
     for level, layer in enumerate(density_layers):
         x = key + round(level * 50 * scale)

@@ -25,8 +25,10 @@ gds = "$build/eco/final/smu.gds"
 start = "$build/smu/final/smu.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_15_dfrbpq_1_0"]
+reason = "the spare flop that holds the read response joins a leaf of the read data's gated clock, which is the change itself"
 
-# no cell added, moved, removed or resized, and no net rerouted beyond the patch's
+# no cell added, moved, removed or resized, and no net rerouted beyond the 53 that the patch changes
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 53
 
 [[mode]]
 name = "func"

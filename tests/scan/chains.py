@@ -7,8 +7,10 @@ import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq_\w+")
-# logic that a scan select built of gates may hold, with the inversion from each input
+# logic that a scan select built of gates may hold, with the inversion from each input;
+# an XOR passes the chain where its other input is low in shift
 SELECT_CELLS = {
+    re.compile(r"sg13g2_xor2_\w+"): ("X", False),
     re.compile(r"sg13g2_a21oi_\w+"): ("Y", True),
     re.compile(r"sg13g2_nand2_\w+"): ("Y", True),
     re.compile(r"sg13g2_nor2_\w+"): ("Y", True),
