@@ -161,7 +161,9 @@ reset             effect
                   the bands in flight as for a frame cut short and then
                   discards pixels and records until the next start of frame.
 ``rst_axil_n``    The AXI4-Lite slave and the configuration registers return
-                  to their reset values, and ``irq`` is low. Matching goes on.
+                  to their reset values, and ``irq`` is low. In release 1.2
+                  the read response register is reset with the read data.
+                  Matching goes on.
                   A band already being matched keeps its copy of the window
                   and ratio.
 ``jtag_trst_n``   The TAP returns to Test-Logic-Reset with IDCODE selected.
@@ -1019,3 +1021,126 @@ left gaps of -0.036 ns at the slow corner and +0.006 ns at the fast one.
 In scan shift every clock runs at 25 MHz, ``scan_en`` is the test enable of
 every clock gate and ``test_mode`` holds the reset synchronizers' outputs
 inactive.
+
+Revisions
+---------
+
+Release 1.1 is signed off at both levels, the top ``smu`` and the partition
+``smu_partition``. Release 1.2 is a metal-only ECO on release 1.1's routed
+top. It makes two functional changes by rewiring the top's spare cells, and
+every cell keeps its place. The partition, both outlines, the fill, the pins,
+the power grid and the limits are those of release 1.1.
+
+Changes
+~~~~~~~
+
+An AXI4-Lite access outside the register map, at word addresses 0x011 to
+0x3FF, is answered with SLVERR. The SoC's interconnect turns SLVERR into a
+bus error, so a driver fault is reported rather than read as zeros. Accesses
+inside the map keep OKAY, and the read data and the write of an unmapped
+access behave as before. The read response is a register, loaded with the
+read data in the cycle in which the read address is accepted and reset with
+it by ``rst_axil_n``. The write response is a decode of the held write
+address gated by ``s_axil_bvalid``, because the write address register is
+not reset and the response must stay known.
+
+``ID`` reads 0x534D5531 and the TAP's IDCODE becomes 0x1534D001 (version 1).
+A driver can otherwise tell the revision only by the unmapped access that it
+must avoid, so it reads ``ID`` before it relies on the error response. Test
+programs read the IDCODE. The Cornerstone-SMU interface description gives the
+responses and the values of both releases.
+
+Sources
+~~~~~~~
+
+``rtl/`` and ``tb/`` stay at release 1.1, so that ``make`` still rebuilds
+release 1.1. The RTL change, the testbench change and the four-state test's
+expected ``ID`` and IDCODE are kept as patches in ``eco/``. ``make
+eco-sources`` applies them with no fuzz to a copy under the build folder,
+and the copy's synthesis (``make eco-synth``) is the ECO's reference
+netlist. Release 1.2 has a sign-off configuration of its own, with the top's
+locked limits, the patched copy as its RTL and testbench, and release 1.1's
+routed top as its start.
+
+Gate patch
+~~~~~~~~~~
+
+The change is first written as a small gate netlist in the spare cells'
+kinds, on the net names of the base netlist. It reuses decode nets that the
+base netlist already holds. The read decode is one AOI on three decode terms
+of the read multiplexer, and the write decode uses existing decodes of the
+held write address. A script maps each patch cell onto the nearest free
+spare of its kind by query, so the patch names no spare. The patch takes 22
+spares in six clusters:
+
+=========== =================================================== ======================================
+cluster     spares used                                         job
+=========== =================================================== ======================================
+3           ``sg13g2_xor2_1``, ``sg13g2_buf_8``                 ``ID`` bit 0
+15          ``sg13g2_dfrbpq_1``, ``sg13g2_nand2_1``,            read response register, its hold and
+            ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,              scan select, ``s_axil_rresp[1]``
+            ``sg13g2_xor2_1``, ``sg13g2_inv_1``,                driver
+            ``sg13g2_buf_8``
+19          ``sg13g2_xor2_1``, ``sg13g2_inv_1``                 IDCODE version bit 28
+21          ``sg13g2_nand2_1``, ``sg13g2_a21oi_1``,             write decode
+            ``sg13g2_inv_1``, ``sg13g2_inv_4``,
+            ``sg13g2_buf_8``
+24          ``sg13g2_a21oi_1``, ``sg13g2_buf_2``                write response, ``s_axil_bresp[1]``
+                                                                driver
+31          ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``,              read decode
+            ``sg13g2_inv_4``, ``sg13g2_buf_8``
+=========== =================================================== ======================================
+
+By kind these are four ``sg13g2_a21oi_1``, one ``sg13g2_buf_2``, four
+``sg13g2_buf_8``, one ``sg13g2_dfrbpq_1``, three ``sg13g2_inv_1``, two
+``sg13g2_inv_4``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1`` and three
+``sg13g2_xor2_1``. Five existing instances have pins moved: the two tie
+cells leave the response ports, and one flop's scan input, one read data
+bit's AOI input and one TAP flop's D input move to new nets.
+
+53 nets change, and 51 of them are rerouted. The other two are one-pin stubs
+left on the freed port ties, with no wiring. A spare ``sg13g2_buf_8`` drives
+every new net over 300 um: the read decode's crossing, the write decode's
+crossing of about 600 um, the ``ID`` bit's crossing and the
+``s_axil_rresp[1]`` net of about 1,130 um. Each response port is driven by a
+spare buffer with the port as its only load, a ``sg13g2_buf_8`` on
+``s_axil_rresp[1]`` and a ``sg13g2_buf_2`` on ``s_axil_bresp[1]``.
+
+The read response register is a spare ``sg13g2_dfrbpq_1`` on a leaf of the
+read data's gated clock, which goes from five to six sinks (the fanout limit
+is eight), and on the read data's reset net, which then has eight loads.
+That clock gate opens whenever a read address is valid, so the register holds
+through a select on the address-ready term, as the read data flops do. A
+scan select of spare gates on a scan enable net puts the register on
+``clk_axil``'s chain 14 between two register-file flops, which makes the
+chain 102 flops long instead of 101. This flop is the only spare on a scan
+chain or behind a clock gate.
+
+Layers
+~~~~~~
+
+The changed nets are routed on Metal1 to Metal4 alone, in a scratch session
+started from the patched DEF in which every other net is held as special
+wiring, shape by shape. Only the changed nets' wiring is spliced into the
+patched DEF, and a check requires the result to differ from release 1.1's
+DEF in the wiring of exactly those nets and nowhere else. The router leaves no DRC or
+antenna violation.
+
+============================== ====================================================
+layers                         in release 1.2
+============================== ====================================================
+Metal1 to Metal4, Via1 to Via3 the masks that the ECO changes, although the routed
+                               nets use Metal1 to Metal3, Via1 and Via2 alone
+Via4, Metal5, TopVia1,         held by the sign-off's frozen check, with the base
+TopMetal1, TopVia2, TopMetal2  layers, the pins, their order, the outline and the
+                               clock tree (the joined spare flop excepted)
+============================== ====================================================
+
+The ECO's sign-off holds release 1.2 to these goals: no cell added, moved,
+removed or resized, and at most 53 nets rerouted. Its structure check
+allows a constant output on bit 0 of both responses alone. The release 1.2
+section of the README and the run records give its verdicts.
+
+The logic that rows R18 to R20 of the Cornerstone-SMU design review find
+dead stays in release 1.2. Their fixes wait for the next revision that
+changes every layer, and they are no part of this ECO.
