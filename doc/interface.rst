@@ -3,7 +3,9 @@ Cornerstone-SMU interface
 
 This page gives what you see at the ports and registers of ``smu``, fully
 enough to drive the block and check what it returns. The behaviour behind it
-(bands, matching, refinement) is in the Cornerstone-SMU specification.
+(bands, matching, refinement) is in the Cornerstone-SMU specification. The
+page describes release 1.2, and gives release 1.1's values where they
+differ.
 
 Ports
 -----
@@ -35,13 +37,13 @@ port                             dir   clock      meaning
 ``s_axil_wvalid``, ``wready``,   in,   clk_axil   write data channel
 ``s_axil_wdata[31:0]``,          out,
 ``s_axil_wstrb[3:0]``            in
-``s_axil_bvalid``, ``bready``,   out,  clk_axil   write response, always OKAY
+``s_axil_bvalid``, ``bready``,   out,  clk_axil   write response, OKAY or SLVERR
 ``s_axil_bresp[1:0]``            in,
                                  out
 ``s_axil_arvalid``, ``arready``, in,   clk_axil   read address channel
 ``s_axil_araddr[11:0]``          out,
                                  in
-``s_axil_rvalid``, ``rready``,   out,  clk_axil   read data channel, always OKAY
+``s_axil_rvalid``, ``rready``,   out,  clk_axil   read data channel, OKAY or SLVERR
 ``s_axil_rdata[31:0]``,          in,
 ``s_axil_rresp[1:0]``            out
 ``irq``                          out   clk_axil   interrupt, high active, level
@@ -143,10 +145,8 @@ bits             field
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Reads of an unmapped
-address return zero, and writes to it are ignored. Both get an OKAY
-response. The slave takes one write (address and data, in either order or
-together) and one read at a time. A read and a write accepted in the same
+The registers are 32 bits wide at word addresses. The slave takes one write
+(address and data, in either order or together) and one read at a time. A read and a write accepted in the same
 cycle are both carried out, and the read returns the value from before the
 write. While ``rst_axil_n`` holds the slave in reset its ready outputs are low.
 Byte strobes are honoured on the configuration registers; a write to
@@ -155,7 +155,7 @@ a counter or to ``STATUS`` acts whatever its strobes.
 ======= ==================== ====== =========== ==========================================
 offset  name                 access reset       fields
 ======= ==================== ====== =========== ==========================================
-0x000   ``ID``               RO     0x534D5530  block identifier
+0x000   ``ID``               RO     0x534D5531  block identifier and revision
 0x004   ``COMPARATORS``      RO     C           [3:0] comparators per partition
 0x008   ``DISP_WINDOW``      RW     0x007F0000  [10:0] DISP_MIN, [26:16] DISP_MAX
 0x00C   ``RATIO``            RW     0x000000CC  [7:0] RATIO, the ratio test's factor x 256
@@ -177,6 +177,30 @@ offset  name                 access reset       fields
 0x03C   ``OVERRUNS``         RC     0           matches sent with the overrun flag
 0x040   ``FRAMES``           RC     0           frames started
 ======= ==================== ====== =========== ==========================================
+
+The response of an access depends on its address alone:
+
+======================= ======================= ========= =====================================
+byte offset             word address            response  effect
+======================= ======================= ========= =====================================
+0x000 to 0x040          0x000 to 0x010          OKAY      the register's access, as listed
+0x044 to 0xFFC          0x011 to 0x3FF          SLVERR    a read returns zero, a write is
+                                                          ignored
+======================= ======================= ========= =====================================
+
+SLVERR is 2'b10 on ``s_axil_rresp`` for a read and on ``s_axil_bresp`` for a
+write. Read-only and read-to-clear registers answer OKAY, a write to a
+read-only register included. Bit 0 of both responses is always 0.
+
+Release 1.1 answers every access with OKAY, so a driver reads ``ID`` before
+it relies on SLVERR. The low byte of ``ID`` is the release digit in ASCII:
+
+======== ============== ===============================
+release  ``ID``         unmapped access
+======== ============== ===============================
+1.1      0x534D5530     OKAY, read data zero
+1.2      0x534D5531     SLVERR, read data zero
+======== ============== ===============================
 
 RC registers are cleared by a write of any value. An event in the cycle of
 the clear is counted after it. Counters wrap at 2^32 (16-bit fields at
@@ -209,13 +233,16 @@ captures 0101. It has no boundary scan.
 =========== ============= ======== ==============================================
 instruction code          length   data register
 =========== ============= ======== ==============================================
-IDCODE      0001          32       0x0534D001, selected after reset
+IDCODE      0001          32       0x1534D001, selected after reset
 BIST_CTRL   1000          1        1 requests the BIST and the test hold, 0 ends them
 BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
                                    [40:21] fail of macros 0 to 19; zero until the
                                    run has ended
 BYPASS      1111, others  1
 =========== ============= ======== ==============================================
+
+The IDCODE's version field (bits 31:28) is 1 in release 1.2 and 0 in
+release 1.1, which reads 0x0534D001.
 
 The BIST_CTRL value takes effect at Update-DR. A run of all 20 macros takes
 about 5,200 core cycles from that Update-DR to the all-done bit, and never
