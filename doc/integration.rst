@@ -7,6 +7,8 @@ three macros in each of the four matching partitions, which are merged into
 the block. It takes keypoint records from the detector and the pixel streams
 of both cameras, and sends stereo matches on an AXI4-Stream. This guide gives
 what your SoC must provide around the block and what you receive with it.
+It covers release 1.1 and release 1.2, a metal-only ECO of release 1.1's top
+whose differences are listed under Release 1.2.
 The ports, records and registers are in the Cornerstone-SMU interface
 description, and the power figures in full in the Cornerstone-SMU power
 document.
@@ -298,7 +300,9 @@ chains         inputs                 outputs                clock      flops   
 15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,226      14
 ============== ====================== ====================== ========== ========== =====
 
-Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``.
+Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``. In
+release 1.2 chain 14 holds 102 flops, because the read response register
+joins it between two register-file flops.
 
 Spare cells
 -----------
@@ -319,13 +323,20 @@ behind no clock gate, so a flop taken into use is not scanned. The final
 netlists and DEFs list the spares like any other cell. ``make spare-cells``
 counts them in the final layouts and checks each cluster's mix.
 
+Release 1.2 uses 22 of the top's spares in six clusters. Its spare flop
+sits on a leaf of the read data's gated clock and joins chain 14 through a
+scan select made of spare gates, so it is scanned like the flops around it.
+The Cornerstone-SMU specification lists the spares in its Revisions section.
+
 Hand-off files
 --------------
 
 ``make handoff`` writes the files of both levels to ``build/handoff/smu``
-and ``build/handoff/smu_partition``. You need the top's files to place the
-block. The partition's files are those the top was built on, and are
-delivered for reference.
+and ``build/handoff/smu_partition``, and those of release 1.2's top to
+``build/handoff/smu_eco``. You need the files of one top to place the
+block, ``smu`` for release 1.1 or ``smu_eco`` for release 1.2. Both folders
+hold the files below under the same names. The partition's files are those
+both tops were built on, and are delivered for reference.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +365,38 @@ The constraints take each port budget from the mean clock arrival through
 the sign-off command's SDC procedures (``sdc.tcl``), so read them where
 that file is installed, or put the arrivals of the Liberty view in their
 place.
+
+Release 1.2
+-----------
+
+Release 1.2 changes release 1.1's routed top on its metal layers alone. The
+outline, the pins and their positions, the power taps, the partition and the
+limits are those of release 1.1, so the block takes the same place in your
+floorplan and feeds from the same grid.
+
+============================== ========================== ===============================================
+item                           release 1.1                release 1.2
+============================== ========================== ===============================================
+response to an access outside  OKAY                       SLVERR (2'b10), with read data zero and the
+the register map                                          write ignored
+``ID``                         0x534D5530                 0x534D5531
+IDCODE                         0x0534D001                 0x1534D001
+``s_axil_rresp[1]``            tied low                   switches, driven by a ``sg13g2_buf_8``
+``s_axil_bresp[1]``            tied low                   switches, driven by a ``sg13g2_buf_2``
+scan chain 14                  101 flops                  102 flops
+============================== ========================== ===============================================
+
+Your SoC's interconnect turns SLVERR into a bus error, so a driver that
+reaches an unmapped address sees a fault rather than zeros. Accesses inside
+the map answer OKAY in both releases, and bit 0 of both responses is always
+0. A driver reads ``ID`` to tell the releases apart before it relies on
+SLVERR, and a test program reads the IDCODE. The Cornerstone-SMU interface
+description gives the responses in full.
+
+Bit 1 of each response is driven by a buffer with the port as its only load.
+The port budgets under Port timing are unchanged and hold for both bits as
+for the other ``s_axil_*`` ports. A tester program that shifts chain 14
+must allow for its extra flop.
 
 Sign-off status
 ---------------
@@ -399,3 +442,9 @@ and coverage (top 99.5% and 99.1%, partition 99.6% and 99.6%). The
 sign-off's DRC notes pads inside the partitions' east edge that it does not
 count; they exist only in its trimmed copy of the GDS, and the project's edge
 check finds none in the merged GDS (runs 13 and 21).
+
+Release 1.2 is judged by a sign-off configuration of its own, against
+release 1.1's routed top. It requires that no cell is added, moved, removed
+or resized, that at most 53 nets are rerouted, and that Via4 to TopMetal2
+stay as they are. Its verdicts are given in the release 1.2 section of the
+README and in the run records.
