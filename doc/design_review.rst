@@ -14,7 +14,9 @@ specification. Row R16 comes from the power measured on the routed
 netlists, and row R17 from the coverage of run 11 and the entry rule. Rows
 R18 to R20 come from survivors of the top's mutant check whose logic serves
 no function (run 18). Their fixes are proposed for the next RTL change and
-are not in the frozen RTL.
+are not in the frozen RTL. Rows R21 to R25 come from a review of the plan of
+release 1.2, a metal-only ECO on release 1.1's routed top, worked the same
+way, and row R26 from writing its gate patch on the synthesized netlist.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
@@ -256,3 +258,68 @@ verification plan describes each of them.
      - Proposed: drop the term at the next change of the partition.
        ``res_busy`` then falls one cycle later in a hold.
      - mutant probe (mutant 9, with a BIST request during a scan)
+   * - R21
+     - The plan fitted the patch into two to four spare clusters. Each
+       address decode alone takes about nine or ten two-input gates, and the
+       scan select and the revision need more, so that many clusters cannot
+       hold it.
+     - serious
+     - The patch is written first as a gate netlist in the spares' kinds
+       that reuses decode nets of the base netlist, and a script maps each
+       cell onto the nearest free spare of its kind by query. A spare
+       ``sg13g2_buf_8`` drives every new net over about 300 um, and the
+       length of each new net is recorded. With the decode nets reused the
+       patch takes 22 spares in six clusters.
+     - the ECO's run record (spares used, net lengths), and slack and
+       electrical in the ECO's sign-off
+   * - R22
+     - ``s_axil_rresp`` and ``s_axil_bresp`` are constant in release 1.1 and
+       driven by tie cells, so the layout gave them no port buffer. The new
+       responses would drive the SoC's load from a net inside the slave.
+     - moderate
+     - Each response port is driven by a spare buffer with the port as its
+       only load, and the read response's scan branch is split from its
+       port branch.
+     - electrical in the ECO's sign-off
+   * - R23
+     - The plan rerouted the changed nets in the routed database, which holds
+       neither the other nets nor the upper layers. The router may move and
+       route again any regular wire, so nets outside the patch and layers up
+       to TopMetal1 could change.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF, in
+       which every other net is held as special wiring, on Metal1 to Metal4
+       alone. Only their wiring is spliced into the patched DEF, a check
+       requires the rerouted nets to be exactly the changed ones, and the
+       sign-off freezes only the layers that were held.
+     - frozen in the ECO's sign-off (its layers and nets_rerouted), and the
+       splice check
+   * - R24
+     - The plan changed ``rtl/`` for release 1.2, which breaks the rebuild
+       and the sign-off of release 1.1, because its netlists, equivalence
+       and testbench read the same sources.
+     - serious
+     - ``rtl/`` and ``tb/`` stay at release 1.1. The changes are patches in
+       ``eco/`` applied with no fuzz to a copy under the build folder, and
+       release 1.2 has a sign-off configuration of its own.
+     - ``make signoff`` from a clean checkout, which judges release 1.1 and
+       the ECO, and CI running the ECO configuration's testbench and
+       mutants
+   * - R25
+     - The plan changed only the IDCODE, which a driver does not read. A
+       driver can then tell release 1.2 from release 1.1 only by the
+       unmapped access that it must avoid.
+     - moderate
+     - The low byte of ``ID`` becomes '1' (0x534D5531), as well as the
+       IDCODE's version field.
+     - register_errors, which reads ``ID`` over AXI4-Lite
+   * - R26
+     - The plan took the read data's clock gate to open only on an accepted
+       read. Synthesis gates it on a valid read address and keeps a hold
+       select for the rest, so a response register on that leaf without the
+       select would load while a read address waits unaccepted, and change
+       the response of a read still waiting for ``s_axil_rready``.
+     - moderate
+     - The patch holds the register through a hold gate on the inverted
+       address-ready net, as the read data flops are held.
+     - equiv and rtl in the ECO's sign-off
