@@ -1123,14 +1123,14 @@ The changed nets are routed on Metal1 to Metal4 alone, in a scratch session
 started from the patched DEF in which every other net is held as special
 wiring, shape by shape. Only the changed nets' wiring is spliced into the
 patched DEF, and a check requires the result to differ from release 1.1's
-DEF in the wiring of exactly those nets and nowhere else. The router leaves no DRC or
-antenna violation.
+DEF in the wiring of exactly those nets and nowhere else. The router leaves
+no DRC or antenna violation.
 
 ============================== ====================================================
 layers                         in release 1.2
 ============================== ====================================================
-Metal1 to Metal4, Via1 to Via3 the masks that the ECO changes, although the routed
-                               nets use Metal1 to Metal3, Via1 and Via2 alone
+Metal1 to Metal4, Via1 to Via3 the masks that the ECO changes, all four metals and
+                               three via layers used by the routed nets
 Via4, Metal5, TopVia1,         held by the sign-off's frozen check, with the base
 TopMetal1, TopVia2, TopMetal2  layers, the pins, their order, the outline and the
                                clock tree (the joined spare flop excepted)

@@ -116,7 +116,7 @@ signoff-function-smu_eco: eco-sources
 
 # The project's checks of a final top, on the ECO'd top with the patched RTL and benches.
 ECO_CHECK_SETTINGS = TOP_FINAL=$(ECO_FINAL) CHECKS=$(BUILD)/checks_eco CHECK_RTL="$(ECO_TOP_RTL)" \
-  CHECK_DESIGN=designs/smu_eco.json FOUR_STATE_TB=$(ECO_SRC)/tests/four_state/smu_x_tb.sv
+  CHECK_DESIGN=designs/smu_eco.json CHECK_TB=$(ECO_SRC)/tb FOUR_STATE_TB=$(ECO_SRC)/tests/four_state/smu_x_tb.sv
 
 signoff-scripts-eco: eco-sources $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
 	$(MAKE) --no-print-directory signoff-scripts $(ECO_CHECK_SETTINGS)
