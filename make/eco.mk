@@ -129,3 +129,35 @@ layout-digest-eco: scripts/layout_digest.py
 eco-picture: $(ECO_FINAL)/smu.def scripts/layout_picture.py
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $< --lef $(ECO_LEFS) --out doc/images/smu_eco.png \
 	  --title "smu, release 1.2" --mark-names $(ECO)/map/spares.txt --mark-label "spares used"
+# The patched bench on release 1.1's RTL, which must fail every release 1.2 case with its own message.
+ECO_BENCH := $(ECO_SRC)/tb/models/$(SRAM_2P).v \
+  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/smu_eco.json'))['bench']['files']))")
+ECO_OLD_RTL := $(ECO)/old_rtl
+ECO_OLD_RTL_FAILS := \
+  'unmapped, write order 0: write to 044 answered 00, expected 10' \
+  'unmapped: read of 044 answered 00, expected 10' \
+  'unmapped, write order 0: write to ffc answered 00, expected 10' \
+  'unmapped: read of ffc answered 00, expected 10' \
+  "unmapped read taken with a RATIO write's data: read answered 00, expected 10" \
+  "RATIO read taken with an unmapped write's data: write answered 00, expected 10" \
+  "unmapped read taken with a RATIO write's address: read answered 00, expected 10" \
+  "RATIO read taken with an unmapped write's address: write answered 00, expected 10" \
+  'unmapped accesses after the register reset: read answered 00, expected 10' \
+  'unmapped accesses after the register reset: write answered 00, expected 10' \
+  'unmapped accesses in the core reset: read answered 00, expected 10' \
+  'unmapped accesses in the core reset: write answered 00, expected 10' \
+  'ID: read of 000 returned 534d5530, expected 534d5531' \
+  'IDCODE reads 0534d001 after jtag_trst_n, expected 1534d001' \
+  'IDCODE reads 0534d001 after Test-Logic-Reset by TMS, expected 1534d001'
+
+.PHONY: eco-bench-bad
+
+eco-bench-bad: $(ECO_SRC)/applied.sha
+	@echo "eco-bench-bad: release 1.2's register_errors run on release 1.1's RTL"
+	@! $(call simulate_bench,$(ECO_OLD_RTL),smu_tb,$(TOP_RTL) $(ECO_BENCH),$(SIM_TIMESCALE) +test=register_errors)
+	@missing=0; for message in $(ECO_OLD_RTL_FAILS); do \
+	  if grep -F "BENCH FAIL: " $(ECO_OLD_RTL)/log.txt | grep -qF "$$message"; then \
+	    echo "eco-bench-bad: failed as it should: $$message"; \
+	  else echo "eco-bench-bad: MISSING: $$message"; missing=1; fi; \
+	done; test $$missing = 0
+	@echo "eco-bench-bad: every release 1.2 case failed on release 1.1's RTL"
