@@ -406,6 +406,108 @@ comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
 the comparison must fail on it. The probe runs outside CI, in about eight
 minutes with ``-j 2``.
 
+Release 1.2 cases
+-----------------
+
+Release 1.2 is a metal-only ECO that answers an access outside the register
+map with SLVERR and raises the revision in ``ID`` (0x534D5531) and in the
+IDCODE (0x1534D001, version field 1). Its RTL and testbench changes are
+patches, ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-sources``
+applies to a copy in the build folder, so ``rtl/`` and ``tb/`` stay as
+release 1.1 was signed off. ``signoff/smu_eco.toml`` reads the patched copy
+through ``designs/smu_eco.json``.
+
+The patched testbench expects the new ID and IDCODE in every run and checks
+the response of every access against the register map: OKAY (2'b00) at byte
+offsets 0x000 to 0x040 and SLVERR (2'b10) from 0x044 to 0xFFC. The unmapped
+accesses that release 1.1's runs already make (0x044, 0x100 and 0xFFC) now
+expect SLVERR. Bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` must be low in
+every ``clk_axil`` cycle. The rest of a response is checked only with its
+valid, because the interface gives it no value otherwise.
+
+The new cases form the run ``register_errors``. The sign-off command takes
+twelve runs at most, so the design file runs them after the idle run's own
+checks, as ``+test=idle +register_errors``. ``+test=register_errors`` runs
+them alone after the usual start-up, in about 20 us of simulated time.
+
+=================== ============================================================
+case                what it checks
+=================== ============================================================
+ID                  ``ID`` reads 0x534D5531 with OKAY, before and after a write
+                    to it.
+mapped registers    All 17 mapped registers answer a read with OKAY. Writes to
+                    ``COMPARATORS`` (read-only), ``STATUS`` and ``FRAMES``
+                    (cleared by a write) answer OKAY.
+unmapped addresses  Writes and reads at 0x044 and 0xFFC, and at 0x048, 0x07C
+                    and each address bit above the map set alone (0x080 to
+                    0x800), in all three write orders, each followed by a read
+                    of ``FRAMES`` at 0x040. They answer SLVERR and read zero,
+                    and 0x040 answers OKAY. The settings are first moved away
+                    from their reset values and an out-of-range record sets
+                    ``KP_DROPPED_RANGE`` and ``STATUS.DROP``, and every mapped
+                    register must read as before afterwards. With ``bready``
+                    or ``rready`` held low for three cycles and the address
+                    bus moved to an address of the other kind, the response
+                    and the data must hold still.
+read beside write   A read and a write taken in one cycle, the read with the
+                    write's data and then with its address. An unmapped read
+                    beside a ``RATIO`` write gets SLVERR with zero and the
+                    write OKAY, and ``RATIO`` takes the new value. A ``RATIO``
+                    read beside an unmapped write gets OKAY with its value and
+                    the write SLVERR. A read taken in any other cycle fails.
+register reset      An unmapped read and write presented in the first
+                    ``clk_axil`` cycle after ``rst_axil_n`` is released, after
+                    mapped accesses, answer SLVERR. Mapped ones after unmapped
+                    ones answer OKAY.
+core reset          An unmapped read and write while ``rst_core_n`` alone is
+                    low answer SLVERR, and ``ID`` and ``RATIO`` read back with
+                    OKAY.
+IDCODE              The data register shifts out 0x1534D001 after
+                    ``jtag_trst_n``, asserted with TCK stopped and released so
+                    that no edge in Test-Logic-Reset selects the IDCODE, and
+                    after Test-Logic-Reset entered with TMS high. BYPASS is
+                    loaded and checked before each.
+=================== ============================================================
+
+``make eco-bench-bad`` runs ``+test=register_errors`` of the patched
+testbench on release 1.1's RTL in the simulator. It passes only when the
+run fails and each case has failed with its own message, 15 messages in
+all. On release 1.1's RTL the run ends with ``BENCH FAIL: 78 checks
+failed``, among them:
+
+.. code-block:: text
+
+   unmapped, write order 0: write to 044 answered 00, expected 10
+   unmapped read taken with a RATIO write's data: read answered 00, expected 10
+   RATIO read taken with an unmapped write's address: write answered 00, expected 10
+   unmapped accesses after the register reset: read answered 00, expected 10
+   unmapped accesses in the core reset: write answered 00, expected 10
+   ID: read of 000 returned 534d5530, expected 534d5531
+   IDCODE reads 0534d001 after jtag_trst_n, expected 1534d001
+   IDCODE reads 0534d001 after Test-Logic-Reset by TMS, expected 1534d001
+
+The function checks of the patched copy
+(``signoff run signoff/smu_eco.toml --only lock,design,bench,mutants,coverage -j 4``)
+gave these figures:
+
+================== ========================================================
+check              result
+================== ========================================================
+bench              12 of 12 runs pass, 27 s together in Verilator
+coverage           99.5% of lines (2,077 of 2,087) and 99.1% of branches
+                   (895 of 903), none of the missed ones in ``smu_regs`` or
+                   ``smu_tap``
+mutants, all       26 of 30 caught, survivors 9, 15, 26 and 28
+mutants, control   17 of 20 caught (one proved equivalent), survivors 104,
+                   107 and 108
+================== ========================================================
+
+The seven survivors are the ones listed under Surviving mutants, with the
+same numbers and changes. No mutant of the draw lies in the changed logic
+(the response decode, the read response register, ``ID`` and the IDCODE).
+The three drawn in ``smu_regs`` and ``smu_tap`` (19, 25 and 102) are
+caught.
+
 How to run
 ----------
 
@@ -421,6 +523,14 @@ How to run
    make entry-rule-bad
    make -j 2 mutant-probe mutant-probe-bad
    make signoff
+
+For release 1.2:
+
+.. code-block:: sh
+
+   make eco-sources
+   signoff run signoff/smu_eco.toml --only lock,design,bench,mutants,coverage -j 4
+   make eco-bench-bad
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
 alone in the simulator with its ``+test=NAME``. The bench check of the
@@ -455,4 +565,8 @@ clock tree check                 passes on the final layout
 power ratios                     measured, both ratios missed (open)
 gated-flop count                 measured, missed (open)
 ``make signoff``                 written
+release 1.2 testbench            twelve runs pass on the patched copy, the
+                                 register error cases seen to fail on release
+                                 1.1's RTL by ``make eco-bench-bad``
+release 1.2 mutants, coverage    pass on the patched copy
 ================================ =============================================
