@@ -508,6 +508,21 @@ same numbers and changes. No mutant of the draw lies in the changed logic
 The three drawn in ``smu_regs`` and ``smu_tap`` (19, 25 and 102) are
 caught.
 
+Because the draw missed the changed logic, 16 edits of it were made by hand
+in a scratch copy of the patched RTL and each was run once with
+``+test=register_errors`` in the simulator. Thirteen fail the run, among
+them the compare at 0x010 made inclusive, an address bit dropped from the
+decode, the read response loaded in every cycle, the write response taken
+from the live write address, bit 0 of the read response set, TRST selecting
+BYPASS and Test-Logic-Reset keeping the old instruction. Three pass. The
+write response without its ``s_axil_bvalid`` gate and the read response
+register without its reset change a response only while its valid is low,
+which the interface gives no value and the testbench does not check, so a
+mutant there would survive. The third, a read response gated with
+``s_axil_rvalid``, is a correct design. These edits were not kept, so the
+probe cannot be rerun; the four-state simulation, which would see an unknown
+response after reset, was not run on them.
+
 How to run
 ----------
 
