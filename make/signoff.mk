@@ -55,7 +55,6 @@ signoff-partition: $(PART)/views/routed.sha
 signoff-top: $(TOP)/final/smu.def signoff-partition
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
-SIGNOFF_HALF := $(shell echo $$(( $$(nproc) / 2 )))
 signoff-top-alone: $(TOP)/final/smu.def
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
@@ -70,16 +69,14 @@ signoff-scripts: $(TOP_FINAL)/smu.def
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every script passed"
 
-# Rebuild both levels to GDS and the ECO'd top, and judge them. Both tops are judged
-# side by side once the partition has passed, each with half the jobs.
+# Rebuild both levels to GDS and the ECO'd top, and judge them one after the other: the
+# partition first, since the top's run reads it. Two tops judged side by side ran out of
+# the machine's 47 GB, and the kernel stopped one of them (run 27).
 signoff: handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-partition || failed="$$failed partition"; \
-	$(MAKE) --no-print-directory signoff-top-alone SIGNOFF_JOBS=$(SIGNOFF_HALF) > $(BUILD)/signoff/smu.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(SIGNOFF_HALF) > $(BUILD)/signoff/smu_eco.log 2>&1 & eco=$$!; \
-	wait $$top || failed="$$failed top"; \
-	wait $$eco || failed="$$failed eco"; \
-	tail -3 $(BUILD)/signoff/smu.log $(BUILD)/signoff/smu_eco.log; \
+	$(MAKE) --no-print-directory signoff-top-alone || failed="$$failed top"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	$(MAKE) --no-print-directory signoff-scripts-eco || failed="$$failed eco-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -100,3 +97,10 @@ layout-digest-bad: scripts/layout_digest.py
 	! $(PYTHON) scripts/layout_digest.py $(BUILD)/checks/digest/cut.gds 2>&1 | tee $(BUILD)/checks/digest/bad.txt
 	grep -q '^layout-digest: FAIL' $(BUILD)/checks/digest/bad.txt
 	@echo "layout-digest-bad: the cut GDS failed as it must"
+
+# The worst setup and hold path of each level and mode, read from the sign-off's reports,
+# for the release record.
+.PHONY: worst-paths
+worst-paths: scripts/worst_paths.py
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/smu_partition/report.json $(BUILD)/signoff/smu/report.json \
+	  $(BUILD)/signoff/smu_eco/report.json
