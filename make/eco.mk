@@ -91,6 +91,22 @@ $(ECO_FINAL)/smu.gds: $(ECO_FINAL)/smu.def $(PART)/final/smu_partition.def
 eco-top-final: $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
 eco-gds: $(ECO_FINAL)/smu.gds
 
+# Release 1.1's top read from its own DEF, as the ECO'd top is, and timed flat with its
+# clock tree checked: what the reading alone changes against release 1.1's own database.
+ECO_BASE_READ := $(ECO)/base_read
+$(ECO_BASE_READ)/smu.odb: $(TOP)/final/smu.def flow/eco_views.tcl
+	@echo "eco-base-read: release 1.1's top read from its DEF"
+	@mkdir -p $(dir $@)
+	SMU_ECO_LEFS="$(ECO_LEFS)" SMU_ECO_FINAL_DEF=$< SMU_ECO_FINAL=$(ECO_BASE_READ) SMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_RUN) -log $(ECO_BASE_READ)/views.log flow/eco_views.tcl > /dev/null || { tail -5 $(ECO_BASE_READ)/views.log; exit 1; }
+	cp $(TOP)/final/smu.sdc $(ECO_BASE_READ)/smu.sdc
+
+$(ECO_BASE_READ)/smu.v $(ECO_BASE_READ)/smu.spef: $(ECO_BASE_READ)/smu.odb
+
+.PHONY: eco-base-read
+eco-base-read: $(ECO_BASE_READ)/smu.odb
+	$(MAKE) --no-print-directory flat-timing clock-tree TOP_FINAL=$(ECO_BASE_READ) CHECKS=$(BUILD)/checks_base_read
+
 # ---------------------------------------------------------------- views, sign-off and checks of the ECO'd top
 
 .PHONY: views-eco handoff-eco signoff-eco signoff-scripts-eco layout-digest-eco eco-picture
