@@ -17,6 +17,24 @@ smu,setup_slack_ns,0.715682
 smu,synth_cells,41246
 smu,timed_endpoints,44128
 smu,wire_length_um,5.77711e+06
+smu_eco,bench_band_cycles,9595
+smu_eco,bench_comparators,8
+smu_eco,bench_window_from_ns,270023
+smu_eco,bench_window_to_ns,403356
+smu_eco,cell_area_um2,1.03532e+06
+smu_eco,core_area_um2,1.19042e+07
+smu_eco,die_area_um2,1.20113e+07
+smu_eco,excepted_endpoints,2932
+smu_eco,exceptions,22
+smu_eco,hold_slack_ns,0.083815
+smu_eco,matching_cycles_at_six,12793.3
+smu_eco,max_delays_ns,8.547
+smu_eco,period_ns,8.547
+smu_eco,power_mw,81.9506
+smu_eco,setup_slack_ns,0.715683
+smu_eco,synth_cells,40563
+smu_eco,timed_endpoints,44135
+smu_eco,wire_length_um,5.78355e+06
 smu_partition,bench_band_cycles,9595
 smu_partition,bench_comparators,8
 smu_partition,bench_window_from_ns,270023
