@@ -146,6 +146,8 @@ eco-picture: $(ECO_FINAL)/smu.def scripts/layout_picture.py
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $< --lef $(ECO_LEFS) --out doc/images/smu_eco.png \
 	  --title "smu, release 1.2" --mark-names $(ECO)/map/spares.txt --mark-label "spares used"
 # The patched bench on release 1.1's RTL, which must fail every release 1.2 case with its own message.
+# The second grep reads all of the first's output: with pipefail, a grep -q that stops at its
+# first match can end the pipe early and fail it, which made a found message look missing.
 ECO_BENCH := $(ECO_SRC)/tb/models/$(SRAM_2P).v \
   $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/smu_eco.json'))['bench']['files']))")
 ECO_OLD_RTL := $(ECO)/old_rtl
@@ -172,7 +174,7 @@ eco-bench-bad: $(ECO_SRC)/applied.sha
 	@echo "eco-bench-bad: release 1.2's register_errors run on release 1.1's RTL"
 	@! $(call simulate_bench,$(ECO_OLD_RTL),smu_tb,$(TOP_RTL) $(ECO_BENCH),$(SIM_TIMESCALE) +test=register_errors)
 	@missing=0; for message in $(ECO_OLD_RTL_FAILS); do \
-	  if grep -F "BENCH FAIL: " $(ECO_OLD_RTL)/log.txt | grep -qF "$$message"; then \
+	  if grep -F "BENCH FAIL: " $(ECO_OLD_RTL)/log.txt | grep -F "$$message" > /dev/null; then \
 	    echo "eco-bench-bad: failed as it should: $$message"; \
 	  else echo "eco-bench-bad: MISSING: $$message"; missing=1; fi; \
 	done; test $$missing = 0
