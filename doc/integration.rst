@@ -446,5 +446,7 @@ check finds none in the merged GDS (runs 13 and 21).
 Release 1.2 is judged by a sign-off configuration of its own, against
 release 1.1's routed top. It requires that no cell is added, moved, removed
 or resized, that at most 53 nets are rerouted, and that Via4 to TopMetal2
-stay as they are. Its verdicts are given in the release 1.2 section of the
-README and in the run records.
+stay as they are. Its whole run ended ``SIGNOFF PASS smu_eco: 31 passed``
+with the frozen check's 12 items and 51 nets rerouted, and release 1.1's
+configurations passed again on the rebuilt layouts (runs 26 and 27). The
+release 1.2 section of the README gives the verdicts and digests.

@@ -52,8 +52,27 @@ SRAM macros          20.05      2.53         1.20      14
 
 Release 1.1 (run 21) gives partial load at 18.7% and idle at 9.5% of the
 full load's standard-cell power. Its standard cells include the spare cells,
-whose inputs are tied and which draw leakage only. The breakdown below is
-run 14's, on release 1.0's layouts.
+whose inputs are tied and which draw leakage only. Release 1.2's top gives
+the same figures to 1 uW (run 27). The breakdown below is run 14's, on
+release 1.0's layouts.
+
+The sign-off gives the top 81.95 mW at full load, over the same band time.
+It counts each partition at 13.39 mW, its own run's figure for one copy,
+and takes its activity from a simulation without cell delays. Against the
+figures above, release 1.1's top (run 27):
+
+============================== ============ =============== ==========
+part, mW                       sign-off     these figures   difference
+============================== ============ =============== ==========
+four partitions                53.56        49.72           3.84
+top's own cells                22.39        16.85           5.54
+of which clock network         7.51         3.27            4.25
+top's eight strip SRAMs        6.00         6.00            0.00
+total                          81.95        72.57           9.38
+============================== ============ =============== ==========
+
+The cause of the differences in the partitions and the top's clock network
+was not traced further.
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
 

@@ -26,6 +26,9 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 19    smu             GDS        +0.642    0.00      +0.098    0          0         12,011,283  19_spares_small_eco
 21    smu_partition   sign-off   +1.268    0.00      +0.063    0          0         1,355,458   21_release_1_1
 21    smu             sign-off   +0.716    0.00      +0.084    0          0         12,011,283  21_release_1_1
+26    smu_eco         sign-off   +0.716    0.00      +0.084    0          0         12,011,283  26_eco_signoff
+27    smu_partition   sign-off   +1.268    0.00      +0.063    0          0         1,355,458   27_release_1_2
+27    smu             sign-off   +0.716    0.00      +0.084    0          0         12,011,283  27_release_1_2
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -93,6 +96,25 @@ run   command                                  result                           
       the top's release commit
 21    the project's scripts on the final       every script passes                            21_release_1_1
       layouts
+22    ``make gds-top gds-partition``,          the four digests equal release 1.1's           22_release_1_1_rebuilt
+      ``layout-digest``, clean clone
+23    ``--only lock,design,bench,mutants,``    12 of 12 runs pass, 26 of 30 and 17 of 20      23_eco_change_and_tests
+      ``coverage``, ``smu_eco``                caught, coverage 99.5% and 99.1%
+23    ``make eco-bench-bad``                   every release 1.2 case fails on release 1.1's  23_eco_change_and_tests
+                                               RTL, 15 messages
+24    ``make eco-map``                         27 cells on 22 spares in six clusters          24_eco_gate_patch
+25    ``make eco-route eco-top-final``         53 nets changed, 51 rerouted, 0 DRC and 0      25_eco_stage
+                                               antenna violations
+25    ``--only frozen,equiv,rtl,goals``,       frozen 12 of 12, no cell added, removed,       25_eco_stage
+      ``smu_eco``                              moved or resized
+26    whole run, ``smu_eco``, ``--record``     SIGNOFF PASS, 31 checks, frozen 12 of 12, 51    26_eco_signoff
+                                               nets rerouted
+26    ``--release``, ``smu_eco``               SIGNOFF PASS, 32 checks, record 20 of 20       26_eco_signoff
+26    ``make eco-base-read``                   release 1.1's top read from its DEF gives the  26_eco_signoff
+                                               ECO'd top's flat and clock figures to 1 ps
+27    ``make signoff``, clean checkout         partition and release 1.1's top pass; the      27_release_1_2
+                                               ECO'd top's run, side by side, stopped out of
+                                               memory; every script passes on both tops
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
