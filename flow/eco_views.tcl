@@ -23,7 +23,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog $::env(SMU_ECO_FINAL)/smu.v -remove_cells $physical
 
-# Extract with the platform's rules, as the flow's final step does.
+# The platform's setRC.tcl must stay out of this session. Its set_layer_rc
+# writes the via estimates (2 ohm a Via1 cut) into the technology, where the
+# extraction takes each cut's resistance from. The technology LEF's values,
+# the kit's documented maximum, are the ones that the sign-off extracts with.
+set tech [[ord::get_db] getTech]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    puts "eco-views: [$layer getName] [$layer getResistance] ohm a cut"
+  }
+}
+
+# Extract with the platform's rules, which give the wires' resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SMU_RCX_RULES)
 write_spef $::env(SMU_ECO_FINAL)/smu.spef
