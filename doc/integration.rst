@@ -361,6 +361,13 @@ both tops were built on, and are delivered for reference.
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of the functional and the scan shift mode
 
+Note that the SPEF of release 1.2's top carries the technology LEF's via
+resistance (20 ohm a Via1 to Via4 cut), as the sign-off's own extraction
+does. Those of release 1.1's top and of the partition carry the layout
+flow's via estimates of 2 ohm a cut and hold less than a third of the
+sign-off's total resistance, and each level's Liberty views are timed with
+its own SPEF (run 28).
+
 The constraints take each port budget from the mean clock arrival through
 the sign-off command's SDC procedures (``sdc.tcl``), so read them where
 that file is installed, or put the arrivals of the Liberty view in their

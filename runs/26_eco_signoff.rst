@@ -177,7 +177,15 @@ nets). The
 extraction takes its resistances from the technology as the session holds
 it: the DEF-read session has the technology LEF's values (20 ohm a via
 cut), and with the platform's RC settings sourced before extraction the
-same reading gave 0.68 times the flow's resistance. Which resistance is
-right was not settled. The sign-off extracts the layouts itself and gives
-both tops the same slack (above), and both readings pass the clock tree
-check's 0.2 ns.
+same reading gave 0.68 times the flow's resistance. The sign-off extracts
+the layouts itself and gives both tops the same slack (above), and both
+readings pass the clock tree check's 0.2 ns.
+
+Run 28 settled which resistance is right. The DEF reading keeps the LEF's
+via values, the maximum that the kit documents, and its resistance is
+within 0.5% of the sign-off's own extraction. The flow's databases hold
+the platform's via estimates, a tenth of the LEF's values, which its RC
+settings write into the technology. The 0.68 times above came from a
+session without a Liberty file, which reads those settings as ohms rather
+than kilohms. Over all nets the DEF reading has 3.42 times the flow's
+resistance (run 28).

@@ -245,8 +245,10 @@ spares                    418 free at the top              22 used, 396 free
 
 The flat timing and clock tree figures of the ECO'd top differ from
 release 1.1's because the ECO'd top's database is read from its spliced DEF,
-which gives the tree's non-default-rule clock nets about three times the
-resistance that the flow's own database gives; release 1.1's top read the
-same way gave the same figures to 1 ps (run 26). Which of the two
-resistances is right was not settled. The tolerance of the clock tree check
-is 0.2 ns.
+which gives its vias the technology LEF's resistance, ten times the
+platform's estimates that the flow's own database holds. The clock nets
+get 4.6 times the flow's resistance in total. Release 1.1's top read the
+same way gave the same figures to 1 ps (run 26). Run 28 found the DEF
+reading right, in agreement with the sign-off's own extraction, and gives
+the figures with the partition read the same way. The tolerance of the
+clock tree check is 0.2 ns.

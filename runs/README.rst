@@ -115,6 +115,9 @@ run   command                                  result                           
 27    ``make signoff``, clean checkout         partition and release 1.1's top pass; the      27_release_1_2
                                                ECO'd top's run, side by side, stopped out of
                                                memory; every script passes on both tops
+28    ``make eco-top-final views-eco``         DEF reading's vias right, resistance within    28_release_1_2_1_views
+      ``handoff-eco``, ``eco-base-read``,      0.5% of the sign-off's, views unchanged,
+      flat timing and clock tree, 6 readings   flat timing and clock tree pass in all six
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
