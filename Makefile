@@ -37,10 +37,11 @@ PART_CONFIG := $(SMU_ROOT)/flow/smu_partition/config.mk
 TOP_CONFIG := $(SMU_ROOT)/flow/smu/config.mk
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/smu_partition/base
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/smu/base
-FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/eco_map.tcl flow/eco_route.tcl flow/eco_views.tcl flow/port_buffers.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
+FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.tcl flow/eco_map.tcl flow/eco_route.tcl flow/def_views.tcl flow/port_buffers.tcl flow/scale_spef.py flow/post_cts.tcl flow/stage_report.tcl flow/check_stage.tcl,$(wildcard flow/*.tcl flow/*.py))
 
 .PHONY: all test ci synth-partition floorplan-partition place-partition abstract-partition \
-        cts-partition grt-partition route-partition eco-partition gds-partition views-partition cts-top grt-top route-top eco-top gds-top \
+        cts-partition grt-partition route-partition eco-partition gds-partition views-partition read-partition \
+        views-partition-read read-top cts-top grt-top route-top eco-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
         check-floorplan check-floorplan-bad clean-partition clean-top FORCE
 
@@ -230,27 +231,68 @@ $(PART)/final/smu_partition.def: $(PART)/eco/smu_partition.odb
 
 gds-partition: $(PART)/final/smu_partition.def
 
-# Views of the routed partition replace those of the placed one, one corner a session.
-$(PART)/views/routed.sha: $(PART)/final/smu_partition.def flow/abstract.tcl
-	@echo "views-partition: LEF and timing views of the routed smu_partition"
+# Views of the routed partition, one corner a session: $(1) folder of its database and SPEF, $(2) logs.
+define partition_views
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell constraints/smu_partition/func.sdc > $(dir $@)views.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in slow) std=slow_1p08V_125C; sram=slow_1p08V_125C;; typ) std=typ_1p20V_25C; sram=typ_1p20V_25C;; \
 	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
-	  SMU_DB=$(PART)/final/smu_partition.odb SMU_SPEF=$(PART)/final/smu_partition.spef \
+	  SMU_DB=$(1)/smu_partition.odb SMU_SPEF=$(1)/smu_partition.spef \
 	  SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc \
 	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(SRAM_DIR)/lib/$(SRAM_2P)_$$sram.lib" \
-	  $(PNR_RUN) -log $(PART)/logs/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	  $(PNR_RUN) -log $(2)_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
-	@grep -h '^abstract:' $(PART)/logs/views_*.log
+	@grep -h '^abstract:' $(2)_*.log
+endef
+
+# Views of the routed partition replace those of the placed one, from the flow's own database.
+$(PART)/views/routed.sha: $(PART)/final/smu_partition.def flow/abstract.tcl
+	@echo "views-partition: LEF and timing views of the routed smu_partition"
+	$(call partition_views,$(PART)/final,$(PART)/logs/views)
 	sha256sum $< > $@
 
 views-partition: $(PART)/views/routed.sha
 
+# ---------------------------------------------------------------- levels read from their final DEFs
+
+# The flow's final databases hold the platform's via estimates, which its RC settings write
+# into the technology, so their SPEFs have too little via resistance. A fresh session that
+# reads the final DEF keeps the technology LEF's cut values, as the sign-off's extraction does.
+# Read a level: $(1) folder, $(2) design, $(3) LEF files.
+define def_read
+	@echo "read: $(2) from its final DEF"
+	@mkdir -p $(1)
+	SMU_READ_LEFS="$(3)" SMU_READ_DEF=$< SMU_DESIGN=$(2) SMU_READ_DIR=$(1) SMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_RUN) -log $(1)/read.log flow/def_views.tcl > /dev/null || { tail -5 $(1)/read.log; exit 1; }
+	@grep '^def-views' $(1)/read.log
+endef
+
+PART_READ_DIR := $(PART)/def_read
+PART_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
+
+$(PART_READ_DIR)/smu_partition.odb: $(PART)/final/smu_partition.def flow/def_views.tcl
+	$(call def_read,$(PART_READ_DIR),smu_partition,$(PART_LEFS))
+
+$(PART_READ_DIR)/smu_partition.v $(PART_READ_DIR)/smu_partition.spef: $(PART_READ_DIR)/smu_partition.odb
+
+read-partition: $(PART_READ_DIR)/smu_partition.odb
+
+# The partition's views for the hand-off and for the tops' timing views.
+PART_VIEWS := $(PART)/def_views
+$(PART_VIEWS)/smu_partition.lef: $(PART_READ_DIR)/smu_partition.odb flow/abstract.tcl
+	@echo "views-partition-read: LEF and timing views of smu_partition read from its DEF"
+	$(call partition_views,$(PART_READ_DIR),$(PART)/logs/def_views)
+
+views-partition-read: $(PART_VIEWS)/smu_partition.lef
+
 # ---------------------------------------------------------------- top
 
+# The top's layout is built on the flow's views of the partition in every release 1.x, so that
+# release 1.1's top rebuilds to its digests and the metal-only ECOs start from it. The next
+# all-layer release will take $(PART_VIEWS), which are read from the partition's DEF.
 TOP_VIEWS := $(PART)/views
+TOP_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef
 TOP_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(TOP_VIEWS)/smu_partition_slow.lib
 
 $(TOP)/synth.sha: $(TOP_RTL) constraints/smu/func.sdc tools/synth.tcl tools/tools.mk $(PART)/views/routed.sha FORCE
@@ -391,6 +433,16 @@ $(TOP)/final/smu.def: $(TOP)/eco/smu.odb $(PART)/final/smu_partition.def
 
 gds-top: $(TOP)/final/smu.def
 
+# The final top read from its DEF, with the partition LEF that it was built on.
+TOP_READ_DIR := $(TOP)/def_read
+$(TOP_READ_DIR)/smu.odb: $(TOP)/final/smu.def flow/def_views.tcl
+	$(call def_read,$(TOP_READ_DIR),smu,$(TOP_LEFS))
+	cp $(TOP)/final/smu.sdc $(TOP_READ_DIR)/smu.sdc
+
+$(TOP_READ_DIR)/smu.v $(TOP_READ_DIR)/smu.spef: $(TOP_READ_DIR)/smu.odb
+
+read-top: $(TOP_READ_DIR)/smu.odb
+
 # ---------------------------------------------------------------- checks
 
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --lef $(STD_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_512).lef
@@ -433,6 +485,11 @@ PART_NETLIST := $(PART)/final/smu_partition.v
 PART_DEF := $(PART)/final/smu_partition.def
 # The checks read the final top from TOP_FINAL, which the ECO's targets point elsewhere.
 TOP_FINAL ?= $(TOP)/final
+# The flat timing, clock tree and power scripts read each level's database and SPEF as read
+# from its DEF. An ECO'd top's final folder is such a reading already. Set PART_READ and
+# TOP_READ to the final folders to time the flow's own databases instead.
+PART_READ ?= $(PART_READ_DIR)
+TOP_READ ?= $(if $(filter $(TOP)/final,$(TOP_FINAL)),$(TOP_READ_DIR),$(TOP_FINAL))
 TOP_NETLIST := $(TOP_FINAL)/smu.v
 TOP_DEF := $(TOP_FINAL)/smu.def
 SCAN_SHIFTER := tests/scan/smu_scan_shifter.sv

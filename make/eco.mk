@@ -32,7 +32,7 @@ eco-synth: $(ECO)/synth/smu.v
 # ---------------------------------------------------------------- the ECO on release 1.1's routed top
 
 ECO_FINAL := $(ECO)/final
-ECO_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef
+ECO_LEFS := $(TOP_LEFS)
 # A new net over this span is driven by a spare buf_8.
 ECO_LONG_NET := 300
 
@@ -70,12 +70,10 @@ $(ECO_FINAL)/smu.def: $(ECO)/route/smu.def $(ECO)/map/smu.def scripts/def_splice
 	  --base $(TOP)/final/smu.def --output $@.new | tee $(dir $@)splice.txt
 	mv $@.new $@
 
-# Database, netlist, parasitics and constraints of the ECO'd top.
-$(ECO_FINAL)/smu.odb: $(ECO_FINAL)/smu.def flow/eco_views.tcl
-	SMU_ECO_LEFS="$(ECO_LEFS)" SMU_ECO_FINAL_DEF=$< SMU_ECO_FINAL=$(ECO_FINAL) SMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(PNR_RUN) -log $(ECO_FINAL)/views.log flow/eco_views.tcl > /dev/null || { tail -5 $(ECO_FINAL)/views.log; exit 1; }
+# Database, netlist, parasitics and constraints of the ECO'd top, read from its DEF as every level is.
+$(ECO_FINAL)/smu.odb: $(ECO_FINAL)/smu.def flow/def_views.tcl
+	$(call def_read,$(ECO_FINAL),smu,$(ECO_LEFS))
 	cp $(TOP)/final/smu.sdc $(ECO_FINAL)/smu.sdc
-	@grep '^eco-views' $(ECO_FINAL)/views.log
 
 $(ECO_FINAL)/smu.v $(ECO_FINAL)/smu.spef: $(ECO_FINAL)/smu.odb
 
@@ -91,27 +89,17 @@ $(ECO_FINAL)/smu.gds: $(ECO_FINAL)/smu.def $(PART)/final/smu_partition.def
 eco-top-final: $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
 eco-gds: $(ECO_FINAL)/smu.gds
 
-# Release 1.1's top read from its own DEF, as the ECO'd top is, and timed flat with its
-# clock tree checked: what the reading alone changes against release 1.1's own database.
-ECO_BASE_READ := $(ECO)/base_read
-$(ECO_BASE_READ)/smu.odb: $(TOP)/final/smu.def flow/eco_views.tcl
-	@echo "eco-base-read: release 1.1's top read from its DEF"
-	@mkdir -p $(dir $@)
-	SMU_ECO_LEFS="$(ECO_LEFS)" SMU_ECO_FINAL_DEF=$< SMU_ECO_FINAL=$(ECO_BASE_READ) SMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(PNR_RUN) -log $(ECO_BASE_READ)/views.log flow/eco_views.tcl > /dev/null || { tail -5 $(ECO_BASE_READ)/views.log; exit 1; }
-	cp $(TOP)/final/smu.sdc $(ECO_BASE_READ)/smu.sdc
-
-$(ECO_BASE_READ)/smu.v $(ECO_BASE_READ)/smu.spef: $(ECO_BASE_READ)/smu.odb
-
+# Release 1.1's top timed flat with its clock tree checked, in a folder of its own, for a
+# comparison with the ECO'd top. Both tops and the partition are read from their DEFs.
 .PHONY: eco-base-read
-eco-base-read: $(ECO_BASE_READ)/smu.odb
-	$(MAKE) --no-print-directory flat-timing clock-tree TOP_FINAL=$(ECO_BASE_READ) CHECKS=$(BUILD)/checks_base_read
+eco-base-read: $(TOP_READ_DIR)/smu.odb $(PART_READ_DIR)/smu_partition.odb
+	$(MAKE) --no-print-directory flat-timing clock-tree TOP_READ=$(TOP_READ_DIR) CHECKS=$(BUILD)/checks_base_read
 
 # ---------------------------------------------------------------- views, sign-off and checks of the ECO'd top
 
 .PHONY: views-eco handoff-eco signoff-eco signoff-scripts-eco layout-digest-eco eco-picture
 
-$(ECO)/views/smu.lef: $(ECO_FINAL)/smu.odb flow/abstract.tcl
+$(ECO)/views/smu.lef: $(ECO_FINAL)/smu.odb $(PART_VIEWS)/smu_partition.lef flow/abstract.tcl
 	@echo "views-eco: LEF and timing views of the ECO'd smu"
 	$(call top_views,$(ECO_FINAL),$(ECO)/logs)
 

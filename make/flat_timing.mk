@@ -3,8 +3,8 @@
 FLAT := $(CHECKS)/flat
 FLAT_TOP_NETLIST := $(FLAT)/netlists/smu.v
 FLAT_PART_NETLIST := $(FLAT)/netlists/smu_partition.v
-FLAT_TOP_SPEF := $(TOP_FINAL)/smu.spef
-FLAT_PART_SPEF := $(PART)/final/smu_partition.spef
+FLAT_TOP_SPEF := $(TOP_READ)/smu.spef
+FLAT_PART_SPEF := $(PART_READ)/smu_partition.spef
 FLAT_UNANNOTATED ?= 10
 FLAT_TIMEOUT ?= 1800
 CLOCK_TOLERANCE ?= 0.2
@@ -19,10 +19,10 @@ define flat_netlist
 	  grep -E '^flat: |ERROR|^Error'
 endef
 
-$(FLAT_TOP_NETLIST): $(TOP_FINAL)/smu.odb scripts/flat_netlist.tcl
+$(FLAT_TOP_NETLIST): $(TOP_READ)/smu.odb scripts/flat_netlist.tcl
 	$(flat_netlist)
 
-$(FLAT_PART_NETLIST): $(PART)/final/smu_partition.odb scripts/flat_netlist.tcl
+$(FLAT_PART_NETLIST): $(PART_READ)/smu_partition.odb scripts/flat_netlist.tcl
 	$(flat_netlist)
 
 define flat_inputs

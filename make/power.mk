@@ -7,7 +7,7 @@ POWER_WINDOW_TB := tests/power/smu_power_window.sv
 CHECK_DESIGN ?= design.json
 POWER_BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))")
 POWER_NETLISTS := $(PART)/final/smu_partition.v $(TOP_FINAL)/smu.v
-POWER_SPEFS := $(TOP_FINAL)/smu.spef $(PART)/final/smu_partition.spef
+POWER_SPEFS := $(TOP_READ)/smu.spef $(PART_READ)/smu_partition.spef
 POWER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
 POWER_IDLE_LIMIT := 15
@@ -45,8 +45,8 @@ $(POWER)/%/pins.saif: $(POWER)/%/activity.saif scripts/saif_pins.py scripts/veri
 
 # One run at the typical corner, read with both levels' parasitics: $(1) run, $(2) activity.
 power_inputs = SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu \
-  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP_FINAL)/smu.spef \
-  SMU_PARTITION_SPEF=$(PART)/final/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
+  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP_READ)/smu.spef \
+  SMU_PARTITION_SPEF=$(PART_READ)/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
   SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED)
 
 # Power of one run, into $(3).

@@ -7,16 +7,17 @@ CORNER_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
 
 .PHONY: handoff handoff-partition handoff-top signoff signoff-partition signoff-top signoff-top-alone signoff-scripts
 
-# The partition's views are those that the top was built on.
-handoff-partition: $(PART)/views/routed.sha
+# Every level's netlist, SPEF and views are read from its final DEF. The partition's LEF is
+# the same as that of the flow's views, which the top was built on.
+handoff-partition: $(PART_VIEWS)/smu_partition.lef
 	@echo "handoff: smu_partition"
 	@mkdir -p $(HANDOFF)/smu_partition
-	cp $(PART)/final/smu_partition.gds $(PART)/final/smu_partition.v $(PART)/final/smu_partition.spef \
-	  $(PART)/views/smu_partition.lef $(PART)/views/smu_partition_slow.lib $(PART)/views/smu_partition_typ.lib \
-	  $(PART)/views/smu_partition_fast.lib $(HANDOFF)/smu_partition/
+	cp $(PART)/final/smu_partition.gds $(PART_READ_DIR)/smu_partition.v $(PART_READ_DIR)/smu_partition.spef \
+	  $(PART_VIEWS)/smu_partition.lef $(PART_VIEWS)/smu_partition_slow.lib $(PART_VIEWS)/smu_partition_typ.lib \
+	  $(PART_VIEWS)/smu_partition_fast.lib $(HANDOFF)/smu_partition/
 	cp constraints/smu_partition/func.sdc constraints/smu_partition/shift.sdc $(HANDOFF)/smu_partition/
 
-# The top's views are timed through its partitions' views, one corner a session:
+# The top's views are timed through the partition's views read from its DEF, one corner a session:
 # $(1) folder of the final top, $(2) logs.
 define top_views
 	@mkdir -p $(dir $@) $(2)
@@ -26,22 +27,22 @@ define top_views
 	    fast) std=fast_1p32V_m40C; sram=fast_1p32V_m55C;; esac; \
 	  SMU_DB=$(1)/smu.odb SMU_SPEF=$(1)/smu.spef SMU_DESIGN=smu \
 	  SMU_CORNER=$$corner SMU_VIEWS=$(dir $@) SMU_SDC_FILE=$(dir $@)views.sdc SMU_SDC_DIR=$(dir $@) \
-	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(TOP_VIEWS)/smu_partition_$$corner.lib" \
+	  SMU_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$std.lib $(SRAM_DIR)/lib/$(SRAM_512)_$$sram.lib $(PART_VIEWS)/smu_partition_$$corner.lib" \
 	  $(PNR_RUN) -log $(2)/views_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
 	@grep -h '^abstract:' $(2)/views_*.log
 endef
 
-$(TOP)/views/smu.lef: $(TOP)/final/smu.def flow/abstract.tcl
+$(TOP)/views/smu.lef: $(TOP_READ_DIR)/smu.odb $(PART_VIEWS)/smu_partition.lef flow/abstract.tcl
 	@echo "views-top: LEF and timing views of the routed smu"
-	$(call top_views,$(TOP)/final,$(TOP)/logs)
+	$(call top_views,$(TOP_READ_DIR),$(TOP)/logs)
 
 views-top: $(TOP)/views/smu.lef
 
 handoff-top: $(TOP)/views/smu.lef
 	@echo "handoff: smu"
 	@mkdir -p $(HANDOFF)/smu
-	cp $(TOP)/final/smu.gds $(TOP)/final/smu.v $(TOP)/final/smu.spef $(TOP)/views/smu.lef \
+	cp $(TOP)/final/smu.gds $(TOP_READ_DIR)/smu.v $(TOP_READ_DIR)/smu.spef $(TOP)/views/smu.lef \
 	  $(TOP)/views/smu_slow.lib $(TOP)/views/smu_typ.lib $(TOP)/views/smu_fast.lib $(HANDOFF)/smu/
 	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu/
 

@@ -1,10 +1,12 @@
-# Database, netlist and parasitics of the spliced ECO layout
+# Database, netlist and parasitics read from a final DEF
 
-foreach lef $::env(SMU_ECO_LEFS) {
+set design $::env(SMU_DESIGN)
+set out $::env(SMU_READ_DIR)
+foreach lef $::env(SMU_READ_LEFS) {
   read_lef $lef
 }
-read_def $::env(SMU_ECO_FINAL_DEF)
-write_db $::env(SMU_ECO_FINAL)/smu.odb
+read_def $::env(SMU_READ_DEF)
+write_db $out/$design.odb
 
 # Leave out fill, taps, diodes and other cells without logic, as the flow's netlist does.
 set physical {}
@@ -21,7 +23,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog $::env(SMU_ECO_FINAL)/smu.v -remove_cells $physical
+write_verilog $out/$design.v -remove_cells $physical
 
 # The platform's setRC.tcl must stay out of this session. Its set_layer_rc
 # writes the via estimates (2 ohm a Via1 cut) into the technology, where the
@@ -30,12 +32,12 @@ write_verilog $::env(SMU_ECO_FINAL)/smu.v -remove_cells $physical
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-    puts "eco-views: [$layer getName] [$layer getResistance] ohm a cut"
+    puts "def-views: [$layer getName] [$layer getResistance] ohm a cut"
   }
 }
 
 # Extract with the platform's rules, which give the wires' resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SMU_RCX_RULES)
-write_spef $::env(SMU_ECO_FINAL)/smu.spef
-puts "eco-views: database, netlist and parasitics in $::env(SMU_ECO_FINAL)"
+write_spef $out/$design.spef
+puts "def-views: database, netlist and parasitics of $design in $out"
