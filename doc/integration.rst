@@ -335,8 +335,9 @@ Hand-off files
 and ``build/handoff/smu_partition``, and those of release 1.2's top to
 ``build/handoff/smu_eco``. You need the files of one top to place the
 block, ``smu`` for release 1.1 or ``smu_eco`` for release 1.2. Both folders
-hold the files below under the same names. The partition's files are those
-both tops were built on, and are delivered for reference.
+hold the files below under the same names. The partition's files are
+delivered for reference. Its GDS and LEF are those that both tops were built
+on.
 
 .. list-table::
    :header-rows: 1
@@ -361,12 +362,15 @@ both tops were built on, and are delivered for reference.
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of the functional and the scan shift mode
 
-Note that the SPEF of release 1.2's top carries the technology LEF's via
-resistance (20 ohm a Via1 to Via4 cut), as the sign-off's own extraction
-does. Those of release 1.1's top and of the partition carry the layout
-flow's via estimates of 2 ohm a cut and hold less than a third of the
-sign-off's total resistance, and each level's Liberty views are timed with
-its own SPEF (run 28).
+From release 1.2.1, every netlist, SPEF and timing view in the hand-off is
+read from the level's final DEF, so its vias have the technology LEF's
+resistance (20 ohm a Via1 to Via4 cut), as in the sign-off's own
+extraction. The tops' timing views are timed through the partition's views
+made the same way. Earlier hand-offs of release 1.1's top and of the
+partition carried the layout flow's via estimates of 2 ohm a cut and less
+than a third of the sign-off's total resistance. Replace them with those of
+release 1.2.1. The layouts and the GDS files are unchanged, and each LEF
+holds the same pins and shapes (run 28).
 
 The constraints take each port budget from the mean clock arrival through
 the sign-off command's SDC procedures (``sdc.tcl``), so read them where

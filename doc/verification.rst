@@ -207,11 +207,11 @@ scan shift simulation  On the final netlists of both levels, in shift mode,
 four-state simulation  A short run in four states from power-up in which no
                        valid, ready, last or interrupt output is unknown
                        after the resets have acted.
-flat timing            Both levels' final netlists and parasitics linked
-                       flat, timed in both modes at the slow and fast
-                       corners, so that paths across the partition boundary
-                       and the ``clk_axil`` to ``clk_core`` paths are seen
-                       in full.
+flat timing            Both levels' final netlists and the parasitics
+                       extracted from their final DEFs, linked flat and
+                       timed in both modes at the slow and fast corners, so
+                       that paths across the partition boundary and the
+                       ``clk_axil`` to ``clk_core`` paths are seen in full.
 clock tree check       Mean clock arrival at the top's registers, inside
                        the partitions and at ``clk_axil``'s registers, at
                        both corners. The partitions' registers and

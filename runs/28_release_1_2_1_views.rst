@@ -1,14 +1,16 @@
-Run 28: the via resistance of the ECO'd top's views
+Run 28: release 1.2.1, every view read from its DEF
 ===================================================
 
-The ECO'd top's database, netlist and SPEF are written by ``eco_views.tcl``
-from its spliced DEF in a fresh session, while release 1.1's top and the
-partition get theirs from the flow's final step. Runs 26 and 27 found the
-same capacitance in both readings but several times the resistance in the
-DEF reading, and left open which is right. This run settles it. The DEF
-reading is the right one and agrees with the sign-off's own extraction to
-0.5%, so the hand-off views of release 1.2's top stay as they were. It is
-the flow's databases that hold too little via resistance.
+Release 1.2's ECO'd top got its database, netlist and SPEF from
+``eco_views.tcl``, which reads its spliced DEF in a fresh session, while
+release 1.1's top and the partition got theirs from the flow's final step.
+Runs 26 and 27 found the same capacitance in both readings but several
+times the resistance in the DEF reading, and left open which is right. This
+run settles it. The DEF reading is the right one and agrees with the
+sign-off's own extraction to 0.5%. It is the flow's databases that hold too
+little via resistance. Release 1.2.1 therefore reads every level from its
+final DEF, writes every hand-off view from that reading, and leaves the
+layouts as they were.
 
 Cause
 -----
@@ -128,38 +130,22 @@ followed further.
 Fix
 ---
 
-``eco_views.tcl`` already extracted the right way, so its outputs do not
-change. It now prints the cut resistances that its extraction takes, and a
-comment says why the platform's ``setRC.tcl`` must stay out of its session:
-
-.. code-block:: text
-
-   eco-views: Cont 22.0 ohm a cut
-   eco-views: Via1 20.0 ohm a cut
-   eco-views: Via2 20.0 ohm a cut
-   eco-views: Via3 20.0 ohm a cut
-   eco-views: Via4 20.0 ohm a cut
-   eco-views: TopVia1 4.0 ohm a cut
-   eco-views: TopVia2 2.2 ohm a cut
-   eco-views: database, netlist and parasitics in .../build/eco/final
-
-``make eco-top-final views-eco handoff-eco`` was run with the changed script,
-at 8 layout threads. The netlist, SPEF, LEF, the three timing views and both
-SDC files in ``build/handoff/smu_eco`` are byte for byte release 1.2's, and
-the GDS differs only in its write times:
-
-.. code-block:: text
-
-   layout-digest: 99bf04a09158a1e0f3dee1f6af8a9a53432ecb6ef9e87e4dfc8aa2ca6a86a0ca  .../eco/final/smu.def (as written)
-   layout-digest: 13eff9fec34a22eeb72ef9bf7e03380f670c3728322e7b9a80511085717e9ca7  .../eco/final/smu.gds (GDS, 366 write times cleared)
+``eco_views.tcl`` already extracted the right way. It was first made to
+print the cut resistances that its extraction takes, with a comment on why
+the platform's ``setRC.tcl`` must stay out of its session, and ``make
+eco-top-final views-eco handoff-eco`` was run with it at 8 layout threads.
+The netlist, SPEF, LEF, the three timing views and both SDC files in
+``build/handoff/smu_eco`` came out byte for byte release 1.2's, and the GDS
+differed only in its write times. The script was then generalized for
+release 1.2.1, as described below.
 
 Flat timing and clock tree
 --------------------------
 
-The project's flat timing and clock tree scripts were run on six
-combinations of the two tops and the two readings. The partition is read
-either as the flow left it (``build/smu_partition/final``) or from its DEF
-by ``eco_views.tcl`` (``FLAT_PART_SPEF`` pointed at that SPEF):
+Before the change, the project's flat timing and clock tree scripts were
+run on six combinations of the two tops and the two readings. The partition
+is read either as the flow left it (``build/smu_partition/final``) or from
+its DEF by ``eco_views.tcl`` (``FLAT_PART_SPEF`` pointed at that SPEF):
 
 ===== ================================================ ================================
 case  top and partition                                command
@@ -188,7 +174,9 @@ partitions, fast            +0.002     -0.073     -0.010     -0.010     +0.002  
 =========================== ========== ========== ========== ========== ========== ==========
 
 Figures are in ns, and every case passes. Case B gives release 1.2's
-figures before and after this run, equal to run 27's. The ECO moves none of
+figures as ``make signoff-scripts-eco`` ran them before release 1.2.1,
+equal to run 27's. ``build/eco/base_read`` is the folder that ``make
+eco-base-read`` wrote then, and that target now gives case D. The ECO moves none of
 the figures in any reading, since E equals A, F equals B and D equals C,
 each to 1 ps. Case B mixes the two readings. The top's clock nets get their
 full via resistance and the partitions' do not, so the partitions' clock
@@ -196,6 +184,141 @@ arrives 0.073 ns before the top registers' at the fast corner, against
 0.010 ns with both levels read right (C). The right figures for release 1.2
 are those of case C. ``clk_axil`` keeps about 0.04 ns of the clock tree
 check's 0.2 ns at the fast corner in every DEF reading.
+
+Release 1.2.1
+-------------
+
+``eco_views.tcl`` became ``def_views.tcl``, which reads any level's final
+DEF with the technology LEF and the cell and macro LEFs and writes its
+database, netlist and SPEF. The make files read every level with it:
+
+==================================== ========================================== ==========================
+target                               reads                                      writes
+==================================== ========================================== ==========================
+``read-partition``                   ``smu_partition/final/smu_partition.def``  ``smu_partition/def_read``
+``views-partition-read``             that reading, one corner a session         ``smu_partition/def_views``
+``read-top``                         ``smu/final/smu.def``                      ``smu/def_read``
+``views-top``                        that reading, through ``def_views``        ``smu/views``
+``eco-top-final``, ``views-eco``     the spliced DEF, through ``def_views``     ``eco/final``, ``eco/views``
+==================================== ========================================== ==========================
+
+The hand-off of every level, the tops' timing views and the flat timing,
+clock tree and power scripts now read these. The top's layout still reads
+the flow's partition views (``smu_partition/views``), through the make
+variable ``TOP_VIEWS``, so that release 1.1's top rebuilds to its digests.
+The flat scripts take the readings from ``PART_READ`` and ``TOP_READ``,
+which can be pointed at the ``final`` folders to time the flow's databases.
+``make eco-base-read`` now times release 1.1's top with both levels read
+from their DEFs.
+
+Every session printed the LEF's cut values:
+
+.. code-block:: text
+
+   def-views: Cont 22.0 ohm a cut
+   def-views: Via1 20.0 ohm a cut
+   def-views: Via2 20.0 ohm a cut
+   def-views: Via3 20.0 ohm a cut
+   def-views: Via4 20.0 ohm a cut
+   def-views: TopVia1 4.0 ohm a cut
+   def-views: TopVia2 2.2 ohm a cut
+   def-views: database, netlist and parasitics of smu_partition in .../build/smu_partition/def_read
+
+``make THREADS=1 -j4 handoff`` wrote all three folders of ``build/handoff``
+in one minute, with the final DEFs held by ``-o`` so that no layout could
+be rebuilt. Each file was compared with the file that ``make handoff``
+copied before (the flow's ``final`` and ``views`` files for the partition
+and release 1.1's top, release 1.2's hand-off for the ECO'd top). Release
+1.1's top had no views in this build folder, so its earlier views were
+written again from the flow's database for the comparison. Timing view
+changes are those of the middle entry of each table, in ns:
+
+================ ======================= ================================================
+level            file                    against the earlier hand-off
+================ ======================= ================================================
+smu_partition    ``.v``                  the same lines in another order
+smu_partition    ``.spef``               3.66 times the resistance, the same capacitance
+smu_partition    ``.lef``                the same pins and shapes, supply pins first
+smu_partition    ``.lib``, slow          clock insertion delay +0.05, clock to output
+                                         +0.05 on average (+0.11 at most), setup -0.01,
+                                         hold +0.02 on average
+smu_partition    ``.lib``, fast          clock insertion delay +0.07 to +0.08, clock to
+                                         output +0.06 (+0.16), setup -0.03, hold +0.04
+smu, 1.1         ``.v``                  the same lines in another order
+smu, 1.1         ``.spef``               3.42 times the resistance, the same capacitance
+smu, 1.1         ``.lef``                the same pins and shapes, supply pins first
+smu, 1.1         ``.lib``, slow          every table of the 501 pins: clock to output
+                                         +0.11 on average (+0.19), setup -0.08, hold +0.09
+smu, 1.1         ``.lib``, fast          clock to output +0.14 (+0.40), setup -0.11,
+                                         hold +0.12
+smu, 1.2         ``.v``, ``.spef``,      byte for byte release 1.2's
+                 ``.lef``
+smu, 1.2         ``.lib``, three         55 to 57 of 2,019 tables, those of ``scan_in``
+                 corners                 and ``scan_out`` 0 to 7, whose chains run
+                                         through the partitions: clock to output up to
+                                         +0.08, setup down to -0.06
+================ ======================= ================================================
+
+The GDS and SDC files of every level are copied as before.
+
+Flat timing, clock tree and power, before and after
+---------------------------------------------------
+
+``make flat-timing clock-tree power`` was run on release 1.1's top, and the
+same with ``TOP_FINAL=build/eco/final CHECKS=build/checks_eco`` and the
+ECO's RTL, benches and design file (the settings of ``make
+signoff-scripts-eco``) on the ECO'd top. The figures before are run 28's
+cases A and B above for flat timing and clock tree, ``make power`` with
+``PART_READ`` and ``TOP_READ`` at the flow's ``final`` folders for release
+1.1's power, and run 27 for the ECO'd top's power. Every run passed:
+
+=========================== ============ ============ ============ ============
+figure                      1.1 before   1.1 after    1.2 before   1.2 after
+=========================== ============ ============ ============ ============
+func setup, slow            +0.642       +0.681       +0.681       +0.681
+func hold, fast             +0.087       +0.069       +0.048       +0.070
+shift setup, slow           +3.353       +3.340       +3.339       +3.339
+``clk_axil``, slow          +0.069       -0.035       -0.034       -0.034
+``clk_axil``, fast          -0.023       -0.160       -0.159       -0.159
+partitions, slow            -0.023       -0.029       -0.079       -0.029
+partitions, fast            +0.002       -0.010       -0.073       -0.010
+full-load power, mW         72.567       72.569       72.568       72.569
+partial, idle               18.7%, 9.5%  18.7%, 9.5%  18.7%, 9.5%  18.7%, 9.5%
+=========================== ============ ============ ============ ============
+
+Timing figures are in ns. Both tops now give case C's figures, release 1.1's
+to 1 ps. Power changes by 2 uW, since it follows the capacitance, which the
+two readings share. ``make eco-base-read`` gave release 1.1's figures
+again, and ``make flat-timing-bad clock-tree-bad`` failed each bad input
+for its own reason with the new readings:
+
+.. code-block:: text
+
+   flat: FAIL func slow setup slack -2.760 ns
+   flat: FAIL 78444 drivers lack parasitics, more than 10
+   flat: FAIL 2002 warnings while reading the parasitics
+   clock: FAIL slow: clk_axil registers off by more than 0.2 ns
+
+Release 1.1's power read the activity files that were in the build folder,
+held by ``-o``, because the checkout's files are newer than them but have
+the same content. They were recorded by another checkout from netlists of
+the same digests. The ECO'd top's power simulated its three runs again on
+the patched copy.
+
+Digests
+-------
+
+``make layout-digest layout-digest-eco`` after the runs, each equal to the
+README's:
+
+.. code-block:: text
+
+   layout-digest: 52221ce98d64662962a091bc094717b7fa1c74916fc6d3166a9625c564936d4a  .../smu_partition/final/smu_partition.def (as written)
+   layout-digest: 30a35d2f55379372429c572b03cd8f5acc5068c617e87f88005c83a77472a398  .../smu_partition/final/smu_partition.gds (GDS, 351 write times cleared)
+   layout-digest: 659f204596b3f638f985d240372c29e196772d3e27e0ada048d15237812e9a61  .../smu/final/smu.def (as written)
+   layout-digest: 7bb1dcf7bafbf74ef2037e961023b8c66db6d1a33ba69fe3b3494e6067efa034  .../smu/final/smu.gds (GDS, 366 write times cleared)
+   layout-digest: 99bf04a09158a1e0f3dee1f6af8a9a53432ecb6ef9e87e4dfc8aa2ca6a86a0ca  .../eco/final/smu.def (as written)
+   layout-digest: 13eff9fec34a22eeb72ef9bf7e03380f670c3728322e7b9a80511085717e9ca7  .../eco/final/smu.gds (GDS, 366 write times cleared)
 
 Rebuild
 -------
@@ -215,19 +338,23 @@ layout.
 Not checked and open
 --------------------
 
-* The partition's and release 1.1's top's final SPEFs, and the hand-off
-  SPEFs and timing views made from them, hold the platform's via values and
-  less than a third of the resistance that the sign-off extracts (1/3.4 at
-  the top, 1/3.7 in the partition). They were not extracted again, since
-  that changes release 1.1's hand-off and the partition's. ``make
-  flat-timing``, ``clock-tree`` and ``power`` read them too, so the
-  project's own flat figures of both tops mix or carry that reading. This
-  is open.
-* The flat power script was not run with either level read from its DEF.
-* The sign-off's slack group was not run. It extracts from the DEF itself
-  and the layout did not change, so its figures are run 26's.
+* The sign-off was not run. It extracts from the DEF itself and the layouts
+  did not change, so its verdicts and figures are runs 26 and 27's. Its
+  configurations of the top and of the ECO'd top still read the flow's
+  partition views (``smu_partition/views``), the views that the top was
+  built on, and were left as they are.
+* ``make signoff`` and ``signoff-scripts`` were not run. Of the project's
+  scripts only flat timing, the clock tree check and power read the
+  parasitics, and those were run on both tops. The others read the
+  netlists and DEFs, which did not change.
+* The hand-off files were compared with the earlier ones by their content
+  and by the middle entry of each timing table, not by a timing run of an
+  SoC that reads them.
+* The timing views of release 1.1's top before the change were written
+  again from the flow's database at the slow and fast corners alone, for
+  the comparison. They were not part of this build folder.
 * The sign-off's SPEFs were compared at the typical corner alone, whose
   capacitance is not scaled.
 * The session that read the DEF with the platform's settings (case E) and
-  the comparison of the SPEFs were throwaway scripts that the project does
-  not keep.
+  the comparisons of the SPEFs and timing views were throwaway scripts that
+  the project does not keep.

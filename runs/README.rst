@@ -118,6 +118,10 @@ run   command                                  result                           
 28    ``make eco-top-final views-eco``         DEF reading's vias right, resistance within    28_release_1_2_1_views
       ``handoff-eco``, ``eco-base-read``,      0.5% of the sign-off's, views unchanged,
       flat timing and clock tree, 6 readings   flat timing and clock tree pass in all six
+28    release 1.2.1: ``make handoff``, flat    every level's views read from its DEF; both    28_release_1_2_1_views
+      timing, clock tree and power on both     tops pass with setup +0.681 ns, hold +0.069
+      tops, ``layout-digest``,                 and +0.070 ns, power 72.569 mW; the six
+      ``layout-digest-eco``                    digests unchanged
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
