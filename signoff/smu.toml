@@ -46,8 +46,8 @@ reason = "scan chains are stitched after placement and are tested by the scan sh
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
-reason = "every register access gets an OKAY response, as the interface description gives"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bit 0 of a response is 0 for both OKAY and SLVERR, as the interface description gives"
 
 [[allow]]
 what = "unread_input"

@@ -212,7 +212,6 @@ module smu_partition
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       kw_valid_q <= 1'b0;
-      lbc_start_q <= 1'b0;
       lbc_valid_q <= 1'b0;
       lbc_scan_q <= 1'b0;
       lrd_valid_q <= 1'b0;
@@ -221,7 +220,6 @@ module smu_partition
       bist_start_q <= 1'b0;
     end else begin
       kw_valid_q <= kw_valid;
-      lbc_start_q <= lbc_start;
       lbc_valid_q <= lbc_valid;
       lbc_scan_q <= lbc_scan;
       lrd_valid_q <= lrd_valid;
@@ -229,6 +227,11 @@ module smu_partition
       ent_wr_valid_q <= ent_wr_valid;
       bist_start_q <= bist_start;
     end
+  end
+
+  // The top resets lbc_start, and this flop runs on the free clock, so it needs no reset.
+  always_ff @(posedge clk_core) begin
+    lbc_start_q <= lbc_start;
   end
 
   // Capture the pin fields under their valid on the gated clock, which the
@@ -519,7 +522,7 @@ module smu_partition
       res_data <= '0;
     end else begin
       res_valid <= scan_done && !hold;
-      res_busy <= (lbc_scan_q || scan_busy || results_pending) && !hold;
+      res_busy <= lbc_scan_q || scan_busy || results_pending;
       if (scan_done) begin
         res_data <= result;
       end

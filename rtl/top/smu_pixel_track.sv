@@ -317,9 +317,6 @@ module smu_pixel_track
       trail <= 1'b0;
       fifo_pop <= '0;
       wr_valid <= 1'b0;
-      wr_camera <= 1'b0;
-      wr_bank <= '0;
-      wr_addr <= '0;
       frame_in_sync <= 1'b0;
       frame_tag <= 1'b0;
       frame_start <= 1'b0;
@@ -343,9 +340,6 @@ module smu_pixel_track
       trail <= work_now;
       fifo_pop <= pop_next;
       wr_valid <= wr_valid_next;
-      wr_camera <= wr_camera_next;
-      wr_bank <= wr_bank_next;
-      wr_addr <= wr_addr_next;
       frame_in_sync <= in_sync_next;
       frame_tag <= tag_next;
       frame_start <= start_next;
@@ -357,6 +351,13 @@ module smu_pixel_track
       prev_frame_height <= prev_height_next;
       line_discarded <= discard_next;
     end
+  end
+
+  // The strip ring reads these only with wr_valid, so they are loaded without a reset.
+  always_ff @(posedge clk) begin
+    wr_camera <= wr_camera_next;
+    wr_bank <= wr_bank_next;
+    wr_addr <= wr_addr_next;
   end
 
 endmodule
