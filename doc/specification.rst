@@ -116,7 +116,9 @@ partition 14,403 cells with 4,550 registers (run 17). At commit 5061557
 synthesis gave the top 40,667 cells with 9,114 registers and the partition
 15,118 cells with 4,620 registers (run 14). A later change to ``rtl/``
 needs a reason from a sign-off report, a design review or a failing test,
-and the commit that makes it names that reason.
+and the commit that makes it names that reason. Release 2.0 changes the RTL
+of both levels once more, at commit 76e8e83, for the reasons given under
+Revisions.
 
 Clocks and resets
 -----------------
@@ -1025,6 +1027,87 @@ inactive.
 Revisions
 ---------
 
+The releases of the block differ as follows:
+
+======== ================================ =================================================
+release  masks                            change
+======== ================================ =================================================
+1.0      every layer                      first release
+1.1      every layer                      spare cells, a planned reset tree at the top, the
+                                          entry SRAM's bypass removed
+1.2      Metal1 to Metal4, Via1 to Via3   SLVERR outside the register map and revision 1,
+                                          made by rewiring the top's spare cells
+1.2.1    those of release 1.2             the hand-off views of release 1.2's top corrected
+2.0      every layer                      release 1.2's change and revision 2 in the RTL,
+                                          the dead logic of review rows R18 to R20
+                                          removed, scan spare flops, a planned reset tree
+                                          in the partition
+======== ================================ =================================================
+
+Release 2.0
+~~~~~~~~~~~
+
+Like release 1.1, release 2.0 is a new mask set on every layer. The
+clocks (117 MHz), the targets, the locked limits, both outlines, the
+partition's shape, the placement of the macros and pins and the power grid
+are those of release 1.1.
+
+An AXI4-Lite access outside the register map, at word addresses 0x011 to
+0x3FF, is answered with SLVERR. Its read data is zero and its write is
+ignored, and every mapped register answers OKAY. This is release 1.2's
+behaviour, which ``smu_regs`` now holds in its RTL instead of a gate patch
+on spare cells. The read response is a register that is loaded with the read
+data when the read address is accepted and reset with it by ``rst_axil_n``.
+The write response is decoded from the held write address and gated by
+``s_axil_bvalid``, because the write address register has no reset. Bit 0
+of both responses stays 0, and the top's sign-off allows a constant output
+on that bit of each response alone.
+
+``ID`` reads 0x534D5532 and the TAP's IDCODE is 0x2534D001 (version 2). A
+driver knows that the error response is present when the revision digit of
+``ID`` (its low byte, in ASCII) is 1 or above. A test program tells the scan
+chains apart by the IDCODE version. Every later layout with other chains
+therefore takes a new version, a faster speed grade included. The
+Cornerstone-SMU interface description gives the values of every release.
+
+The logic that rows R18 to R20 of the Cornerstone-SMU design review find
+dead is removed:
+
+* ``smu_pixel_track`` loads ``wr_camera``, ``wr_bank`` and ``wr_addr``
+  without a reset (R18). The strip ring reads them only with ``wr_valid``,
+  which keeps its reset.
+* The partition captures ``lbc_start_q`` without a reset (R19). It copies
+  the top's reset ``lbc_start`` on the free clock, which runs during reset.
+* The partition's ``res_busy`` loses its ``!hold`` term (R20), so it falls
+  one cycle later in a BIST hold. The rules at the partition still hold, and
+  every busy output is in its reset state after a BIST run.
+
+The spare flops become scan flops, so that a metal-only fix can use one
+without gates of its own, and the partition's reset release gets a planned
+tree like the top's. Spare cells and Reset distribution, under Floorplan,
+describe both.
+
+The testbench follows the core period given on its command line and takes
+the revision digit and the IDCODE version from it, so that the same bench
+judges a faster speed grade unchanged. The Cornerstone-SMU verification plan
+describes it.
+
+``rtl/`` and ``tb/`` hold release 2.0. Release 1.2's patches in ``eco/``,
+the ECO's sign-off configuration and design file, and their CI, sign-off and
+script targets leave the main line in one commit, so that nothing left reads
+the patched copy. Releases 1.0 to 1.2.1 build from their own commits and
+tags (``v1.0``, ``v1.1``, ``v1.2`` and ``v1.2.1``). The stage that makes a
+metal-only ECO stays in the flow, updated for scan spare flops, and first
+runs again at the next real fix.
+
+Release 1.2.1 came before any change to the RTL. It corrects the extraction
+of release 1.2's top, whose database is read from a DEF, and with it the
+top's hand-off views. Its layout and revision values are those of release
+1.2.
+
+Release 1.2
+~~~~~~~~~~~
+
 Release 1.1 is signed off at both levels, the top ``smu`` and the partition
 ``smu_partition``. Release 1.2 is a metal-only ECO on release 1.1's routed
 top. It makes two functional changes by rewiring the top's spare cells, and
@@ -1032,7 +1115,7 @@ every cell keeps its place. The partition, both outlines, the fill, the pins,
 the power grid and the limits are those of release 1.1.
 
 Changes
-~~~~~~~
+^^^^^^^
 
 An AXI4-Lite access outside the register map, at word addresses 0x011 to
 0x3FF, is answered with SLVERR. The SoC's interconnect turns SLVERR into a
@@ -1051,7 +1134,7 @@ programs read the IDCODE. The Cornerstone-SMU interface description gives the
 responses and the values of both releases.
 
 Sources
-~~~~~~~
+^^^^^^^
 
 ``rtl/`` and ``tb/`` stay at release 1.1, so that ``make`` still rebuilds
 release 1.1. The RTL change, the testbench change and the four-state test's
@@ -1063,7 +1146,7 @@ locked limits, the patched copy as its RTL and testbench, and release 1.1's
 routed top as its start.
 
 Gate patch
-~~~~~~~~~~
+^^^^^^^^^^
 
 The change is first written as a small gate netlist in the spare cells'
 kinds, on the net names of the base netlist. It reuses decode nets that the
@@ -1117,7 +1200,7 @@ chain 102 flops long instead of 101. This flop is the only spare on a scan
 chain or behind a clock gate.
 
 Layers
-~~~~~~
+^^^^^^
 
 The changed nets are routed on Metal1 to Metal4 alone, in a scratch session
 started from the patched DEF in which every other net is held as special
@@ -1142,5 +1225,5 @@ allows a constant output on bit 0 of both responses alone. The release 1.2
 section of the README and the run records give its verdicts.
 
 The logic that rows R18 to R20 of the Cornerstone-SMU design review find
-dead stays in release 1.2. Their fixes wait for the next revision that
-changes every layer, and they are no part of this ECO.
+dead stays in release 1.2, whose ECO does not touch it. Release 2.0 removes
+it.
