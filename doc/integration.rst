@@ -7,8 +7,8 @@ three macros in each of the four matching partitions, which are merged into
 the block. It takes keypoint records from the detector and the pixel streams
 of both cameras, and sends stereo matches on an AXI4-Stream. This guide gives
 what your SoC must provide around the block and what you receive with it.
-It covers release 1.1 and release 1.2, a metal-only ECO of release 1.1's top
-whose differences are listed under Release 1.2.
+It covers release 2.0, a new layout on every layer, and the differences of
+earlier releases are listed under Release 2.0 and Release 1.2.
 The ports, records and registers are in the Cornerstone-SMU interface
 description, and the power figures in full in the Cornerstone-SMU power
 document.
@@ -285,9 +285,9 @@ Scan chains
 ~~~~~~~~~~~
 
 The block has 16 chains of muxed scan flops, each within one clock domain.
-Every flop but the TAP's 57 is on a chain, 27,537 in all. The lengths are
-those traced in run 14's final layouts, and a shift of the longest chain
-takes 2,310 cycles, or 92.4 us at 25 MHz.
+Every flop but the TAP's 57 is on a chain, 27,537 in all in release 1.1.
+The lengths below are release 1.1's, traced in run 14's final layouts, and
+a shift of its longest chain takes 2,310 cycles, or 92.4 us at 25 MHz.
 
 ============== ====================== ====================== ========== ========== =====
 chains         inputs                 outputs                clock      flops      run
@@ -302,26 +302,41 @@ chains         inputs                 outputs                clock      flops   
 
 Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``. In
 release 1.2 chain 14 holds 102 flops, because the read response register
-joins it between two register-file flops.
+joins it between two register-file flops. Release 2.0 is a new layout whose
+chains also hold the spare flops, so its chain lengths differ from these. A
+test program tells the layouts apart by the IDCODE version, which the
+interface description lists by release.
 
 Spare cells
 -----------
 
 For a fix on the metal layers alone, both levels carry clusters of spare
-cells, fixed in the rows and named ``spare_N_*``. Each cluster holds a
-``sg13g2_dfrbpq_1``, a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
-``sg13g2_a21oi_1``, a ``sg13g2_xor2_1``, inverters ``sg13g2_inv_1`` and
-``sg13g2_inv_4``, buffers ``sg13g2_buf_2`` and ``sg13g2_buf_8``, and two
-``sg13g2_tielo`` that hold every input low, the flop's clock and reset
-included. The outputs are open. The top has 38 clusters (418 cells) and each
-partition 9 (99 cells), and every flop lies within about 250 um of one
-(run 19). The specification gives the mix and the spacing.
+cells, fixed in the rows and named ``spare_N_*``. Each cluster holds a flop,
+a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a ``sg13g2_a21oi_1``, a
+``sg13g2_xor2_1``, inverters ``sg13g2_inv_1`` and ``sg13g2_inv_4``, buffers
+``sg13g2_buf_2`` and ``sg13g2_buf_8``, and two ``sg13g2_tielo`` that hold
+the unused inputs low. The outputs are open. In release 1.1 the top has 38
+clusters (418 cells) and each partition 9 (99 cells), and every flop lies
+within about 250 um of one (run 19). The specification gives the mix and
+the spacing.
+
+In release 2.0 the cluster's flop is a scan flop (``sg13g2_sdfrbpq_1``) with
+its data input tied. It is clocked from a nearby leaf of the clock domain
+whose flops are nearest and sits on a chain of that domain, so a fix can use
+it without gates of its own and it stays scanned. A fix that puts it on
+another clock also moves it, on the metal layers alone, into a nearby chain
+of the new domain: its two neighbours' scan pins are joined, and a link of
+the new chain is opened and routed through it. A spare flop taken into the
+TAP, which has no chain, only leaves its chain. A move changes the length
+of two chains and a flop taken into the TAP that of one, so the release that
+carries the fix takes a new IDCODE version. In releases 1.1 to 1.2.1 the
+flop is a ``sg13g2_dfrbpq_1`` whose clock and reset are tied low, on no
+chain and behind no clock gate.
 
 To use a spare, disconnect its inputs from the tie net, wire it in, and
-reroute only the nets that changed. A spare flop is on no scan chain and
-behind no clock gate, so a flop taken into use is not scanned. The final
-netlists and DEFs list the spares like any other cell. ``make spare-cells``
-counts them in the final layouts and checks each cluster's mix.
+reroute only the nets that changed. The final netlists and DEFs list the
+spares like any other cell. ``make spare-cells`` counts them in the final
+layouts and checks each cluster's mix.
 
 Release 1.2 uses 22 of the top's spares in six clusters. Its spare flop
 sits on a leaf of the read data's gated clock and joins chain 14 through a
@@ -332,12 +347,11 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the files of both levels to ``build/handoff/smu``
-and ``build/handoff/smu_partition``, and those of release 1.2's top to
-``build/handoff/smu_eco``. You need the files of one top to place the
-block, ``smu`` for release 1.1 or ``smu_eco`` for release 1.2. Both folders
-hold the files below under the same names. The partition's files are
-delivered for reference. Its GDS and LEF are those that both tops were built
-on.
+and ``build/handoff/smu_partition``. You need the top's files to place the
+block. The partition's files are those the top was built on, and are
+delivered for reference. An earlier release is built from a checkout of its
+own tag (``v1.0`` to ``v1.2.1``). Releases 1.2 and 1.2.1 write their ECO'd
+top to ``build/handoff/smu_eco``, with the files below under the same names.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +391,40 @@ the sign-off command's SDC procedures (``sdc.tcl``), so read them where
 that file is installed, or put the arrivals of the Liberty view in their
 place.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout on every layer, built from changed RTL. The
+outline, the pins and their positions, the power taps, the clocks and the
+port budgets are those of release 1.1, so the block takes the same place in
+your floorplan, feeds from the same grid and meets the same budgets. The
+figures in this guide that name a run are those of release 1.1's layout.
+
+============================== ============================================ ==========================================
+item                           release 1.2 and 1.2.1                        release 2.0
+============================== ============================================ ==========================================
+response to an access outside  SLVERR (2'b10), with read data zero and the  the same, built from the RTL
+the register map               write ignored, made from spare cells
+``ID``                         0x534D5531                                   0x534D5532
+IDCODE                         0x1534D001                                   0x2534D001
+``s_axil_rresp[1]``,           driven by a spare ``sg13g2_buf_8`` and a     driven as the other ``s_axil_*`` outputs
+``s_axil_bresp[1]``            spare ``sg13g2_buf_2``
+spare flops                    on no scan chain, but for the one that       on a chain of their clock domain
+                               release 1.2 uses
+============================== ============================================ ==========================================
+
+A driver written for release 1.2 runs unchanged on release 2.0, because an
+``ID`` revision digit of 1 or above tells it that the error response is
+present. A test program reads the IDCODE, whose version 2 stands for
+release 2.0's scan chains, so it applies no chain length of an earlier
+release.
+
+The other changes of release 2.0 stay inside the block. Three registers of
+the pixel path and one in each partition lose a reset that had no effect.
+A partition's ``res_busy``, which only the top's group control reads, falls
+one cycle later in a BIST hold, while that control is idle in the test hold.
+Neither change shows at the block's ports.
+
 Release 1.2
 -----------
 
@@ -411,6 +459,8 @@ must allow for its extra flop.
 
 Sign-off status
 ---------------
+
+The verdicts below are those of releases 1.1 and 1.2.
 
 Release 1.1 is signed off at both levels. ``signoff run --release`` ended
 ``SIGNOFF PASS smu_partition: 30 passed`` and ``SIGNOFF PASS smu: 31 passed`` (run 21). The

@@ -4,8 +4,8 @@ Cornerstone-SMU interface
 This page gives what you see at the ports and registers of ``smu``, fully
 enough to drive the block and check what it returns. The behaviour behind it
 (bands, matching, refinement) is in the Cornerstone-SMU specification. The
-page describes release 1.2, and gives release 1.1's values where they
-differ.
+page describes release 2.0. The values by which earlier releases differ are
+under Releases.
 
 Ports
 -----
@@ -155,7 +155,7 @@ a counter or to ``STATUS`` acts whatever its strobes.
 ======= ==================== ====== =========== ==========================================
 offset  name                 access reset       fields
 ======= ==================== ====== =========== ==========================================
-0x000   ``ID``               RO     0x534D5531  block identifier and revision
+0x000   ``ID``               RO     0x534D5532  block identifier and revision
 0x004   ``COMPARATORS``      RO     C           [3:0] comparators per partition
 0x008   ``DISP_WINDOW``      RW     0x007F0000  [10:0] DISP_MIN, [26:16] DISP_MAX
 0x00C   ``RATIO``            RW     0x000000CC  [7:0] RATIO, the ratio test's factor x 256
@@ -178,7 +178,8 @@ offset  name                 access reset       fields
 0x040   ``FRAMES``           RC     0           frames started
 ======= ==================== ====== =========== ==========================================
 
-The response of an access depends on its address alone:
+The response of an access depends on its address alone. From release 2.0
+the RTL itself gives these responses:
 
 ======================= ======================= ========= =====================================
 byte offset             word address            response  effect
@@ -190,17 +191,8 @@ byte offset             word address            response  effect
 
 SLVERR is 2'b10 on ``s_axil_rresp`` for a read and on ``s_axil_bresp`` for a
 write. Read-only and read-to-clear registers answer OKAY, a write to a
-read-only register included. Bit 0 of both responses is always 0.
-
-Release 1.1 answers every access with OKAY, so a driver reads ``ID`` before
-it relies on SLVERR. The low byte of ``ID`` is the release digit in ASCII:
-
-======== ============== ===============================
-release  ``ID``         unmapped access
-======== ============== ===============================
-1.1      0x534D5530     OKAY, read data zero
-1.2      0x534D5531     SLVERR, read data zero
-======== ============== ===============================
+read-only register included. Bit 0 of both responses is always 0. Releases
+1.0 and 1.1 answer every access with OKAY (see Releases).
 
 RC registers are cleared by a write of any value. An event in the cycle of
 the clear is counted after it. Counters wrap at 2^32 (16-bit fields at
@@ -233,7 +225,7 @@ captures 0101. It has no boundary scan.
 =========== ============= ======== ==============================================
 instruction code          length   data register
 =========== ============= ======== ==============================================
-IDCODE      0001          32       0x1534D001, selected after reset
+IDCODE      0001          32       0x2534D001, selected after reset
 BIST_CTRL   1000          1        1 requests the BIST and the test hold, 0 ends them
 BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
                                    [40:21] fail of macros 0 to 19; zero until the
@@ -241,10 +233,27 @@ BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
 BYPASS      1111, others  1
 =========== ============= ======== ==============================================
 
-The IDCODE's version field (bits 31:28) is 1 in release 1.2 and 0 in
-release 1.1, which reads 0x0534D001.
-
 The BIST_CTRL value takes effect at Update-DR. A run of all 20 macros takes
 about 5,200 core cycles from that Update-DR to the all-done bit, and never
 more than 5,300. A request that arrives while bands are in flight abandons
 them.
+
+Releases
+--------
+
+``ID`` and the IDCODE tell the releases apart:
+
+============= ============== ============== ======================================
+release       ``ID``         IDCODE         access outside the register map
+============= ============== ============== ======================================
+1.0, 1.1      0x534D5530     0x0534D001     OKAY, read data zero, write ignored
+1.2, 1.2.1    0x534D5531     0x1534D001     SLVERR, read data zero, write ignored
+2.0           0x534D5532     0x2534D001     SLVERR, read data zero, write ignored
+============= ============== ============== ======================================
+
+The low byte of ``ID`` is the revision digit in ASCII. The error response is
+present when the digit is 1 or above, so a driver reads ``ID`` before it
+relies on SLVERR. The IDCODE's version field (bits 31:28) identifies the
+layout's scan chains, and a test program chooses its chain lengths by it. Every layout
+with other chains takes a new version. Release 1.2.1 keeps release 1.2's
+layout, and with it the version.
