@@ -2,8 +2,8 @@ Cornerstone-SMU design review
 =============================
 
 The plan of the matcher was reviewed before any design work, from the
-customer's requirements and the plan alone. Every point below was shown with
-a concrete case worked step by step through the plan: the last band of a
+customer's requirements and the plan alone. Every point of that review was shown
+with a concrete case worked step by step through the plan: the last band of a
 frame, one right keypoint per partition, short reset pulses, a BIST request
 under traffic, the worst band at the full keypoint rate, idle power from the
 flop and clock-tree counts, clock insertion delays at both corners, and the
@@ -13,10 +13,27 @@ pass, worked the same way, over the band and frame rules of the fixed
 specification. Row R16 comes from the power measured on the routed
 netlists, and row R17 from the coverage of run 11 and the entry rule. Rows
 R18 to R20 come from survivors of the top's mutant check whose logic serves
-no function (run 18). Their fixes are proposed for the next RTL change and
-are not in the frozen RTL. Rows R21 to R25 come from a review of the plan of
-release 1.2, a metal-only ECO on release 1.1's routed top, worked the same
-way, and row R26 from writing its gate patch on the synthesized netlist.
+no function (run 18), and their fixes are in the RTL of release 2.0. Rows
+R21 to R25 come from a review of the plan of release 1.2, a metal-only ECO on
+release 1.1's routed top, worked the same way, and row R26 from writing its
+gate patch on the synthesized netlist.
+
+Rows R27 to R30 come from a review of the plan of release 2.0, which writes
+release 1.2's change into the RTL, fixes R18 to R20 and makes the spare
+flops scan flops. That plan was reviewed by reading, with one reviewer. The
+review found four serious faults, and the fix of each is folded into the
+plan. It also made three minor remarks, which are folded in as well. The
+top's sign-off allows a constant output on bit 0 of each response alone, the
+top takes each partition's power from that partition's own release 2.0 run,
+and the 9.38 mW between release 1.2's full-load power in the sign-off and in
+the flat power script is traced (run 32). The review checked the reset
+removals of R18 and R19 and found them sound. The strip ring reads the
+unreset registers only with ``wr_valid``, which keeps its reset, and
+``lbc_start_q`` is on the free clock, which runs during reset in the
+testbench and in the four-state simulation. It found R20's ``res_busy``,
+which falls one cycle later in a BIST hold, sound too, because the
+partition's rule that its busy outputs return to reset after a BIST run
+still holds.
 
 Budgets that were recomputed and held have no row here. They are the SRAM
 address maps, the ring schedule, the matching budget at six to eight
@@ -231,9 +248,10 @@ verification plan describes each of them.
        loads all three. The resets change nothing at the ports, so the mutant
        that removes the one on ``wr_camera`` can never be caught.
      - minor
-     - Proposed: load the three registers without a reset, as the other
-       registers captured under a valid are loaded.
-     - mutant probe (mutant 107)
+     - Fixed in release 2.0: the three registers are loaded without a
+       reset, as the other registers captured under a valid are loaded.
+     - mutant probe (mutant 107) on release 1.1, and from release 2.0 the
+       four-state simulation on the RTL and the final netlists
    * - R19
      - ``smu_partition`` resets ``lbc_start_q``, but the flop copies
        ``lbc_start`` on the free core clock and the top resets
@@ -243,9 +261,10 @@ verification plan describes each of them.
        The reset changes nothing at the ports, so the mutant that removes it
        can never be caught.
      - minor
-     - Proposed: capture ``lbc_start`` without a reset at the next change of
-       the partition.
-     - mutant probe (mutant 108)
+     - Fixed in release 2.0: ``lbc_start_q`` captures ``lbc_start`` without
+       a reset.
+     - mutant probe (mutant 108) on release 1.1, and from release 2.0 the
+       four-state simulation on the RTL and the final netlists
    * - R20
      - The ``!hold`` term of ``res_busy`` in ``smu_partition`` acts only in
        the first cycle of a BIST hold, because the hold clears the scan and
@@ -255,9 +274,11 @@ verification plan describes each of them.
        to reset after a BIST run holds without the term. The mutant that
        holds it at 1 can therefore never be caught.
      - minor
-     - Proposed: drop the term at the next change of the partition.
-       ``res_busy`` then falls one cycle later in a hold.
-     - mutant probe (mutant 9, with a BIST request during a scan)
+     - Fixed in release 2.0: the term is dropped, and ``res_busy`` falls one
+       cycle later in a hold.
+     - mutant probe (mutant 9, with a BIST request during a scan) on release
+       1.1, and from release 2.0 bist (a BIST request under traffic) and
+       the entry rule in every run on the RTL
    * - R21
      - The plan fitted the patch into two to four spare clusters. Each
        address decode alone takes about nine or ten two-input gates, and the
@@ -301,7 +322,9 @@ verification plan describes each of them.
      - serious
      - ``rtl/`` and ``tb/`` stay at release 1.1. The changes are patches in
        ``eco/`` applied with no fuzz to a copy under the build folder, and
-       release 1.2 has a sign-off configuration of its own.
+       release 1.2 has a sign-off configuration of its own. Release 2.0
+       takes the changes into ``rtl/`` and ``tb/`` and removes ``eco/``
+       (R29).
      - ``make signoff`` from a clean checkout, which judges release 1.1 and
        the ECO, and CI running the ECO configuration's testbench and
        mutants
@@ -311,8 +334,10 @@ verification plan describes each of them.
        unmapped access that it must avoid.
      - moderate
      - The low byte of ``ID`` becomes '1' (0x534D5531), as well as the
-       IDCODE's version field.
-     - register_errors, which reads ``ID`` over AXI4-Lite
+       IDCODE's version field. Release 2.0 has revision 2 in its RTL
+       (0x534D5532, IDCODE 0x2534D001).
+     - register_errors, which reads ``ID`` over AXI4-Lite, and from release
+       2.0 the start-up check of every testbench run (R27)
    * - R26
      - The plan took the read data's clock gate to open only on an accepted
        read. Synthesis gates it on a valid read address and keeps a hold
@@ -323,3 +348,56 @@ verification plan describes each of them.
      - The patch holds the register through a hold gate on the inverted
        address-ready net, as the read data flops are held.
      - equiv and rtl in the ECO's sign-off
+   * - R27
+     - Every testbench run compares the IDCODE at start-up and ``ID`` with
+       fixed constants. The faster speed grade has other scan chains and so
+       needs a new IDCODE version, and a bench locked with version 2 would
+       fail on it. A locked bench with fixed revision constants therefore
+       cannot judge a later layout.
+     - serious
+     - The bench checks the fixed fields of ``ID`` and the IDCODE exactly
+       and takes the revision digit and the IDCODE version from its command
+       line, with release 2.0's values as the default. A run given a wrong
+       value is seen to fail.
+     - the start-up check of every testbench run, and the bad-revision run
+       (``make bench-revision-bad``, run 29)
+   * - R28
+     - A spare flop sits on a chain of the domain whose flops are nearest.
+       A fix that needs it on another clock, the TAP's included, would leave
+       it on a chain of the old domain, which would then shift through a
+       flop of another clock. A spare flop chained in one domain could
+       therefore not serve a fix in another.
+     - serious
+     - A fix that changes a spare flop's clock moves it by metal alone into
+       a nearby chain of the new domain. The scan pins of its two neighbours
+       are joined, and a link of the new chain is opened and routed through
+       it. A spare taken into the TAP only leaves its chain. The scan shift
+       test expects the new lengths of both chains.
+     - the specification's Spare cells section, and the scan shift
+       simulation on the final netlists (runs 30 and 31)
+   * - R29
+     - Release 2.0's RTL holds release 1.2's change, so ``eco/`` goes.
+       Removed alone, it would leave the ECO's sign-off configuration, its
+       design file and their CI, sign-off and script targets pointing at a
+       patched copy that can no longer be made, as checks and targets that
+       read nothing.
+     - serious
+     - The patches, the ECO's configuration and design file, and their CI,
+       sign-off and script targets leave the main line in one commit.
+       Releases 1.0 to 1.2.1 build from their own commits and tags. The
+       failure of each new case on release 1.2 is a run recorded from
+       release 1.2's commit (run 29), not a target on the main line. The
+       ECO stage's scripts stay in the flow with their bad-input checks.
+     - CI and ``make signoff`` on a clean checkout
+   * - R30
+     - The bench counts every wait in cycles of the clock that sets it, so
+       that it follows the core period given on its command line. A reset
+       pulse shorter than a period, placed between two edges (R6), would
+       then become a whole number of cycles, and the short-reset cases
+       would be lost.
+     - serious
+     - Each such offset is a fixed fraction of the period of the clock
+       whose edges it falls between, clear of either edge. A run at 117 MHz
+       is compared case by case with release 1.2's bench (run 29).
+     - the reset cases of the testbench (reset_core, reset_pix and
+       reset_axil_tap), and the comparison run (run 29)
