@@ -1,35 +1,11 @@
-# Release 1.2: a metal-only ECO on release 1.1's routed top
+# A metal-only ECO on a routed top
 
+# The stage maps a gate patch onto the top's spare cells, routes the nets that it changes with
+# every other net held, and splices them into the base layout. Release 1.2 was made this way
+# from its own commit. On the main line the stage waits for the next fix, which gives its
+# patch as ECO_PATCH.
 ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/tests.patch
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-
-.PHONY: eco-sources eco-synth
-
-# Apply the patches to a copy of rtl/ and tb/, and stop if a hunk does not apply exactly.
-$(ECO_SRC)/applied.sha: $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.v) tests/four_state/smu_x_tb.sv $(ECO_PATCHES) FORCE
-	@mkdir -p $(ECO)
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new/tests && cp -r rtl tb $(ECO_SRC).new/ && cp -r tests/four_state $(ECO_SRC).new/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-sources: applying $$patch"; \
-	  patch -d $(ECO_SRC).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@(cd $(ECO_SRC).new && find rtl tb tests -type f | sort | xargs sha256sum) > $(ECO_SRC).new/applied.sha.new
-	@if cmp -s $(ECO_SRC).new/applied.sha.new $@; then rm -rf $(ECO_SRC).new; \
-	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv $(ECO_SRC)/applied.sha.new $@ && echo "eco-sources: patched copy changed"; fi
-
-eco-sources: $(ECO_SRC)/applied.sha
-
-# The patched RTL is synthesized with the top's script and constraints, as its reference netlist.
-$(ECO)/synth/smu.v: $(ECO_SRC)/applied.sha $(TOP)/synth.sha
-	@echo "eco-synth: synthesis of the patched smu"
-	$(call synthesize,smu,$(ECO)/synth,$(TOP_SLOW_LIBS),$(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef,smu_partition,$(ECO_TOP_RTL),constraints/smu/func.sdc)
-
-eco-synth: $(ECO)/synth/smu.v
-
-# ---------------------------------------------------------------- the ECO on release 1.1's routed top
+ECO_PATCH ?=
 
 ECO_FINAL := $(ECO)/final
 ECO_LEFS := $(TOP_LEFS)
@@ -39,10 +15,11 @@ ECO_LONG_NET := 300
 .PHONY: eco-map eco-route eco-top-final eco-gds
 
 # Map the gate patch onto free spares of the routed top and unroute the nets it changes.
-$(ECO)/map/smu.def: $(TOP)/final/smu.def eco/patch.v flow/eco_map.tcl
-	@echo "eco-map: gate patch on the spares of release 1.1's routed top"
+$(ECO)/map/smu.def: $(TOP)/final/smu.def $(ECO_PATCH) flow/eco_map.tcl
+	$(if $(ECO_PATCH),,$(error eco-map: give the gate patch as ECO_PATCH=FILE))
+	@echo "eco-map: $(ECO_PATCH) on the spares of the routed top"
 	@mkdir -p $(dir $@)
-	SMU_ECO_BASE_DB=$(TOP)/final/smu.odb SMU_ECO_PATCH=$(SMU_ROOT)/eco/patch.v SMU_ECO_NETS=$(dir $@)nets.txt \
+	SMU_ECO_BASE_DB=$(TOP)/final/smu.odb SMU_ECO_PATCH=$(abspath $(ECO_PATCH)) SMU_ECO_NETS=$(dir $@)nets.txt \
 	SMU_ECO_SPARES=$(dir $@)spares.txt \
 	SMU_ECO_PATCHED_DEF=$@.new SMU_ECO_LONG_NET=$(ECO_LONG_NET) \
 	$(PNR_RUN) -log $(dir $@)map.log flow/eco_map.tcl > /dev/null || { grep '^eco-map' $(dir $@)map.log; exit 1; }
@@ -89,15 +66,15 @@ $(ECO_FINAL)/smu.gds: $(ECO_FINAL)/smu.def $(PART)/final/smu_partition.def
 eco-top-final: $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
 eco-gds: $(ECO_FINAL)/smu.gds
 
-# Release 1.1's top timed flat with its clock tree checked, in a folder of its own, for a
-# comparison with the ECO'd top. Both tops and the partition are read from their DEFs.
+# The routed top timed flat with its clock tree checked, in a folder of its own, for a
+# comparison with an ECO'd top. Both tops and the partition are read from their DEFs.
 .PHONY: eco-base-read
 eco-base-read: $(TOP_READ_DIR)/smu.odb $(PART_READ_DIR)/smu_partition.odb
 	$(MAKE) --no-print-directory flat-timing clock-tree TOP_READ=$(TOP_READ_DIR) CHECKS=$(BUILD)/checks_base_read
 
-# ---------------------------------------------------------------- views, sign-off and checks of the ECO'd top
+# ---------------------------------------------------------------- views of the ECO'd top
 
-.PHONY: views-eco handoff-eco signoff-eco signoff-scripts-eco layout-digest-eco eco-picture
+.PHONY: views-eco handoff-eco layout-digest-eco eco-picture
 
 $(ECO)/views/smu.lef: $(ECO_FINAL)/smu.odb $(PART_VIEWS)/smu_partition.lef flow/abstract.tcl
 	@echo "views-eco: LEF and timing views of the ECO'd smu"
@@ -106,64 +83,18 @@ $(ECO)/views/smu.lef: $(ECO_FINAL)/smu.odb $(PART_VIEWS)/smu_partition.lef flow/
 views-eco: $(ECO)/views/smu.lef
 
 handoff-eco: $(ECO)/views/smu.lef $(ECO_FINAL)/smu.gds
-	@echo "handoff: smu of release 1.2"
+	@echo "handoff: the ECO'd smu"
 	@mkdir -p $(HANDOFF)/smu_eco
 	cp $(ECO_FINAL)/smu.gds $(ECO_FINAL)/smu.v $(ECO_FINAL)/smu.spef $(ECO)/views/smu.lef \
 	  $(ECO)/views/smu_slow.lib $(ECO)/views/smu_typ.lib $(ECO)/views/smu_fast.lib $(HANDOFF)/smu_eco/
 	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu_eco/
 
-# The ECO's sign-off reads the patched copy and its synthesis, and release 1.1's top as its start.
-signoff-eco: eco-sources $(ECO)/synth/smu.v $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
-	signoff run signoff/smu_eco.toml --record -j $(SIGNOFF_JOBS)
-
-signoff-function-smu_eco: eco-sources
-
-# The project's checks of a final top, on the ECO'd top with the patched RTL and benches.
-ECO_CHECK_SETTINGS = TOP_FINAL=$(ECO_FINAL) CHECKS=$(BUILD)/checks_eco CHECK_RTL="$(ECO_TOP_RTL)" \
-  CHECK_DESIGN=designs/smu_eco.json CHECK_TB=$(ECO_SRC)/tb FOUR_STATE_TB=$(ECO_SRC)/tests/four_state/smu_x_tb.sv
-
-signoff-scripts-eco: eco-sources $(ECO_FINAL)/smu.odb $(ECO_FINAL)/smu.gds
-	$(MAKE) --no-print-directory signoff-scripts $(ECO_CHECK_SETTINGS)
-
 layout-digest-eco: scripts/layout_digest.py
 	$(call final_inputs,$(ECO_FINAL)/smu.def $(ECO_FINAL)/smu.gds,layout-digest)
 	$(PYTHON) scripts/layout_digest.py $(ECO_FINAL)/smu.def $(ECO_FINAL)/smu.gds
 
-# The routed top with the spares that the ECO uses marked, for the README.
+# The routed top with the spares that the ECO uses marked.
+ECO_PICTURE ?= $(ECO)/smu_eco.png
 eco-picture: $(ECO_FINAL)/smu.def scripts/layout_picture.py
-	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $< --lef $(ECO_LEFS) --out doc/images/smu_eco.png \
-	  --title "smu, release 1.2" --mark-names $(ECO)/map/spares.txt --mark-label "spares used"
-# The patched bench on release 1.1's RTL, which must fail every release 1.2 case with its own message.
-# The second grep reads all of the first's output: with pipefail, a grep -q that stops at its
-# first match can end the pipe early and fail it, which made a found message look missing.
-ECO_BENCH := $(ECO_SRC)/tb/models/$(SRAM_2P).v \
-  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/smu_eco.json'))['bench']['files']))")
-ECO_OLD_RTL := $(ECO)/old_rtl
-ECO_OLD_RTL_FAILS := \
-  'unmapped, write order 0: write to 044 answered 00, expected 10' \
-  'unmapped: read of 044 answered 00, expected 10' \
-  'unmapped, write order 0: write to ffc answered 00, expected 10' \
-  'unmapped: read of ffc answered 00, expected 10' \
-  "unmapped read taken with a RATIO write's data: read answered 00, expected 10" \
-  "RATIO read taken with an unmapped write's data: write answered 00, expected 10" \
-  "unmapped read taken with a RATIO write's address: read answered 00, expected 10" \
-  "RATIO read taken with an unmapped write's address: write answered 00, expected 10" \
-  'unmapped accesses after the register reset: read answered 00, expected 10' \
-  'unmapped accesses after the register reset: write answered 00, expected 10' \
-  'unmapped accesses in the core reset: read answered 00, expected 10' \
-  'unmapped accesses in the core reset: write answered 00, expected 10' \
-  'ID: read of 000 returned 534d5530, expected 534d5531' \
-  'IDCODE reads 0534d001 after jtag_trst_n, expected 1534d001' \
-  'IDCODE reads 0534d001 after Test-Logic-Reset by TMS, expected 1534d001'
-
-.PHONY: eco-bench-bad
-
-eco-bench-bad: $(ECO_SRC)/applied.sha
-	@echo "eco-bench-bad: release 1.2's register_errors run on release 1.1's RTL"
-	@! $(call simulate_bench,$(ECO_OLD_RTL),smu_tb,$(TOP_RTL) $(ECO_BENCH),$(SIM_TIMESCALE) +test=register_errors)
-	@missing=0; for message in $(ECO_OLD_RTL_FAILS); do \
-	  if grep -F "BENCH FAIL: " $(ECO_OLD_RTL)/log.txt | grep -F "$$message" > /dev/null; then \
-	    echo "eco-bench-bad: failed as it should: $$message"; \
-	  else echo "eco-bench-bad: MISSING: $$message"; missing=1; fi; \
-	done; test $$missing = 0
-	@echo "eco-bench-bad: every release 1.2 case failed on release 1.1's RTL"
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $< --lef $(ECO_LEFS) --out $(ECO_PICTURE) \
+	  --title "smu after a metal-only ECO" --mark-names $(ECO)/map/spares.txt --mark-label "spares used"

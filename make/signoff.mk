@@ -46,8 +46,8 @@ handoff-top: $(TOP)/views/smu.lef
 	  $(TOP)/views/smu_slow.lib $(TOP)/views/smu_typ.lib $(TOP)/views/smu_fast.lib $(HANDOFF)/smu/
 	cp constraints/smu/func.sdc constraints/smu/shift.sdc $(HANDOFF)/smu/
 
-handoff: handoff-partition handoff-top handoff-eco
-	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and of the ECO'd top in $(HANDOFF)"
+handoff: handoff-partition handoff-top
+	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in $(HANDOFF)"
 
 # The top's run reads the partition's run, so the partition goes first.
 signoff-partition: $(PART)/views/routed.sha
@@ -70,18 +70,15 @@ signoff-scripts: $(TOP_FINAL)/smu.def
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every script passed"
 
-# Rebuild both levels to GDS and the ECO'd top, and judge them one after the other: the
-# partition first, since the top's run reads it. Two tops judged side by side ran out of
-# the machine's 47 GB, and the kernel stopped one of them (run 27).
+# Rebuild both levels to GDS and judge them one after the other: the partition first,
+# since the top's run reads it.
 signoff: handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-partition || failed="$$failed partition"; \
 	$(MAKE) --no-print-directory signoff-top-alone || failed="$$failed top"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
-	$(MAKE) --no-print-directory signoff-scripts-eco || failed="$$failed eco-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the ECO'd top passed"
+	echo "signoff: both levels passed"
 
 # SHA-256 of both levels' final DEF and GDS, the GDS with its write times cleared,
 # so that a rebuild can be compared with a release.
@@ -103,5 +100,4 @@ layout-digest-bad: scripts/layout_digest.py
 # for the release record.
 .PHONY: worst-paths
 worst-paths: scripts/worst_paths.py
-	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/smu_partition/report.json $(BUILD)/signoff/smu/report.json \
-	  $(BUILD)/signoff/smu_eco/report.json
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/smu_partition/report.json $(BUILD)/signoff/smu/report.json
