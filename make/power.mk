@@ -10,6 +10,7 @@ POWER_NETLISTS := $(PART)/final/smu_partition.v $(TOP_FINAL)/smu.v
 POWER_SPEFS := $(TOP_READ)/smu.spef $(PART_READ)/smu_partition.spef
 POWER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
+POWER_SDC := $(SMU_ROOT)/constraints/smu/power.sdc
 POWER_IDLE_LIMIT := 15
 POWER_PARTIAL_LIMIT := 40
 POWER_MIN_ANNOTATED := 90
@@ -43,19 +44,21 @@ $(POWER)/%/pins.saif: $(POWER)/%/activity.saif scripts/saif_pins.py scripts/veri
 	$(PYTHON) scripts/saif_pins.py $< $(addprefix --netlist ,$(POWER_NETLISTS)) --top smu --scope smu_tb/dut -o $@ \
 	  | tee $(POWER)/$*/pins.txt
 
-# One run at the typical corner, read with both levels' parasitics: $(1) run, $(2) activity.
+# One run at the typical corner, read with both levels' parasitics: $(1) run, $(2) activity, $(3) SDC
+# in place of the power SDC.
 power_inputs = SMU_RUN=$(1) SMU_LIBS="$(POWER_TYP_LIBS)" SMU_NETLISTS="$(POWER_NETLISTS)" SMU_TOP=smu \
-  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(SMU_ROOT)/constraints/smu/func.sdc SMU_SPEF=$(TOP_READ)/smu.spef \
+  SMU_PARTITION=smu_partition SMU_SDC_FILE=$(or $(3),$(POWER_SDC)) SMU_SPEF=$(TOP_READ)/smu.spef \
   SMU_PARTITION_SPEF=$(PART_READ)/smu_partition.spef SMU_ACTIVITY=$(2) SMU_SCOPE=smu_tb/dut \
   SMU_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED)
 
-# Power of one run, into $(3).
+# Power of one run, into $(3), with $(4) in place of the power SDC.
 define power_of
-	$(call power_inputs,$(1),$(2)) SMU_REPORT=$(basename $(3)).rpt SMU_RESULT=$(3) \
+	$(call power_inputs,$(1),$(2),$(4)) SMU_REPORT=$(basename $(3)).rpt SMU_RESULT=$(3) \
 	$(PNR_RUN) -log $(basename $(3)).log scripts/power.tcl > /dev/null
 endef
 
-$(POWER)/%/power.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power.tcl scripts/power_read.tcl
+$(POWER)/%/power.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) $(POWER_SDC) constraints/smu/func.sdc scripts/power.tcl \
+  scripts/power_read.tcl
 	@$(call power_of,$*,$<,$@) || { grep -E '^power: |ERROR' $(POWER)/$*/power.log; exit 1; }
 	@grep '^power: ' $(POWER)/$*/power.log
 
@@ -73,9 +76,10 @@ power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.txt) scripts/power_rati
 	  --idle $(POWER)/idle/power.txt --partial-limit $(POWER_PARTIAL_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
 	  --summary $(POWER)/summary.txt
 
-# The workload's figures in place of the idle run's must fail the ratio, and activity
-# that reaches the nets but no pin must fail the annotation check.
-power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/activity.saif
+# The workload's figures in place of the idle run's must fail the ratio, activity that
+# reaches the nets but no pin must fail the annotation check, and so must the functional
+# SDC, whose clocks would set the free trees' toggle rates.
+power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/activity.saif $(POWER)/idle/pins.saif
 	@echo "power-bad: the workload given as the idle run must fail"
 	@mkdir -p $(POWER)/bad
 	! $(PYTHON) scripts/power_ratio.py --full $(POWER)/workload/power.txt --partial $(POWER)/partial/power.txt \
@@ -86,6 +90,10 @@ power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/
 	! $(call power_of,idle,$(POWER)/idle/activity.saif,$(POWER)/bad/power.txt)
 	grep '^power: ' $(POWER)/bad/power.log
 	grep -q '^power: FAIL, idle: .* of pins have simulated activity, below $(POWER_MIN_ANNOTATED)%' $(POWER)/bad/power.log
+	@echo "power-bad: the functional SDC's clocks in place of the simulated clock activity must fail"
+	! $(call power_of,idle,$(POWER)/idle/pins.saif,$(POWER)/bad/clocks.txt,$(SMU_ROOT)/constraints/smu/func.sdc)
+	grep '^power: ' $(POWER)/bad/clocks.log
+	grep -q '^power: FAIL, idle: [1-9][0-9]* pins take their toggle rate from an SDC clock' $(POWER)/bad/clocks.log
 
 # ---------------------------------------------------------------- power by unit
 
@@ -100,7 +108,8 @@ define power_cells_of
 	$(PNR_RUN) -log $(basename $(3)).log scripts/power_units.tcl > /dev/null
 endef
 
-$(POWER)/%/cells.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) scripts/power_units.tcl scripts/power_read.tcl
+$(POWER)/%/cells.txt: $(POWER)/%/pins.saif $(POWER_SPEFS) $(POWER_SDC) constraints/smu/func.sdc scripts/power_units.tcl \
+  scripts/power_read.tcl
 	@$(call power_cells_of,$*,$<,$@) || { grep -E '^power(-units)?: |ERROR' $(POWER)/$*/cells.log; exit 1; }
 	@grep '^power-units: ' $(POWER)/$*/cells.log
 

@@ -56,3 +56,16 @@ if {$total == 0} {
 set annotated_share [expr {100.0 * $annotated / $total}]
 puts [format "power: %s: activity from the simulation on %d of %d pins (%.1f%%), %d defaulted" \
   $run $annotated $total $annotated_share [expr {$total - $annotated}]]
+
+# A clock left in the SDC would set its free tree's toggle rate from its period.
+set from_clocks 0
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property [$pin instance] is_hierarchical] && [lindex [get_property $pin activity] 2] eq "clock"} {
+    incr from_clocks
+  }
+}
+puts "power: $run: $from_clocks pins take their toggle rate from an SDC clock"
+if {$from_clocks > 0} {
+  puts "power: FAIL, $run: $from_clocks pins take their toggle rate from an SDC clock, not from the simulation"
+  exit 1
+}
