@@ -17,7 +17,7 @@ POWER_MIN_ANNOTATED := 90
 POWER_SIM_THREADS := 4
 GATED_FLOPS_LIMIT := 90
 
-.PHONY: power power-bad power-units power-units-bad gated-flops gated-flops-bad
+.PHONY: power power-bad power-compare power-compare-bad power-units power-units-bad gated-flops gated-flops-bad
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run)/,window.txt activity.saif pins.saif))
 
 # Find where the window opens on the RTL, whose clocks and bench match the netlists' cycle for cycle.
@@ -94,6 +94,24 @@ power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/
 	! $(call power_of,idle,$(POWER)/idle/pins.saif,$(POWER)/bad/clocks.txt,$(SMU_ROOT)/constraints/smu/func.sdc)
 	grep '^power: ' $(POWER)/bad/clocks.log
 	grep -q '^power: FAIL, idle: [1-9][0-9]* pins take their toggle rate from an SDC clock' $(POWER)/bad/clocks.log
+
+# ---------------------------------------------------------------- sign-off against the flat script
+
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_COMPARE = $(PYTHON) scripts/power_compare.py --signoff-top $(POWER_SIGNOFF)/smu/power \
+  --signoff-partition $(POWER_SIGNOFF)/smu_partition/power --partition smu_partition
+
+power-compare: $(POWER)/workload/cells.txt scripts/power_compare.py
+	@echo "power-compare: full load by level and part, the sign-off's instances against the flat run's cells"
+	$(POWER_COMPARE) --flat $< --report $(POWER)/compare.txt
+
+# A flat run without the partitions' cells must fail.
+power-compare-bad: $(POWER)/workload/cells.txt
+	@echo "power-compare-bad: a flat run that lacks the partitions must fail"
+	@mkdir -p $(POWER)/bad
+	grep -v ' u_partition_' $< > $(POWER)/bad/cells_top.txt
+	! $(POWER_COMPARE) --flat $(POWER)/bad/cells_top.txt --report $(POWER)/bad/compare.txt 2>&1 | tee $(POWER)/bad/compare.log
+	grep -q "^power-compare: FAIL, .* of the sign-off's partitions run is not in" $(POWER)/bad/compare.log
 
 # ---------------------------------------------------------------- power by unit
 
