@@ -122,6 +122,9 @@ run   command                                  result                           
       timing, clock tree and power on both     tops pass with setup +0.681 ns, hold +0.069
       tops, ``layout-digest``,                 and +0.070 ns, power 72.569 mW; the six
       ``layout-digest-eco``                    digests unchanged
+32    ``make power power-compare``, release    full load 72.085 mW without the SDC's clocks;  32_power_gap
+      1.1's layouts, power SDC                 the sign-off's 9.87 mW more is its timer's
+                                               internal power, 10.31 mW, less 0.44 mW
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
