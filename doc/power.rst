@@ -10,12 +10,16 @@ running at idle is the keypoint input's pin stage, the free part of the
 clock trees, the strip ring, which stores both pixel streams whether or not
 records arrive, and the other registers that must sample every cycle.
 
-All figures below are at the typical corner (1.20 V, 25 C). They come from
-testbench activity on the routed netlists of both levels, read with the
-extracted parasitics of both, over one band time (133.3 us from the start of
-row 8 of frame 0, while band 1 is matched). ``clk_core`` runs at 117 MHz,
-``clk_pix`` at 39 MHz and ``clk_axil`` at 58.5 MHz. Each figure names the
-run that made it. ``make power``, ``make power-units`` and
+All figures below are at the typical corner (1.20 V, 25 C). They are the
+project's flat power script's (``make power``). It simulates the testbench
+on the routed netlists of both levels together, and reads the activity with
+the extracted parasitics of both, over one band time (133.3 us from the
+start of row 8 of frame 0, while band 1 is matched). The SDC gives the
+ports' drivers and loads but no clock, so every clock pin toggles as
+simulated and every clock tree has its own slews. The sign-off's figure at
+full load differs by the causes given in `Sign-off power`_. ``clk_core``
+runs at 117 MHz, ``clk_pix`` at 39 MHz and ``clk_axil`` at 58.5 MHz. Each
+figure names the run that made it. ``make power``, ``make power-units`` and
 ``make gated-flops`` give them again on a new layout.
 
 Workloads
@@ -41,38 +45,24 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
-total                72.57      12.37        6.17      21
-standard cells       52.54      9.84         4.97      21
-SRAM macros          20.03      2.53         1.20      21
+total                72.09      12.20        6.05      32
+standard cells       52.05      9.68         4.84      32
+clock network        24.42      5.12         2.89      32
+SRAM macros          20.03      2.53         1.20      32
 total                74.50      12.87        6.53      14
 standard cells       54.45      10.34        5.33      14
 clock network        26.01      5.67         3.33      14
 SRAM macros          20.05      2.53         1.20      14
 ==================== ========== ============ ========= =====
 
-Release 1.1 (run 21) gives partial load at 18.7% and idle at 9.5% of the
+Release 1.1 (run 32) gives partial load at 18.6% and idle at 9.3% of the
 full load's standard-cell power. Its standard cells include the spare cells,
-whose inputs are tied and which draw leakage only. Release 1.2's top gives
-the same figures to 1 uW (run 27). The breakdown below is run 14's, on
-release 1.0's layouts.
-
-The sign-off gives the top 81.95 mW at full load, over the same band time.
-It counts each partition at 13.39 mW, its own run's figure for one copy,
-and takes its activity from a simulation without cell delays. Against the
-figures above, release 1.1's top (run 27):
-
-============================== ============ =============== ==========
-part, mW                       sign-off     these figures   difference
-============================== ============ =============== ==========
-four partitions                53.56        49.72           3.84
-top's own cells                22.39        16.85           5.54
-of which clock network         7.51         3.27            4.25
-top's eight strip SRAMs        6.00         6.00            0.00
-total                          81.95        72.57           9.38
-============================== ============ =============== ==========
-
-The cause of the differences in the partitions and the top's clock network
-was not traced further.
+whose inputs are tied and which draw leakage only. Runs 21 and 27 read the
+same activity with the functional SDC's clocks, which set the free clock
+trees' toggle rates from the clocks' periods and gave every clock pin ideal
+edges. They gave 72.57 mW at full load, 12.37 mW at partial load and 6.17
+mW at idle, and release 1.2's top the same to 1 uW. The breakdown below is
+run 14's, on release 1.0's layouts and with the SDC's clocks.
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
 
@@ -138,6 +128,45 @@ free ``clk_core`` tree of the top feeds this stage, the strip banks, the
 root gates and the partitions' clock pins. Its buffers that serve the
 partitions' clock pins alone are counted as a unit of their own.
 
+Sign-off power
+--------------
+
+The sign-off gives the top 81.95 mW at full load, over the same band time,
+which is 9.87 mW above the figure of run 32. It counts each partition at
+13.39 mW, its own run's figure for one copy. Giving the flat script the
+sign-off's inputs one at a time, in the order of the table, brings it to the
+sign-off's figure (run 32):
+
+=============================== ========== ========= ========= ====== =======
+mW                              partitions top clock top other strips total
+=============================== ========== ========= ========= ====== =======
+these figures                   49.50      7.70      8.89      6.00   72.09
+the sign-off's parasitics       -0.28      -0.19     -0.02     0.00   -0.49
+the sign-off's activity         +0.05      0.00      -0.01     0.00   +0.05
+the sign-off's timer            +4.30      0.00      +6.01     0.00   +10.31
+residue                         -0.01      0.00      0.00      0.00   0.00
+the sign-off, by instance       53.56      7.51      14.88     6.00   81.95
+=============================== ========== ========= ========= ====== =======
+
+The top clock column is the top's clock network, and the top other column
+its registers and logic. The sign-off's port constraints and its copies of
+the SRAM Liberty change nothing here.
+
+Nearly all of the difference is internal power in the registers. The kit's
+flip-flops carry, on the clock pin, internal power tables under conditions
+and one table without a condition. The sign-off's timer adds the latter to
+the conditional table that holds, and the router's timer, which ``make
+power`` runs, takes the conditional table alone. A register's clock-pin
+power about doubles, 2.54 against 5.11 uW for an ``sg13g2_sdfrbpq_1`` at
+117 MHz. The two timers agree on switching power. The sign-off's own
+extraction gives 0.49 mW less switching power than the flow's SPEF, and the
+two simulations differ by 0.05 mW.
+
+``make power-compare`` sets the sign-off's power by instance against the
+flat run, by level and part, with the sign-off's clock network in both
+columns. Set ``POWER_SIGNOFF`` to the folder that holds both levels'
+sign-off output.
+
 Clock network
 -------------
 
@@ -147,6 +176,11 @@ is above every gate (run 14):
 =============== ============ ============ ============ =====
 clock           full load    partial load idle         run
 =============== ============ ============ ============ =====
+top clk_core    7.17         2.54         1.89         32
+top clk_pix     0.30         0.30         0.30         32
+top clk_axil    0.23         0.23         0.23         32
+top jtag_tck    0.00         0.00         0.00         32
+partitions      16.72        2.05         0.48         32
 top clk_core    7.62         2.88         2.21         14
 top clk_pix     0.30         0.30         0.30         14
 top clk_axil    0.30         0.30         0.30         14
@@ -155,9 +189,10 @@ partitions      17.73        2.14         0.48         14
 =============== ============ ============ ============ =====
 
 Each row adds up the level's clock buffers, inverters and clock gates on
-that clock, in mW. The partitions' free trees draw 0.48 mW at idle in all.
-They feed only each partition's root gate and its eight pin valid
-registers.
+that clock, in mW. The ``jtag_tck`` tree stands still in every workload,
+and run 14 charged it 0.05 mW at the SDC's 25 MHz. The partitions' free
+trees draw 0.48 mW at idle in all. They feed only each partition's root
+gate and its eight pin valid registers.
 
 Idle power
 ~~~~~~~~~~
@@ -182,8 +217,8 @@ a share of full load.
 =================== ======= ========= ======== =====
 ratio               limit   measured  verdict  run
 =================== ======= ========= ======== =====
-partial / full load 40%     18.7%     pass     21
-idle / full load    15%     9.5%      pass     21
+partial / full load 40%     18.6%     pass     32
+idle / full load    15%     9.3%      pass     32
 partial / full load 40%     19.0%     pass     14
 idle / full load    15%     9.8%      pass     14
 =================== ======= ========= ======== =====
