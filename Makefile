@@ -458,6 +458,25 @@ check-floorplan: $(PART)/place/smu_partition.def
 	    --config $(TOP_CONFIG) --limits signoff/smu.limits.toml; \
 	else echo "check-floorplan: smu is not placed, not checked"; fi
 
+# Buffers between each level's reset root and its deepest sink, planned or added by repair.
+.PHONY: reset-depth
+reset-depth:
+	$(call final_inputs,$(PART)/final/smu_partition.odb $(TOP)/final/smu.odb,reset-depth)
+	@mkdir -p $(BUILD)/checks/reset
+	SMU_DB=$(PART)/final/smu_partition.odb SMU_RESET_PORT=$(shell sed -n 's/^export SMU_RESET_TREE_PORT = //p' $(PART_CONFIG)) 	$(PNR_RUN) -log $(BUILD)/checks/reset/smu_partition.log scripts/reset_depth.tcl > /dev/null
+	@grep '^reset-depth' $(BUILD)/checks/reset/smu_partition.log
+	SMU_DB=$(TOP)/final/smu.odb SMU_RESET_SOURCE='$(shell sed -n 's/^export SMU_RESET_TREE_SOURCE = //p' $(TOP_CONFIG))' 	$(PNR_RUN) -log $(BUILD)/checks/reset/smu.log scripts/reset_depth.tcl > /dev/null
+	@grep '^reset-depth' $(BUILD)/checks/reset/smu.log
+
+# A reset port that the partition does not have must fail.
+.PHONY: reset-depth-bad
+reset-depth-bad:
+	$(call final_inputs,$(PART)/final/smu_partition.odb,reset-depth-bad)
+	@mkdir -p $(BUILD)/checks/reset
+	! SMU_DB=$(PART)/final/smu_partition.odb SMU_RESET_PORT=rst_nowhere_n \
+	  $(PNR_RUN) -log $(BUILD)/checks/reset/bad.log scripts/reset_depth.tcl > /dev/null
+	grep -q '^reset-depth: FAIL, no reset root found' $(BUILD)/checks/reset/bad.log
+
 # A bad layout must fail the check.
 check-floorplan-bad:
 	@echo "check-floorplan-bad: tests/cases/bad_floorplan/smu_partition.def must fail"

@@ -10,25 +10,38 @@
 set block [ord::get_db_block]
 set fanout $::env(SMU_RESET_TREE_FANOUT)
 
-# Find the reset net: the output of the gate that the synchronizer's last
-# stage drives, beside the scan chain.
-set source ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [string match $::env(SMU_RESET_TREE_SOURCE) [$inst getName]]} {
-    set source $inst
+# Find the reset net. The top's leaves its synchronizer through a gate
+# beside the scan chain. A partition has no synchronizer: its reset arrives
+# synchronized from the top's tree, so its own tree starts at the port.
+if {[info exists ::env(SMU_RESET_TREE_PORT)]} {
+  set bterm [$block findBTerm $::env(SMU_RESET_TREE_PORT)]
+  if {$bterm eq "NULL"} {
+    error "reset_tree: no port $::env(SMU_RESET_TREE_PORT)"
   }
-}
-set root ""
-foreach iterm [[[$source findITerm Q] getNet] getITerms] {
-  set output [[$iterm getInst] findITerm X]
-  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && $output ne "NULL"} {
-    set root [$output getNet]
+  set root [$bterm getNet]
+  set driver_box [$bterm getBBox]
+} else {
+  set source ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $::env(SMU_RESET_TREE_SOURCE) [$inst getName]]} {
+      set source $inst
+    }
   }
-}
-set driver_box [[$root get1stITerm] getBBox]
-foreach iterm [$root getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver_box [$iterm getBBox]
+  if {$source eq ""} {
+    error "reset_tree: no flop matches $::env(SMU_RESET_TREE_SOURCE)"
+  }
+  set root ""
+  foreach iterm [[[$source findITerm Q] getNet] getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && $output ne "NULL"} {
+      set root [$output getNet]
+    }
+  }
+  set driver_box [[$root get1stITerm] getBBox]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_box [$iterm getBBox]
+    }
   }
 }
 

@@ -42,6 +42,19 @@ foreach corner {slow fast} {
   set hold_total [total_negative_slack -min -corner $corner]
   puts "stage: $corner setup wns [format %.3f $setup] ns, tns [format %.2f $total] ns, hold wns [format %.3f $hold] ns, tns [format %.2f $hold_total] ns"
 }
+# Recovery and removal slack of the resets, which the summary above counts with setup and hold.
+foreach corner {slow fast} {
+  set line "stage: $corner"
+  foreach {check delay} {recovery max removal min} {
+    set paths [find_timing_paths -path_group asynchronous -path_delay $delay -corner $corner]
+    if {[llength $paths]} {
+      append line " $check wns [format %.3f [get_property [lindex $paths 0] slack]] ns,"
+    } else {
+      append line " $check not timed,"
+    }
+  }
+  puts [string trimright $line ,]
+}
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts "stage: [llength [get_cells *]] instances, [regexp -all -line {VIOLATED} $limits] limit violations"
 report_design_area

@@ -68,7 +68,11 @@ export IO_PLACER_V = Metal2
 # stays at 0.60, which gave 2.
 include $(SMU_ROOT)/flow/repair.mk
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(SMU_ROOT)/flow/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(SMU_LEVEL_DIR)/post_global_place.tcl
+export SMU_RESET_TREE_PORT = rst_core_n
+export SMU_RESET_TREE_FANOUT = 5
+export SMU_RESET_TREE_SPAN = 300
+export SMU_RESET_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
