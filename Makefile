@@ -580,6 +580,15 @@ scan-shift-top:
 	@$(call simulate,$(SCAN)/top,smu_scan_tb,$(SCAN_SHIFTER) tests/scan/smu_scan_tb.sv \
 	  $(PART_NETLIST) $(TOP_NETLIST),$$(cat $(SCAN)/top/chains.plusargs))
 
+# Chain 0 traced alone leaves chain 1's flops off the chains, which must fail.
+.PHONY: scan-chains-bad
+scan-chains-bad:
+	@echo "scan-chains-bad: smu_partition's chain 0 alone must leave flops off the chains"
+	$(call final_inputs,$(PART_DEF),scan-chains-bad)
+	@mkdir -p $(SCAN)/chains_bad
+	! $(PYTHON) tests/scan/chains.py $(PART_DEF) --chains 0:0 | tee $(SCAN)/chains_bad/log.txt
+	grep -q '^chains: FAIL, [0-9]* of the level.s scan flops are on none of chains 0 to 0' $(SCAN)/chains_bad/log.txt
+
 # A partition netlist that bypasses one flop of chain 1 must fail on that chain alone,
 # with the walking one arriving one shift early.
 scan-shift-bad:

@@ -113,11 +113,55 @@ if {$open > 0} {
   puts "spares: $open flop bins lie out of reach of every site"
 }
 
+# Scan flops already on a chain, which a spare scan flop joins.
+set chain_flops {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend chain_flops [list $x $y $inst]
+  }
+}
+
+# Join a spare scan flop to the domain of the nearest chain flop: its clock
+# net, so that the tree builder puts the spare on a leaf beside it, and its
+# chain, as a link just ahead of it. Its reset is tied high, because a flop
+# held in reset cannot shift.
+proc join_chain {spare x y chain_flops high} {
+  set nearest ""
+  set best 1e18
+  foreach item $chain_flops {
+    lassign $item fx fy inst
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  if {$nearest eq ""} {
+    error "spares: no chain flop for [$spare getName]"
+  }
+  [$spare findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$spare findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  [$spare findITerm RESET_B] connect $high
+  set link [$nearest findITerm SCD]
+  set previous [$link getNet]
+  $link disconnect
+  [$spare findITerm SCD] connect $previous
+  set output [odb::dbNet_create [ord::get_db_block] "[$spare getName]_scan_q"]
+  [$spare findITerm Q] connect $output
+  $link connect $output
+  dict incr ::spare_domains [scan::clock_port [$spare findITerm CLK]]
+}
+
 # Build each cluster: the mix in a row, inputs on tie cells of at most the fanout limit.
+source $::env(SMU_ROOT)/flow/scan.tcl
 set db [ord::get_db]
 set row_height [expr {round($::env(FP_ROW_HEIGHT) * $units)}]
 set fanout $::env(SMU_SPARE_TIE_FANOUT)
 set tie [$db findMaster $::env(SMU_SPARE_TIE)]
+set tie_high [$db findMaster $::env(SMU_SPARE_TIE_HIGH)]
+set ::spare_domains {}
 set cells 0
 set cluster 0
 foreach site $chosen {
@@ -126,6 +170,7 @@ foreach site $chosen {
   set y $y0
   set inputs {}
   set members {}
+  set flops {}
   foreach {name count} $::env(SMU_SPARE_MIX) {
     set master [$db findMaster $name]
     for {set copy 0} {$copy < $count} {incr copy} {
@@ -133,7 +178,14 @@ foreach site $chosen {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend members $inst
+      set scan [expr {[$master findMTerm SCD] ne "NULL"}]
+      if {$scan} {
+        lappend flops $inst
+      }
       foreach mterm [$master getMTerms] {
+        if {$scan && [$mterm getName] in {CLK RESET_B SCD SCE}} {
+          continue
+        }
         if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           lappend inputs [$inst findITerm [$mterm getName]]
         }
@@ -162,6 +214,20 @@ foreach site $chosen {
     incr cells
   }
 
+  # one tie-high cell for the resets of the cluster's scan flops
+  if {[llength $flops]} {
+    set inst [odb::dbInst_create $block $tie_high spare_${cluster}_tie_high]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend members $inst
+    set high [odb::dbNet_create $block spare_${cluster}_high]
+    [$inst findITerm $::env(SMU_SPARE_TIE_HIGH_PIN)] connect $high
+    foreach flop $flops {
+      join_chain $flop $x0 $y0 $chain_flops $high
+    }
+    incr cells
+  }
+
   # Keep repair off them, but leave the flops free for the tree builder.
   foreach inst $members {
     if {![[$inst getMaster] isSequential]} {
@@ -172,3 +238,6 @@ foreach site $chosen {
 }
 global_connect
 puts "spares: $cluster clusters, $cells cells, sites within [expr {$radius / $units}] um of every flop"
+dict for {clock count} $::spare_domains {
+  puts "spares: $count spare scan flops on $clock, each ahead of its nearest chain flop"
+}

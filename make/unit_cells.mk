@@ -59,7 +59,7 @@ unit-cells-bad: $(UNIT_CELLS)/flat/cells.txt $(UNIT_CELLS)/units/cells.txt scrip
 	@echo "unit-cells-bad: both bad inputs failed as they must"
 
 # Spare cells of the final layouts, counted apart from the units, each cluster held to the mix.
-SPARE_CELLS = $(PYTHON) scripts/spare_cells.py --mix "$(SMU_SPARE_MIX)" --tie $(SMU_SPARE_TIE)
+SPARE_CELLS = $(PYTHON) scripts/spare_cells.py --mix "$(SMU_SPARE_MIX)" --tie $(SMU_SPARE_TIE) --tie-high $(SMU_SPARE_TIE_HIGH)
 
 .PHONY: spare-cells spare-cells-bad
 
@@ -68,10 +68,14 @@ spare-cells: scripts/spare_cells.py
 	@mkdir -p $(UNIT_CELLS)
 	$(SPARE_CELLS) --def smu_partition=$(PART_DEF) --def smu=$(TOP_DEF) 2>&1 | tee $(UNIT_CELLS)/spares.txt
 
-# A layout whose second cluster lacks its XOR must fail.
-spare-cells-bad: scripts/spare_cells.py tests/cases/spares/bad.def
+# A layout whose second cluster lacks its XOR, and one whose second cluster lacks the
+# tie-high cell of its scan flop's reset, must each fail.
+spare-cells-bad: scripts/spare_cells.py tests/cases/spares/bad.def tests/cases/spares/no_tie_high.def
 	@echo "spare-cells-bad: tests/cases/spares/bad.def must fail"
 	@mkdir -p $(UNIT_CELLS)/bad
 	! $(SPARE_CELLS) --def smu_small=tests/cases/spares/bad.def 2>&1 | tee $(UNIT_CELLS)/bad/spares.txt
 	grep -q "^spare-cells: FAIL, smu_small cluster 1 differs from the mix: missing {'sg13g2_xor2_1': 1}" $(UNIT_CELLS)/bad/spares.txt
-	@echo "spare-cells-bad: the bad layout failed as it must"
+	@echo "spare-cells-bad: tests/cases/spares/no_tie_high.def must fail"
+	! $(SPARE_CELLS) --def smu_small=tests/cases/spares/no_tie_high.def 2>&1 | tee $(UNIT_CELLS)/bad/tie_high.txt
+	grep -q "^spare-cells: FAIL, smu_small cluster 1 has 0 sg13g2_tiehi cells for its scan flops' resets" $(UNIT_CELLS)/bad/tie_high.txt
+	@echo "spare-cells-bad: both bad layouts failed as they must"

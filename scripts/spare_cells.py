@@ -10,6 +10,9 @@ PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 OUTPUTS = {"X", "Y", "Q", "L_LO", "L_HI"}
 COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+)")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
+TIES = {"sg13g2_tielo", "sg13g2_tiehi"}
+TIE_PINS = {"L_LO", "L_HI"}
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 
 
 def read_spares(path):
@@ -48,12 +51,16 @@ def read_spares(path):
                     continue
                 pins = PIN.findall(" ".join(statement).split("+")[0])
                 statement = []
-                # A spare is free while its inputs sit on a net that a spare tie drives and its output is open.
-                tied = any(spares.get(inst, (0, ""))[1] == "sg13g2_tielo" and pin == "L_LO" for inst, pin in pins)
+                # A spare gate is free while its inputs sit on a net that a spare tie drives and its output is
+                # open. A spare scan flop is on a clock leaf and a chain, so it is free while its D is tied.
+                tied = any(spares.get(inst, (0, ""))[1] in TIES and pin in TIE_PINS for inst, pin in pins)
                 for inst, pin in pins:
-                    if inst not in spares or spares[inst][1] == "sg13g2_tielo":
+                    if inst not in spares or spares[inst][1] in TIES:
                         continue
-                    if (pin in OUTPUTS and len(pins) > 1) or (pin not in OUTPUTS and not tied):
+                    if SCAN_FLOP.match(spares[inst][1]):
+                        if pin == "D" and not tied:
+                            used.add(inst)
+                    elif (pin in OUTPUTS and len(pins) > 1) or (pin not in OUTPUTS and not tied):
                         used.add(inst)
     if not clusters:
         raise ValueError(f"{path} has no spare cells in a COMPONENTS section")
@@ -64,7 +71,8 @@ def main():
     parser = argparse.ArgumentParser(description="Count each level's spare cells and check every cluster's mix.")
     parser.add_argument("--def", dest="defs", action="append", required=True, help="LEVEL=FILE of a final DEF")
     parser.add_argument("--mix", required=True, help="the mix as MASTER COUNT pairs")
-    parser.add_argument("--tie", required=True, help="tie cell master")
+    parser.add_argument("--tie", required=True, help="tie-low cell master")
+    parser.add_argument("--tie-high", help="tie-high cell master of the scan flops' resets")
     arguments = parser.parse_args()
 
     # the mix and its tie cells
@@ -85,6 +93,7 @@ def main():
         # each cluster holds the mix exactly, and enough tie cells for its inputs
         for cluster, masters in sorted(clusters.items()):
             ties = masters.pop(arguments.tie, 0)
+            high = masters.pop(arguments.tie_high, 0) if arguments.tie_high else 0
             if masters != mix:
                 missing = mix - masters
                 extra = masters - mix
@@ -92,7 +101,11 @@ def main():
                                 f"extra {dict(extra)}")
             if ties == 0:
                 failures.append(f"{level} cluster {cluster} has no tie cell")
+            if arguments.tie_high and high != (1 if any(SCAN_FLOP.match(master) for master in mix) else 0):
+                failures.append(f"{level} cluster {cluster} has {high} {arguments.tie_high} cells for its scan flops' resets")
             masters[arguments.tie] = ties
+            if high:
+                masters[arguments.tie_high] = high
         cells = sum(sum(masters.values()) for masters in clusters.values())
         share = 100.0 * cells / (cells + others)
         print(f"spare-cells: {level}: {cells} spare cells in {len(clusters)} clusters, {share:.2f}% of "
@@ -108,12 +121,12 @@ def main():
                 continue
             x, y = (sum(point[axis] for point in places[cluster]) / len(places[cluster]) for axis in (0, 1))
             left = collections.Counter({master: count for master, count in masters.items()
-                                        if master != arguments.tie}) - taken
+                                        if master not in TIES}) - taken
             print(f"spare-cells: {level}: cluster {cluster} at ({x:.0f}, {y:.0f}) um used "
                   f"{', '.join(sorted(taken.elements()))}; left {', '.join(sorted(left.elements())) or 'none'}")
         free = collections.Counter()
         for masters in clusters.values():
-            free.update({master: count for master, count in masters.items() if master != arguments.tie})
+            free.update({master: count for master, count in masters.items() if master not in TIES})
         free.subtract(by_kind)
         print(f"spare-cells: {level}: free {', '.join(f'{count} {master}' for master, count in sorted(free.items()))}")
     for failure in failures:

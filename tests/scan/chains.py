@@ -203,8 +203,9 @@ def main():
         flops, inverted, net, arrived = design.trace(chain, blocks)
         on_chains += sum(1 for inst, _ in design.members if SCAN_FLOP.match(design.masters[inst]))
         selected += sum(1 for inst, _ in design.members if PLAIN_FLOP.fullmatch(design.masters[inst]))
+        spares = sum(1 for inst, _ in design.members if inst.startswith("spare_"))
         if arrived:
-            print(f"chains: chain {chain} has {flops} flops{', inverted' if inverted else ''}")
+            print(f"chains: chain {chain} has {flops} flops{', inverted' if inverted else ''}, {spares} of them spares")
         else:
             broken += 1
             print(f"chains: chain {chain} has {flops} flops up to net {net}, which does not reach scan_out[{chain}]")
@@ -219,6 +220,10 @@ def main():
     if selected:
         print(f"chains: {selected} plain flops join them through a scan select of gates")
     print(f"chains: {last - first + 1 - broken} of {last - first + 1} chains reach their scan_out")
+    # Every scan flop, the spares included, must be on one of the chains.
+    if on_chains != scan_flops:
+        print(f"chains: FAIL, {scan_flops - on_chains} of the level's scan flops are on none of chains {first} to {last}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
