@@ -166,3 +166,21 @@ gated-flops-bad:
 	@mkdir -p $(POWER)/bad
 	! $(GATED_FLOPS) --netlist tests/cases/ungated_flops/smu_small.v --top smu_small | tee $(POWER)/bad/gated_flops.txt
 	grep -q '^gated-flops: FAIL, 20.0% of flops gated' $(POWER)/bad/gated_flops.txt
+
+# ---------------------------------------------------------------- clock sinks and clock power
+
+# Flops by clock and the vectorless clock power of both final levels, at the typical corner,
+# to compare layouts of one RTL.
+.PHONY: clock-power
+clock_power_of = SMU_DB=$(1).odb SMU_SPEF=$(1).spef SMU_SDC_FILE=$(SMU_ROOT)/$(2) SMU_LIBS="$(3)" \
+  $(PNR_RUN) -log $(POWER)/clock_$(notdir $(1)).log scripts/clock_power.tcl > /dev/null
+
+clock-power: scripts/clock_power.tcl
+	$(call final_inputs,$(PART)/final/smu_partition.odb $(TOP_FINAL)/smu.odb,clock-power)
+	@mkdir -p $(POWER)
+	@echo "clock-power: smu_partition"
+	@$(call clock_power_of,$(PART)/final/smu_partition,constraints/smu_partition/func.sdc,$(POWER_TYP_LIBS))
+	@grep '^clock-power' $(POWER)/clock_smu_partition.log
+	@echo "clock-power: smu"
+	@$(call clock_power_of,$(TOP_FINAL)/smu,constraints/smu/func.sdc,$(POWER_TYP_LIBS) $(TOP_VIEWS)/smu_partition_typ.lib)
+	@grep '^clock-power' $(POWER)/clock_smu.log
