@@ -32,6 +32,18 @@ foreach statement [split $text ";"] {
   if {$statement eq ""} {
     continue
   }
+
+  # Read the attributes ahead of a cell: spare_cluster, scan_link.
+  set attributes {}
+  if {[regexp {^\(\*\s*(.*?)\s*\*\)\s*(.*)$} $statement -> attribute_text statement]} {
+    foreach pair [split $attribute_text ,] {
+      if {[regexp {^\s*(spare_cluster|scan_link)\s*=\s*"?\\?([^"]*?)"?\s*$} $pair -> key value]} {
+        dict set attributes $key $value
+      } else {
+        fail "cannot read attribute '[string trim $pair]'"
+      }
+    }
+  }
   if {![regexp {^(\w+)\s+\\?(\S+)\s*\((.*)\)$} $statement -> master name body]} {
     fail "cannot read '$statement'"
     continue
@@ -40,7 +52,7 @@ foreach statement [split $text ";"] {
   foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*\\?([^)]*?)\s*\)} $body] {
     lappend pins $pin $net
   }
-  lappend gates [list $master $name $pins]
+  lappend gates [list $master $name $pins $attributes]
 }
 puts "eco-map: [llength $gates] cells in $::env(SMU_ECO_PATCH)"
 
@@ -72,9 +84,17 @@ proc tied {net} {
   return 0
 }
 
+# A spare scan flop sits on a clock leaf and a chain, so it is free while its D is tied.
+source $::env(SMU_ROOT)/flow/eco_spare_flop.tcl
 set free {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[spare_flop::is_scan $inst]} {
+    if {[tied [[$inst findITerm D] getNet]]} {
+      lappend free $inst
+    }
     continue
   }
   set unused 1
@@ -174,8 +194,23 @@ set waits 0
 while {[llength $new_gates] > 0 && $waits <= [llength $new_gates]} {
   set gate [lindex $new_gates 0]
   set new_gates [lrange $new_gates 1 end]
-  lassign $gate master name pins
-  set points [known_points $gate]
+  lassign $gate master name pins attributes
+  set candidates $free
+  if {[dict exists $attributes spare_cluster]} {
+    set cluster [dict get $attributes spare_cluster]
+    set candidates {}
+    foreach spare $free {
+      if {[string match spare_${cluster}_* [$spare getName]]} {
+        lappend candidates $spare
+      }
+    }
+    set points {{0 0}}
+    if {[llength $candidates]} {
+      set points [list [centre [lindex $candidates 0]]]
+    }
+  } else {
+    set points [known_points $gate]
+  }
   if {[llength $points] == 0} {
     lappend new_gates $gate
     incr waits
@@ -190,7 +225,7 @@ while {[llength $new_gates] > 0 && $waits <= [llength $new_gates]} {
   }
   set choice ""
   set choice_distance 1e9
-  foreach spare $free {
+  foreach spare $candidates {
     if {[[$spare getMaster] getName] ne $master} {
       continue
     }
@@ -200,6 +235,10 @@ while {[llength $new_gates] > 0 && $waits <= [llength $new_gates]} {
       set choice $spare
       set choice_distance $distance
     }
+  }
+  if {$choice eq "" && [dict exists $attributes spare_cluster]} {
+    fail "no free $master in cluster [dict get $attributes spare_cluster] for $name"
+    continue
   }
   if {$choice eq ""} {
     fail "no free $master for $name"
@@ -256,8 +295,14 @@ foreach name [array names existing] {
 }
 # The logic spares are dont_touch, which holds their pins: lift it while they
 # are joined, and set it again.
+set patched [lmap name [array names placed] {lindex $placed($name) 0}]
 foreach name [array names placed] {
   lassign $placed($name) spare pins
+  if {[spare_flop::is_scan $spare]} {
+    set gate [lsearch -exact -inline -index 1 $gates $name]
+    spare_flop::move $name $spare $pins [lindex $gate 3] $patched
+    continue
+  }
   set master [$spare getMaster]
   set held [$spare isDoNotTouch]
   $spare setDoNotTouch 0
@@ -307,7 +352,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set note ""
   if {[info exists base_span($name)]} {
     set note [format ", %.0f um in the base" $base_span($name)]
-  } elseif {[span $net] > $::env(SMU_ECO_LONG_NET) && $driver ne "sg13g2_buf_8"} {
+  } elseif {![info exists before($name)] && [span $net] > $::env(SMU_ECO_LONG_NET) && $driver ne "sg13g2_buf_8"} {
     fail "new net $name spans [format %.0f [span $net]] um, over $::env(SMU_ECO_LONG_NET) um, without a buf_8"
   }
   puts [format "eco-map: net %-28s %2d pins, span %5.0f um, driven by %s%s" $name \

@@ -215,8 +215,15 @@ def main():
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master))
+    # A scan flop whose scan enable is tied low, such as a spare taken into the TAP, stays off the chains.
+    tied = {net for net, pins in design.nets.items()
+            if any(pin == "L_LO" and design.masters.get(inst, "").startswith("sg13g2_tielo") for inst, pin in pins)}
+    unscanned = sum(1 for inst, master in design.masters.items()
+                    if SCAN_FLOP.match(master) and design.pins_of.get(inst, {}).get("SCE") in tied)
+    scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master)) - unscanned
     print(f"chains: {on_chains} of the level's {scan_flops} scan flops are on its chains")
+    if unscanned:
+        print(f"chains: {unscanned} scan flops have their scan enable tied low and stay off the chains")
     if selected:
         print(f"chains: {selected} plain flops join them through a scan select of gates")
     print(f"chains: {last - first + 1 - broken} of {last - first + 1} chains reach their scan_out")
