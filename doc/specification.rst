@@ -45,8 +45,8 @@ partition instances    ``smu_partition``                      4                 
 units, each alone                                                                    43,833
 partition              ``smu_partition``                      4 (``u_partition_0``   15,000 each
                                                               to ``u_partition_3``)
-spare cells, top       ``spare_*``, placed by the layout      38 clusters            418
-spare cells, partition ``spare_*``, placed by the layout      9 clusters each        99 each
+spare cells, top       ``spare_*``, placed by the layout      39 clusters            468
+spare cells, partition ``spare_*``, placed by the layout      13 clusters each       156 each
 ====================== ====================================== ====================== ===============
 
 The spare cells are no part of the function and stand apart from its counts
@@ -804,6 +804,28 @@ spaced ``sg13g2_buf_8`` repeaters. Repair may not rebuild the tree's
 buffers. Run 19's tree has 523 buffers and at most 16 planned stages, and repair
 added 16 more on its longest wires.
 
+A partition has no reset synchronizer of its own. Its ``rst_core_n`` arrives
+synchronized from a leaf of the top's tree, and the partition's constraints
+give it half a period, as every pin has. Inside the partition the reset
+reaches 683 register reset pins across the whole 2,380 um width, which
+repair used to buffer as chains up to 13 buffers deep. The partition
+therefore gets a tree of its own by the same rules, rooted at its
+``rst_core_n`` pin. Its release is timed as recovery at the pin's budget:
+
+========================================= ============= ============= =====
+partition reset                           repair        planned tree  run
+========================================= ============= ============= =====
+buffers                                   135           232           31
+deepest sink, in buffers                  13            10            31
+recovery slack, slow corner               +1.47 ns      +1.979 ns     31
+recovery slack, fast corner               +2.95 ns      +3.168 ns     31
+removal slack, slow corner                +0.45 ns      +0.649 ns     31
+removal slack, fast corner                +0.15 ns      +0.230 ns     31
+========================================= ============= ============= =====
+
+The slack is that of the post-route repair's timing on the extracted
+parasitics. Repair added no buffer to the partition's tree.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -814,22 +836,33 @@ register bit, a compare and a select, with drive to spare:
 ==================================== =====================================
 cell                                 use
 ==================================== =====================================
-``sg13g2_dfrbpq_1``                  a register bit with reset
+``sg13g2_sdfrbpq_1``                 a register bit with reset, on a scan
+                                     chain
 ``sg13g2_nand2_1``                   logic, a compare's reduction
 ``sg13g2_nor2_1``                    logic, a compare's reduction
 ``sg13g2_a21oi_1``                   an AND-OR, a select
 ``sg13g2_xor2_1``                    a bit compare
 ``sg13g2_inv_1``, ``sg13g2_inv_4``   inversion, small and strong
 ``sg13g2_buf_2``, ``sg13g2_buf_8``   buffering, small and strong
-``sg13g2_tielo``                     ties every input low, at most eight each
+``sg13g2_tielo``                     ties every logic input and the flop's
+                                     D low, at most eight each
+``sg13g2_tiehi``                     ties the flop's reset high
 ==================================== =====================================
 
-A cluster of nine logic cells and two tie cells takes 11 cells. The
-clusters are placed after global placement, fixed once legal, and named
-``spare_N_*``. Their outputs are open, no spare is on a scan chain, and the
-spare flops' clock pins are tied low, so that none stands behind a clock
-gate. The logic cells are dont_touch. The flops are not, because the tree
-builder stops on a dont_touch flop.
+A cluster of nine logic cells and three tie cells takes 12 cells. The
+clusters are placed after global placement, once the chains are stitched
+and before the clock tree is built, fixed once legal, and named
+``spare_N_*``. The logic cells' outputs are open, and they are dont_touch.
+
+The spare flop is a scan flop, so that a fix can use it as a register
+without losing scan coverage. It takes the clock net of the flop already
+on a chain that lies nearest it, so the tree builder puts it on a leaf
+beside that flop, behind the same clock gate if there is one. It is
+stitched into that flop's chain just ahead of it. Its D is tied low, and
+its reset is tied high because a flop held in reset cannot shift. Each
+spare flop thus belongs to the clock domain whose flops lie nearest, and
+each chain grows by the spares that join it. The flops are not dont_touch,
+because the tree builder stops on a dont_touch flop.
 
 A fix must reach a spare on short wires, so every flop of a level lies
 within about 250 um of a cluster, the length that a ``sg13g2_buf_8``
@@ -844,15 +877,53 @@ the strip block.
 ============== ========= ========= ============= ===================== =====
 level          clusters  cells     share         farthest flop         run
 ============== ========= ========= ============= ===================== =====
-partition      9         99        0.7%          236 um                19
-top            38        418       1.0%          241 um                19
+partition      13        156       1.1%          243 um                31
+top            39        468       1.2%          241 um                31
 ============== ========= ========= ============= ===================== =====
 
-The shares are of the level's synthesized cells (14,403 and 41,246). The spare cells
+The shares are of the level's synthesized cells (14,434 and 40,502). The spare cells
 are counted apart from the function's cells in the level table, in
 ``make unit-cells`` (``make spare-cells``) and in the README, so that the
 function's counts stay comparable with release 1.0. Power, IR drop and the
 gated-flop count include them.
+
+In release 2.0 the spare flops join the clock domains and chains below
+(run 31):
+
+============== ================ =========================== ==================
+level          clock            chains                      spare flops
+============== ================ =========================== ==================
+partition      ``clk_core``     0, 1                        13 (8 and 5)
+top            ``clk_core``     8 to 13                     33
+top            ``clk_axil``     14                          1
+top            ``clk_pix``      15                          5
+============== ================ =========================== ==================
+
+Moving a spare flop
+^^^^^^^^^^^^^^^^^^^
+
+A metal-only fix that needs a register takes the free spare flop of a
+nearby cluster, free meaning that its D is still tied. If the register
+belongs to the spare's own domain, the fix moves its D, Q and, where the
+register needs one, its reset pin, and the spare stays on its chain. If
+the register belongs to another domain, the fix moves the flop as follows:
+
+#. Its clock pin moves to a leaf of the new domain, which must stay within
+   the fanout limit of eight.
+#. On the old chain, its neighbours' scan pins are joined: the flop or port
+   that took the spare's Q on its scan input takes the spare's scan input
+   net instead.
+#. A link of a nearby chain of the new domain is opened and routed through
+   the spare: the spare's scan input takes the link's net, and the flop
+   that ended the link takes the spare's Q.
+#. A spare taken into the TAP, whose flops are on no chain, only leaves its
+   chain. Its scan input and scan enable go to the cluster's tie-low net.
+
+The scan shift test traces the chains in the patched layout, so it then
+expects both chains' new lengths: the old chain one flop shorter and the
+new one flop longer, or only the old chain shorter for a TAP register.
+Each spare cell used and each pin moved is listed in the fix's own section
+of Revisions.
 
 Power grid
 ----------

@@ -87,6 +87,16 @@ layout-digest: scripts/layout_digest.py
 	$(call final_inputs,$(PART_DEF) $(PART)/final/smu_partition.gds $(TOP_DEF) $(TOP)/final/smu.gds,layout-digest)
 	$(PYTHON) scripts/layout_digest.py $(PART_DEF) $(PART)/final/smu_partition.gds $(TOP_DEF) $(TOP)/final/smu.gds
 
+# Pictures of both final levels with their spare cells marked, for the README.
+.PHONY: layout-pictures
+PICTURE_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef
+layout-pictures: scripts/layout_picture.py
+	$(call final_inputs,$(PART_DEF) $(TOP_DEF),layout-pictures)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $(PART_DEF) --lef $(PICTURE_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef \
+	  --out doc/images/smu_partition_r20.png --title "smu_partition, release 2.0" --mark 'spare_*' --mark-label "spare cells"
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $(TOP_DEF) --lef $(PICTURE_LEFS) $(TOP_VIEWS)/smu_partition.lef \
+	  --out doc/images/smu_r20.png --title "smu, release 2.0" --mark 'spare_*' --mark-label "spare cells"
+
 # A GDS cut short must fail.
 layout-digest-bad: scripts/layout_digest.py
 	@echo "layout-digest-bad: a GDS cut short must fail"
