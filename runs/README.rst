@@ -29,6 +29,8 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 26    smu_eco         sign-off   +0.716    0.00      +0.084    0          0         12,011,283  26_eco_signoff
 27    smu_partition   sign-off   +1.268    0.00      +0.063    0          0         1,355,458   27_release_1_2
 27    smu             sign-off   +0.716    0.00      +0.084    0          0         12,011,283  27_release_1_2
+31    smu_partition   GDS        +1.120    0.00      +0.074    0          0         1,355,458   31_release_2_0_layouts
+31    smu             GDS        +0.609    0.00      +0.084    0          0         12,011,283  31_release_2_0_layouts
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -122,6 +124,14 @@ run   command                                  result                           
       timing, clock tree and power on both     tops pass with setup +0.681 ns, hold +0.069
       tops, ``layout-digest``,                 and +0.070 ns, power 72.569 mW; the six
       ``layout-digest-eco``                    digests unchanged
+30    ``--only structure,crossings``,          both pass with the tied spare scan flops on    30_scan_spares_reset_tree
+      ``smu_partition``                        chains 0 and 1
+30    ``make eco-spare-flop``,                 both moves give the chain lengths expected;    30_scan_spares_reset_tree
+      ``eco-spare-flop-bad``                   the three bad patches fail
+31    ``--only slack,electrical`` at both      all pass, setup +1.120 and +0.609 ns, hold     31_release_2_0_layouts
+      levels                                   +0.074 and +0.084 ns
+31    the project's scripts on the final       flat timing, clock tree, scan shift, gated     31_release_2_0_layouts
+      layouts                                  flops (98.0%) and spare cells pass
 32    ``make power power-compare``, release    full load 72.085 mW without the SDC's clocks;  32_power_gap
       1.1's layouts, power SDC                 the sign-off's 9.87 mW more is its timer's
                                                internal power, 10.31 mW, less 0.44 mW
