@@ -60,8 +60,25 @@ final worst setup slack fell from +1.449 to +1.225 ns. A trial with the tree
 alone, without the scan spares, gave +1.050 ns at global routing against
 +1.250 ns for release 1.1's flow, so the tree, not the spares, moved it.
 That trial also stopped with 2 gcell edges over capacity at the corridor
-under the left SRAM, and the full run 30 flow gave none. Why the tree
-lengthens the clock tree's wires was not found.
+under the left SRAM, and the full run 30 flow gave none.
+
+The extra delay builds up at the top of the clock tree, between the
+``clk_core`` pin and the second buffer level below the root gate, and stays
+constant below. The root gate sits about 780 um west of the pin, and the
+reset tree's trunk leaves the ``rst_core_n`` pin, 78 um below it, on the
+same path west:
+
+========================================= ================== ==================
+slow corner arrival                       release 1.1 flow   run 30
+========================================= ================== ==================
+root gate's clock pin                     0.192 ns           0.240 ns
+root gate's output                        0.373 ns           0.449 ns
+second level below the gate, mean         0.618 ns           0.773 ns
+registers, mean                           1.55 ns            1.69 ns
+========================================= ================== ==================
+
+Why the trunk is slower was not traced further, and the flow was not
+changed for it.
 
 Spare flops as scan flops
 -------------------------
@@ -195,7 +212,7 @@ Not done and not checked
   fails on release 1.1's top and on release 1.2's ECO'd top.
 * The test patches name clusters 2 and 28 of run 31's top and need new
   clusters after any new layout.
-* The cause of the partition's longer clock tree with the reset tree was
-  not found.
+* The partition's clock trunk is 0.14 ns slower with the reset tree, and
+  why was not traced past the trunk.
 * The workload power (``make power``) and the sign-off's ``power`` and
   ``ir`` checks were not run.

@@ -197,4 +197,4 @@ Not done and not checked
 * The layouts were built once each, so the digests were not repeated from a
   clean checkout.
 * The partition's setup slack fell by 0.22 ns against release 1.1's flow,
-  as run 30 records, and its cause in the clock tree was not found.
+  through a slower clock trunk (run 30), which was not traced further.
