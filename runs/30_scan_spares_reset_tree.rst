@@ -52,11 +52,15 @@ Every stage's ``timing.log`` now prints the recovery and removal slack, and
 ``make reset-depth`` gives the depth of both levels' trees (``make
 reset-depth-bad`` fails on a port that the partition lacks).
 
-The tree costs the partition some setup slack elsewhere. The mean clock
-arrival at its registers rose from 1.55 to 1.69 ns at the slow corner, with
-the same 12 buffer levels, and the worst setup path, from ``ent_rd_valid``
-to the root clock gate's enable, counts its input budget from that mean. The
-final worst setup slack fell from +1.449 to +1.225 ns. A trial with the tree
+The tree costs the partition some setup slack elsewhere. The worst setup
+path runs from ``ent_rd_valid`` through two ``sg13g2_or4_1`` to the root
+clock gate's enable, about 780 um west of the pins, and counts its input
+budget from the mean clock arrival at the partition's registers. On the
+final layout, read without the sign-off's capacitance factor, that path lost
+0.36 ns: the mean arrival rose from 1.55 to 1.69 ns with the same 12
+buffer levels, the gates and wires from the pin took 1.16 ns against 0.90
+ns, and the gate's own clock came 0.04 ns later. The flow's final worst
+setup slack fell from +1.449 to +1.225 ns. A trial with the tree
 alone, without the scan spares, gave +1.050 ns at global routing against
 +1.250 ns for release 1.1's flow, so the tree, not the spares, moved it.
 That trial also stopped with 2 gcell edges over capacity at the corridor
