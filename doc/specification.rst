@@ -910,17 +910,17 @@ the register belongs to another domain, the fix moves the flop as follows:
 
 #. Its clock pin moves to a leaf of the new domain, which must stay within
    the fanout limit of eight.
-#. On the old chain, its neighbours' scan pins are joined: the flop or port
+#. On the old chain, its neighbours' scan pins are joined. The flop or port
    that took the spare's Q on its scan input takes the spare's scan input
    net instead.
 #. A link of a nearby chain of the new domain is opened and routed through
-   the spare: the spare's scan input takes the link's net, and the flop
+   the spare. The spare's scan input takes the link's net, and the flop
    that ended the link takes the spare's Q.
 #. A spare taken into the TAP, whose flops are on no chain, only leaves its
    chain. Its scan input and scan enable go to the cluster's tie-low net.
 
 The scan shift test traces the chains in the patched layout, so it then
-expects both chains' new lengths: the old chain one flop shorter and the
+expects both chains' new lengths, the old chain one flop shorter and the
 new one flop longer, or only the old chain shorter for a TAP register.
 Each spare cell used and each pin moved is listed in the fix's own section
 of Revisions.

@@ -16,7 +16,7 @@ A partition has no reset synchronizer. Its ``rst_core_n`` comes synchronized
 from a leaf of the top's tree (``u_core_reset_sync`` at the top), so the
 partition's own tree starts at its pin (``SMU_RESET_TREE_PORT``), where the
 top's starts at the gate after its synchronizer. ``reset_tree.tcl`` is
-otherwise unchanged: the same fanout of five, span of 300 um and buffers.
+otherwise unchanged, with the same fanout of five, span of 300 um and buffers.
 With release 1.1's flow, timing-driven placement and repair buffered the
 683 reset pins of the partition as chains:
 
@@ -57,7 +57,7 @@ path runs from ``ent_rd_valid`` through two ``sg13g2_or4_1`` to the root
 clock gate's enable, about 780 um west of the pins, and counts its input
 budget from the mean clock arrival at the partition's registers. On the
 final layout, read without the sign-off's capacitance factor, that path lost
-0.36 ns: the mean arrival rose from 1.55 to 1.69 ns with the same 12
+0.36 ns. The mean arrival rose from 1.55 to 1.69 ns with the same 12
 buffer levels, the gates and wires from the pin took 1.16 ns against 0.90
 ns, and the gate's own clock came 0.04 ns later. The flow's final worst
 setup slack fell from +1.449 to +1.225 ns. A trial with the tree
@@ -138,7 +138,7 @@ The clock power of the spare flops was read without a workload, at the
 typical corner with every clock toggling at its rate (``make clock-power``).
 The 13 spare flops of a partition take 0.008 mW and the top's 39 take
 0.133 mW, against a clock tree of 7.2 mW and 19.9 mW. The group totals of
-the two layouts differ by more than the spares: the partition's clock group
+the two layouts differ by more than the spares. The partition's clock group
 fell from 7.292 to 7.192 mW, and the top's rose from 17.98 to 19.88 mW, its
 register group from 51.36 to 55.75 mW. The top was synthesized again on the
 new partition views, so its netlist and its vectorless activity changed
