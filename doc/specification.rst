@@ -824,7 +824,9 @@ removal slack, fast corner                +0.15 ns      +0.230 ns     31
 ========================================= ============= ============= =====
 
 The slack is that of the post-route repair's timing on the extracted
-parasitics. Repair added no buffer to the partition's tree.
+parasitics. The sign-off's slack check reads a recovery slack of +1.906 ns
+at the slow corner and +3.158 ns at the fast one (run 31). Repair added no
+buffer to the partition's tree.
 
 Spare cells
 ~~~~~~~~~~~

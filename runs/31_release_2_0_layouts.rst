@@ -27,6 +27,7 @@ hold, final, fast corner                  +0.081 ns          +0.079 ns
 post-route ECO                            23 cells           19 cells
 reset tree depth, in buffers              13, by repair      10, planned
 recovery, slow and fast corner            +1.47, +2.95 ns    +1.979, +3.168 ns
+the sign-off's recovery, slow and fast    not run            +1.906, +3.158 ns
 spare cells                               143 in 13          156 in 13
 farthest flop from a cluster              242 um             243 um
 spare flops on chains 0 and 1             none               8 and 5
@@ -79,6 +80,7 @@ post-route ECO                            112 cells          138 cells
 reset tree depth, in buffers              18, 2 of them      20, 4 of them
                                           repair's           repair's
 recovery, slow and fast corner            +4.729, +6.848 ns  +4.245, +6.617 ns
+the sign-off's recovery, slow and fast    not run            +4.168, +6.655 ns
 spare cells                               429 in 39          468 in 39
 farthest flop from a cluster              240 um             241 um
 spare flops on chains 8 to 15             none               33, 1 and 5
