@@ -67,10 +67,8 @@ That trial also stopped with 2 gcell edges over capacity at the corridor
 under the left SRAM, and the full run 30 flow gave none.
 
 The extra delay builds up at the top of the clock tree, between the
-``clk_core`` pin and the second buffer level below the root gate, and stays
-constant below. The root gate sits about 780 um west of the pin, and the
-reset tree's trunk leaves the ``rst_core_n`` pin, 78 um below it, on the
-same path west:
+``clk_core`` pin and the second buffer level below the root gate, which
+sits about 780 um west of the pin, and stays constant below:
 
 ========================================= ================== ==================
 slow corner arrival                       release 1.1 flow   run 30
@@ -81,8 +79,13 @@ second level below the gate, mean         0.618 ns           0.773 ns
 registers, mean                           1.55 ns            1.69 ns
 ========================================= ================== ==================
 
-Why the trunk is slower was not traced further, and the flow was not
-changed for it.
+Below the root gate the tree builder built the branch's top differently.
+Its first ``sg13g2_inv_16`` drives four buffers spread from x = 454 to
+1,837 um, one of them a ``sg13g2_buf_1``, where release 1.1's flow gave it
+two, at 748 and 1,639 um. The longer wire makes that level 0.155 ns
+later. The builder chose that topology from the sinks' places, which the
+reset tree's 232 buffers and the spares moved, and the flow was not
+changed for it, because the partition keeps +1.12 ns at the sign-off.
 
 Spare flops as scan flops
 -------------------------
@@ -216,7 +219,8 @@ Not done and not checked
   fails on release 1.1's top and on release 1.2's ECO'd top.
 * The test patches name clusters 2 and 28 of run 31's top and need new
   clusters after any new layout.
-* The partition's clock trunk is 0.14 ns slower with the reset tree, and
-  why was not traced past the trunk.
+* The partition's clock tree is 0.14 ns later with the reset tree, through
+  the tree builder's topology at the root gate's branch. No setting was
+  tried against it.
 * The workload power (``make power``) and the sign-off's ``power`` and
   ``ir`` checks were not run.

@@ -199,4 +199,4 @@ Not done and not checked
 * The layouts were built once each, so the digests were not repeated from a
   clean checkout.
 * The partition's setup slack fell by 0.22 ns against release 1.1's flow,
-  through a slower clock trunk (run 30), which was not traced further.
+  through a later clock tree (run 30), and no setting was tried against it.
