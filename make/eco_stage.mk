@@ -58,3 +58,11 @@ eco-spare-flop-bad: flow/eco_map.tcl flow/eco_spare_flop.tcl
 	$(call eco_stage_bad,bad_link_missing,is no chain link of the base)
 	$(call eco_stage_bad,bad_link_domain,is on a chain of another clock than clk_axil)
 	@echo "eco-spare-flop-bad: every bad patch failed as it must"
+
+# The TAP move read as a move to clk_axil must fail on chain 14, which did not change.
+.PHONY: chain-moves-bad
+chain-moves-bad: tests/scan/chain_moves.py
+	$(call final_inputs,$(ECO_STAGE)/base.plusargs $(ECO_STAGE)/to_tap/chains.plusargs,chain-moves-bad)
+	! $(PYTHON) tests/scan/chain_moves.py $(ECO_STAGE)/base.plusargs $(ECO_STAGE)/to_tap/chains.plusargs \
+	  --expect 14:+1 --expect any:-1 | tee $(ECO_STAGE)/chain_moves_bad.txt
+	grep -q '^chain-moves: FAIL, chain 14 changed by +0, expected +1' $(ECO_STAGE)/chain_moves_bad.txt

@@ -203,7 +203,9 @@ each fails with its own message:
    eco-map: FAIL eco_test_flop: scan_link u_regs.no_such_flop is no chain link of the base
    eco-map: FAIL eco_test_flop: scan_link u_counters.counter[54]$_DFFE_PP0P_ is on a chain of another clock than clk_axil
 
-The test patches were mapped only. Their patched DEFs were not routed, and
+``make chain-moves-bad`` reads the TAP move against the expectation of a
+move to ``clk_axil`` and fails as it must (``chain-moves: FAIL, chain 14
+changed by +0, expected +1``). The test patches were mapped only. Their patched DEFs were not routed, and
 no real fix used the scripts.
 
 Not done and not checked
