@@ -157,6 +157,17 @@ top           14         ``clk_axil``     103                      1
 top           15         ``clk_pix``      1,231                    5
 ============= ========== ================ ======================== ===============
 
+``make edge-drc`` passes on the top's GDS (``edge-drc: PASS, no polygon
+under the minimum area within 10.0 um of a partition edge``). Two checks that
+simulate the testbench were run as well, and both fail only on release
+2.0's own changes, which the testbench and the four-state test do not expect
+yet. ``make four-state-gates`` finds no unknown output on the final
+netlists (``4800 checks, 0 unknown``) and fails on the ``ID`` and IDCODE
+values (0x534D5532 and 0x2534D001 read, release 1.1's expected). ``make
+bist-final`` ends both BIST runs with ``done fffff, fail 00000`` and fails
+the testbench's four register checks of ``ID``, IDCODE and the SLVERR
+answers to reads of 0x044 and 0xFFC.
+
 The shares of the spare cells are 1.1% and 1.2% of the synthesized cells
 (14,434 and 40,502). Every flop lies within 243 um of a cluster at the
 partition and 241 um at the top (``spares_fix.tcl``).
@@ -194,8 +205,9 @@ Not done and not checked
   function checks were not run on these layouts.
 * ``make test`` and the function checks were not run, because the
   testbench is being updated for release 2.0 apart from this run.
-* ``make power``, ``four-state``, ``bist-final`` and ``edge-drc`` were not
-  run on these layouts.
+* ``make power``, ``bist-final-fault`` and the other levels of ``make
+  four-state`` were not run on these layouts. ``four-state-gates`` and
+  ``bist-final`` fail as described above.
 * The layouts were built once each, so the digests were not repeated from a
   clean checkout.
 * The partition's setup slack fell by 0.22 ns against release 1.1's flow,
