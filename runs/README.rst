@@ -131,7 +131,9 @@ run   command                                  result                           
 31    ``--only slack,electrical`` at both      all pass, setup +1.120 and +0.609 ns, hold     31_release_2_0_layouts
       levels                                   +0.074 and +0.084 ns
 31    the project's scripts on the final       flat timing, clock tree, scan shift, gated     31_release_2_0_layouts
-      layouts                                  flops (98.0%) and spare cells pass
+      layouts                                  flops (98.0%), spare cells and edge DRC pass;
+                                               four-state and BIST fail only on revision 2's
+                                               ID, IDCODE and SLVERR
 32    ``make power power-compare``, release    full load 72.085 mW without the SDC's clocks;  32_power_gap
       1.1's layouts, power SDC                 the sign-off's 9.87 mW more is its timer's
                                                internal power, 10.31 mW, less 0.44 mW
