@@ -288,9 +288,9 @@ views-partition-read: $(PART_VIEWS)/smu_partition.lef
 
 # ---------------------------------------------------------------- top
 
-# The top's layout is built on the flow's views of the partition in every release 1.x, so that
-# release 1.1's top rebuilds to its digests and the metal-only ECOs start from it. The next
-# all-layer release will take $(PART_VIEWS), which are read from the partition's DEF.
+# The top's layout is built on the flow's views of the partition. Built on the views read
+# from the partition's DEF, release 2.0's top left 227 router violations on TopMetal1 in the
+# spine (run 31). The sign-off, the hand-off and the top's own views take $(PART_VIEWS).
 TOP_VIEWS := $(PART)/views
 TOP_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef $(TOP_VIEWS)/smu_partition.lef
 TOP_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(TOP_VIEWS)/smu_partition_slow.lib

@@ -15,13 +15,13 @@ ECO_LONG_NET := 300
 .PHONY: eco-map eco-route eco-top-final eco-gds
 
 # Map the gate patch onto free spares of the routed top and unroute the nets it changes.
-$(ECO)/map/smu.def: $(TOP)/final/smu.def $(ECO_PATCH) flow/eco_map.tcl
+$(ECO)/map/smu.def: $(TOP)/final/smu.def $(ECO_PATCH) flow/eco_map.tcl flow/eco_spare_flop.tcl
 	$(if $(ECO_PATCH),,$(error eco-map: give the gate patch as ECO_PATCH=FILE))
 	@echo "eco-map: $(ECO_PATCH) on the spares of the routed top"
 	@mkdir -p $(dir $@)
 	SMU_ECO_BASE_DB=$(TOP)/final/smu.odb SMU_ECO_PATCH=$(abspath $(ECO_PATCH)) SMU_ECO_NETS=$(dir $@)nets.txt \
 	SMU_ECO_SPARES=$(dir $@)spares.txt \
-	SMU_ECO_PATCHED_DEF=$@.new SMU_ECO_LONG_NET=$(ECO_LONG_NET) \
+	SMU_ECO_PATCHED_DEF=$@.new SMU_ECO_LONG_NET=$(ECO_LONG_NET) SMU_SCAN_CLOCKS="$(ECO_STAGE_SCAN_CLOCKS)" \
 	$(PNR_RUN) -log $(dir $@)map.log flow/eco_map.tcl > /dev/null || { grep '^eco-map' $(dir $@)map.log; exit 1; }
 	@grep '^eco-map' $(dir $@)map.log
 	mv $@.new $@

@@ -34,9 +34,9 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "smu_partition"
-lef = "$build/smu_partition/views/smu_partition.lef"
+lef = "$build/smu_partition/def_views/smu_partition.lef"
 gds = "$build/smu_partition/final/smu_partition.gds"
-lib = { slow = "$build/smu_partition/views/smu_partition_slow.lib", typical = "$build/smu_partition/views/smu_partition_typ.lib", fast = "$build/smu_partition/views/smu_partition_fast.lib" }
+lib = { slow = "$build/smu_partition/def_views/smu_partition_slow.lib", typical = "$build/smu_partition/def_views/smu_partition_typ.lib", fast = "$build/smu_partition/def_views/smu_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
