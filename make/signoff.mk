@@ -53,10 +53,10 @@ handoff: handoff-partition handoff-top
 signoff-partition: $(PART)/views/routed.sha
 	signoff run signoff/smu_partition.toml --record -j $(SIGNOFF_JOBS)
 
-signoff-top: $(TOP)/final/smu.def signoff-partition
+signoff-top: $(TOP)/final/smu.def $(PART_VIEWS)/smu_partition.lef signoff-partition
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
-signoff-top-alone: $(TOP)/final/smu.def
+signoff-top-alone: $(TOP)/final/smu.def $(PART_VIEWS)/smu_partition.lef
 	signoff run signoff/smu.toml --record -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the final layouts

@@ -196,6 +196,58 @@ layout-digest`` on the final layouts:
    0f473b37cd016458a2f1adc256fbf3dca7fd20541527d58f5f3f28bd1917130e  smu.def (as written)
    8da1f5e30dd95f7040ce633921cbc0b779e67f9bf3156fa2b946f4a8f4249d8c  smu.gds (364 write times cleared)
 
+Partition views and a second build
+----------------------------------
+
+From release 1.2.1 the partition's views that the hand-off and the tops'
+timing views use are read from its final DEF, with the technology LEF's
+via resistance (run 28). Release 2.0's top was first laid out on those
+views instead of the flow's own. Its synthesis then differed, and detailed
+routing left 227 violations in the spine after four rounds, 166 of them
+spacing and 28 shorts on TopMetal1 around (2,450, 2,400) to (2,600,
+2,575) um, where global routing is tightest:
+
+.. code-block:: text
+
+   Violations left: 166 Metal Spacing on TopMetal1, 28 Short on TopMetal1, 16 Short on Metal5, 12 LoosePatch, 4 Metal Spacing on Metal5, 1 Cut Short on TopVia1.
+   route_again: 227 violations left
+
+The top's layout therefore stays on the flow's views of the partition
+(``TOP_VIEWS`` in the Makefile), and the sign-off, the hand-off and the
+top's own views take the views read from the DEF. The congestion in that
+corner of the spine was not worked on further.
+
+Both levels were then built again in a second checkout with the merged
+flow, from an empty build folder (``make THREADS=8 handoff``, 5 minutes 56
+seconds). All four digests above came out the same. The sign-off's
+``slack`` and ``electrical`` checks of the top, with the partition timed by
+the views read from its DEF, give the same figures as with the flow's
+views:
+
+.. code-block:: text
+
+   signoff run signoff/smu.toml --only slack,electrical --out build/signoff_top_quick
+   PASS  electrical   19 of 19 items passed, 148 s
+   PASS  slack        45 of 45 items passed, 148 s
+   figures: period_ns=8.547 setup_slack_ns=0.60893 hold_slack_ns=0.084247
+
+The flat timing and clock tree checks with both levels read from their
+DEFs, which is how they read from release 1.2.1 on:
+
+.. code-block:: text
+
+   flat: func slow setup wns 0.637 ns tns 0.00 ns, hold wns 0.222 ns tns 0.00 ns
+   flat: func fast setup wns 1.854 ns tns 0.00 ns, hold wns 0.075 ns tns 0.00 ns
+   flat: shift slow setup wns 3.586 ns tns 0.00 ns, hold wns 0.222 ns tns 0.00 ns
+   flat: shift fast setup wns 6.513 ns tns 0.00 ns, hold wns 0.075 ns tns 0.00 ns
+   clock: slow mean of clk_axil registers against clk_core top registers -0.028 ns, pass
+   clock: slow mean of clk_core partition registers against clk_core top registers -0.087 ns, pass
+   clock: fast mean of clk_axil registers against clk_core top registers -0.082 ns, pass
+   clock: fast mean of clk_core partition registers against clk_core top registers -0.006 ns, pass
+
+The figures in the project checks above were read from the flow's own
+databases, before the merge.
+
 Not done and not checked
 ------------------------
 
