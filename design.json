@@ -102,7 +102,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle",
+      "+test=idle +register_errors",
       "+test=backpressure",
       "+test=frame_boundary",
       "+test=one_right",

@@ -255,6 +255,11 @@ module smu_tb;
     return $realtime / 1us;
   endfunction
 
+  // line time of the pixel timeline with a little room, for the watchdog
+  function automatic real line_us();
+    return LINE_SLOT * u_clocks.pix_period_ps * 1.002e-6;
+  endfunction
+
   function automatic void progress(string message);
     $display("smu_tb: %9.2f us %s", now_us(), message);
   endfunction
@@ -423,7 +428,8 @@ module smu_tb;
 
   task automatic check_reset_registers();
     logic [31:0] data;
-    u_axil.check(REG_ID, ID_VALUE, "ID");
+    read_register(REG_ID, data);
+    check_id(data, "after reset");
     read_register(REG_COMPARATORS, data);
     comparators = int'(data[3:0]);
     if (comparators == 0 || data[31:4] != 0) fail($sformatf("COMPARATORS reads %h", data));
@@ -517,16 +523,20 @@ module smu_tb;
     logic [63:0] idcode;
 
     // hold every reset with the clocks running
-    #60ns;
+    repeat (2) @(posedge clk_pix);
     if (kp_ready !== 1'b0 || m_axis_tvalid !== 1'b0 || irq !== 1'b0)
       fail("kp_ready, m_axis_tvalid or irq high in reset");
+
+    // Release the resets in turn, each a fixed part of its own clock's period after an edge,
+    // so that no release meets an edge at any core period.
+    u_clocks.after_pix_edge(0.25);
     rst_pix_n = 1'b1;
-    #23ns;
+    u_clocks.after_core_edge(0.25);
     rst_core_n = 1'b1;
-    #17ns;
+    u_clocks.after_axil_edge(0.125);
     rst_axil_n = 1'b1;
-    u_jtag.trst_n = 1'b1;
     armed = 1'b1;
+    u_jtag.release_reset();
     repeat (8) @(posedge clk_axil);
     progress("resets released");
 
@@ -535,7 +545,7 @@ module smu_tb;
     // IDCODE is selected after the TAP reset
     u_jtag.reset_by_tms();
     u_jtag.scan_dr(32, 64'd0, idcode);
-    if (idcode[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h after reset", idcode[31:0]));
+    check_idcode(idcode[31:0], "after reset");
     progress($sformatf("%0d comparators a partition, IDCODE %h", comparators, idcode[31:0]));
   endtask
 
@@ -594,24 +604,33 @@ module smu_tb;
   // records taken at the port up to the last reset pulse
   int transfers_at_reset = 0;
 
-  // Pulse rst_core_n for a few ns between two core edges.
+  // Pulse rst_core_n from a quarter to five eighths of a core period after an edge.
   task automatic pulse_core_reset();
-    @(posedge clk_core);
-    #2.1ns;
+    u_clocks.after_core_edge(0.25);
     rst_core_n = 1'b0;
     transfers_at_reset = u_keypoints.transfers;
-    #3.3ns;
+    #(0.375 * u_clocks.core_period_ps * 1ps);
     if (kp_ready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("kp_ready or m_axis_tvalid high in the core reset");
     rst_core_n = 1'b1;
   endtask
 
-  // Pulse rst_pix_n between two pixel edges, shorter than a core period.
+  // Pulse rst_pix_n from 0.2 to 0.32 of a pixel period after an edge, which is shorter
+  // than a core period.
   task automatic pulse_pixel_reset();
-    @(posedge clk_pix);
-    #5.2ns;
+    u_clocks.after_pix_edge(0.2);
     rst_pix_n = 1'b0;
-    #3.1ns;
+    #(0.12 * u_clocks.pix_period_ps * 1ps);
     rst_pix_n = 1'b1;
+  endtask
+
+  // Pulse rst_axil_n from an eighth to three eighths of a register clock period after an edge,
+  // which is half a core period.
+  task automatic pulse_register_reset();
+    u_clocks.after_axil_edge(0.125);
+    rst_axil_n = 1'b0;
+    #(0.25 * u_clocks.axil_period_ps * 1ps);
+    if (irq !== 1'b0) fail("irq high in the register reset");
+    rst_axil_n = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -622,7 +641,7 @@ module smu_tb;
     int extra_late;
     extra_late = 0;
     load_case(case_name);
-    u_watchdog.limit_us = (params[P_FRAMES] * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (params[P_FRAMES] * (height + BLANK_LINES) + 6) * line_us() + 200.0;
     start_up();
     configure_case();
     expect_groups(0, 0, group_first.size() - 1);
@@ -651,7 +670,7 @@ module smu_tb;
     bit taken;
     case_name = "frame_boundary";
     load_case(case_name);
-    u_watchdog.limit_us = (4 * (height + SHORT_BLANKING) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (4 * (height + SHORT_BLANKING) + 6) * line_us() + 200.0;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -776,7 +795,7 @@ module smu_tb;
   task automatic test_one_right();
     case_name = "one_right";
     load_case(case_name);
-    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * line_us() + 200.0;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -891,7 +910,7 @@ module smu_tb;
   task automatic test_idle();
     case_name = "idle";
     load_case(case_name);
-    u_watchdog.limit_us = 12 * 33.4 + 300.0;
+    u_watchdog.limit_us = 12 * line_us() + 300.0;
     start_up();
     check_register_access();
     configure_case();
@@ -936,7 +955,8 @@ module smu_tb;
     u_axil.write(REG_ID, 32'h0);
     u_axil.write(REG_COMPARATORS, 32'h0);
     u_axil.write(12'h100, 32'hFFFF_FFFF);
-    u_axil.check(REG_ID, ID_VALUE, "ID after a write");
+    read_register(REG_ID, data);
+    check_id(data, "after a write");
     u_axil.check(REG_COMPARATORS, comparators, "COMPARATORS after a write");
     u_axil.check(12'h100, 32'd0, "unmapped 100 after a write");
 
@@ -978,7 +998,7 @@ module smu_tb;
     int band;
     case_name = "partial";
     load_case(case_name);
-    u_watchdog.limit_us = (height + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (height + 6) * line_us() + 200.0;
     start_up();
     configure_case();
 
@@ -1032,7 +1052,7 @@ module smu_tb;
     int second_band;
     case_name = "window_ratio";
     load_case(case_name);
-    u_watchdog.limit_us = (height + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (height + 6) * line_us() + 200.0;
     start_up();
     configure_case();
     if (group_first.size() < 4) begin
@@ -1100,7 +1120,7 @@ module smu_tb;
     int pulse_row;
     case_name = "one_right";
     load_case(case_name);
-    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * line_us() + 200.0;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -1158,7 +1178,7 @@ module smu_tb;
     int flushed_records;
     case_name = "one_right";
     load_case(case_name);
-    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * line_us() + 200.0;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -1228,7 +1248,7 @@ module smu_tb;
     bit same_cycle;
     case_name = "partial";
     load_case(case_name);
-    u_watchdog.limit_us = (height + 6) * 33.4 + 200.0;
+    u_watchdog.limit_us = (height + 6) * line_us() + 200.0;
     start_up();
 
     // lower the ratio so that about a third of the matches drop out
@@ -1255,12 +1275,7 @@ module smu_tb;
     wait_band_close(band);
     wait_matching(band);
     read_register(REG_KP_ACCEPTED, accepted);
-    @(posedge clk_axil);
-    #3ns;
-    rst_axil_n = 1'b0;
-    #30ns;
-    if (irq !== 1'b0) fail("irq high in the register reset");
-    rst_axil_n = 1'b1;
+    pulse_register_reset();
 
     // restore the ratio in the first cycle after release, reading it beside the write
     fork
@@ -1292,13 +1307,11 @@ module smu_tb;
     u_jtag.step(1'b0, 1'b0, taken);
     u_jtag.step(1'b0, 1'b0, taken);
     u_jtag.step(1'b0, 1'b1, taken);
-    #13ns;
-    u_jtag.trst_n = 1'b0;
-    #90ns;
-    u_jtag.release_and_load_ir(IR_IDCODE, captured);
+    u_jtag.pulse_reset();
+    u_jtag.load_ir(IR_IDCODE, captured);
     if (captured != IR_CAPTURE) fail($sformatf("IR captured %b after the TAP reset", captured));
     u_jtag.scan_dr(32, 64'd0, shifted);
-    if (shifted[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h after the TAP reset", shifted[31:0]));
+    check_idcode(shifted[31:0], "after the TAP reset");
     progress("jtag_trst_n pulsed, IDCODE loaded from the first TCK edge");
 
     // BYPASS and an unused code are one-bit registers
@@ -1369,8 +1382,8 @@ module smu_tb;
     u_jtag.step(1'b1, 1'b0, unused);
     u_jtag.step(1'b0, 1'b0, unused);
     u_jtag.scan_dr(32, 64'd0, shifted);
-    if (captured != IR_CAPTURE || shifted[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE loaded through Pause-IR: IR captured %b, DR reads %h", captured, shifted[31:0]));
+    if (captured != IR_CAPTURE) fail($sformatf("IR captured %b on the load through Pause-IR", captured));
+    check_idcode(shifted[31:0], "after a load through Pause-IR");
 
     // Capture-IR to Update-IR without a shift loads the captured 0101, an unused code
     u_jtag.step(1'b1, 1'b0, unused);
@@ -1401,7 +1414,7 @@ module smu_tb;
     u_jtag.step(1'b1, 1'b0, unused);
     u_jtag.step(1'b0, 1'b0, unused);
     u_jtag.scan_dr(32, 64'd0, shifted);
-    if (shifted[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %h after Select-IR to Test-Logic-Reset", shifted[31:0]));
+    check_idcode(shifted[31:0], "after Select-IR to Test-Logic-Reset");
     progress("TAP checked along the Update, Capture, Pause and Exit2 arcs");
   endtask
 
@@ -1427,7 +1440,7 @@ module smu_tb;
     plan = "-";
     void'($value$plusargs("fault=%s", plan));
     sessions = plan.len();
-    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * 33.4 + 200.0 + 120.0 * sessions;
+    u_watchdog.limit_us = (2 * (height + BLANK_LINES) + 6) * line_us() + 200.0 + 120.0 * sessions;
     start_up();
     u_pixels.blank_lines = SHORT_BLANKING;
     configure_case();
@@ -1529,11 +1542,12 @@ module smu_tb;
     if (hold_cycle < 0) fail("kp_ready did not fall for the test hold");
   endtask
 
-  // Pulse jtag_trst_n 1 ns after a core edge, and check that the hold has ended.
+  // Pulse jtag_trst_n from a quarter to three quarters of a core period after the edge just
+  // taken, because the cycle of the hold in which it acts is counted on the core clock.
   task automatic reset_tap();
-    #1ns;
+    #(0.25 * u_clocks.core_period_ps * 1ps);
     u_jtag.trst_n = 1'b0;
-    #100ns;
+    #(0.5 * u_clocks.core_period_ps * 1ps);
     u_jtag.trst_n = 1'b1;
     u_jtag.reset_by_tms();
     repeat (16) @(posedge clk_core);
@@ -1598,12 +1612,225 @@ module smu_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // error responses and revision
+
+  localparam int MAP_WORDS = REG_FRAMES / 4 + 1;
+
+  // addresses outside the map: both ends, and each address bit above the map set alone
+  localparam logic [11:0] UNMAPPED[9] = '{12'h044, 12'h048, 12'h07C, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800,
+                                          12'hFFC};
+
+  logic [31:0] map_values[MAP_WORDS];
+
+  // Read an address and check its response and data.
+  task automatic expect_read(logic [11:0] address, logic [31:0] want, logic [1:0] want_response, string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_axil.read_access(address, data, response);
+    if (response != want_response)
+      fail($sformatf("%s: read of %h answered %b, expected %b", name, address, response, want_response));
+    if (data != want) fail($sformatf("%s: read of %h returned %h, expected %h", name, address, data, want));
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, logic [1:0] want_response, string name);
+    logic [1:0] response;
+    u_axil.write_access(address, data, 4'hF, response);
+    if (response != want_response)
+      fail($sformatf("%s: write to %h answered %b, expected %b", name, address, response, want_response));
+  endtask
+
+  // Check the answers to a read and a write that went together.
+  function automatic void check_answers(string name, logic [31:0] data, logic [1:0] read_response,
+                                        logic [1:0] write_response, logic [31:0] want,
+                                        logic [1:0] want_read_response, logic [1:0] want_write_response);
+    if (read_response != want_read_response)
+      fail($sformatf("%s: read answered %b, expected %b", name, read_response, want_read_response));
+    if (data != want) fail($sformatf("%s: read returned %h, expected %h", name, data, want));
+    if (write_response != want_write_response)
+      fail($sformatf("%s: write answered %b, expected %b", name, write_response, want_write_response));
+  endfunction
+
+  // Keep the value of every mapped register, and later check that none has changed.
+  task automatic save_map();
+    for (int word = 0; word < MAP_WORDS; word++) u_axil.read(12'(4 * word), map_values[word]);
+  endtask
+
+  task automatic check_map(string after);
+    logic [31:0] data;
+    for (int word = 0; word < MAP_WORDS; word++) begin
+      u_axil.read(12'(4 * word), data);
+      if (data != map_values[word])
+        fail($sformatf("register %h reads %h after %s, %h before", 12'(4 * word), data, after, map_values[word]));
+    end
+  endtask
+
+  // SLVERR outside the register map and the new ID and IDCODE. Run alone, or after
+  // another run with +register_errors, it needs no frame and no case.
+  task automatic test_register_errors();
+    logic [31:0] data;
+    logic [31:0] ratio;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [63:0] shifted;
+    logic [3:0] captured;
+    int release_cycle;
+    string partner;
+    bit taken;
+    u_watchdog.limit_us = now_us() + 300.0;
+    u_watchdog.phase = "register errors";
+
+    // read ID, and write to it
+    expect_read(REG_ID, id_value(), RESP_OKAY, "ID");
+    expect_write(REG_ID, 32'd0, RESP_OKAY, "ID");
+    expect_read(REG_ID, id_value(), RESP_OKAY, "ID after a write");
+    progress("ID checked before and after a write");
+
+    // read every mapped register, and write the read-only and cleared-by-write ones
+    for (int word = 0; word < MAP_WORDS; word++) begin
+      u_axil.read_access(12'(4 * word), data, read_response);
+      if (read_response != RESP_OKAY) fail($sformatf("mapped read of %h answered %b", 12'(4 * word), read_response));
+    end
+    expect_write(REG_COMPARATORS, 32'hFFFF_FFFF, RESP_OKAY, "COMPARATORS");
+    expect_write(REG_STATUS, 32'd0, RESP_OKAY, "STATUS");
+    expect_write(REG_FRAMES, 32'hFFFF_FFFF, RESP_OKAY, "FRAMES");
+    expect_read(REG_FRAMES, 32'd0, RESP_OKAY, "FRAMES after its clear");
+    progress($sformatf("responses of the %0d mapped registers checked", MAP_WORDS));
+
+    // move the settings from reset and drop a record, so that a stray write would show
+    write_register(REG_DISP_WINDOW, 32'h0123_0045);
+    write_register(REG_RATIO, 32'h96);
+    write_register(REG_FRAME_HEIGHT, 32'd9);
+    write_register(REG_IRQ_ENABLE, 32'd4);
+    u_keypoints.offer({10'd0, 1'b0, 10'd1, 11'd2047, 256'd0}, 64, taken);
+    if (!taken) fail("out-of-range record not taken");
+    repeat (8) @(posedge clk_axil);
+    save_map();
+    if (map_values[REG_KP_DROPPED_RANGE / 4] == 0 || !map_values[REG_STATUS / 4][STATUS_DROP])
+      fail("the out-of-range record set no counter or STATUS.DROP");
+
+    // access unmapped addresses beside the last mapped register, in every write order
+    for (int order = 0; order < 3; order++) begin
+      u_axil.write_order = order;
+      foreach (UNMAPPED[i]) begin
+        expect_write(UNMAPPED[i], order == 1 ? 32'd0 : 32'hFFFF_FFFF, RESP_SLVERR,
+                     $sformatf("unmapped, write order %0d", order));
+        expect_read(UNMAPPED[i], 32'd0, RESP_SLVERR, "unmapped");
+        expect_read(REG_FRAMES, map_values[REG_FRAMES / 4], RESP_OKAY, "FRAMES after an unmapped read");
+      end
+      expect_write(REG_FRAMES, 32'd0, RESP_OKAY, "FRAMES");
+    end
+    u_axil.write_order = 0;
+
+    // hold the ready low with the address bus moved on
+    u_axil.ready_delay = 3;
+    expect_write(12'h044, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped with bready low");
+    expect_read(12'h044, 32'd0, RESP_SLVERR, "unmapped with rready low");
+    expect_write(REG_FRAMES, 32'd0, RESP_OKAY, "FRAMES with bready low");
+    expect_read(REG_FRAMES, map_values[REG_FRAMES / 4], RESP_OKAY, "FRAMES with rready low");
+    expect_write(12'hFFC, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped with bready low");
+    expect_read(12'hFFC, 32'd0, RESP_SLVERR, "unmapped with rready low");
+    u_axil.ready_delay = 0;
+    check_map("unmapped writes");
+    progress($sformatf("%0d unmapped addresses from 044 to FFC checked beside FRAMES, no register changed",
+                       $size(UNMAPPED)));
+
+    // take a read and a write in one cycle, one of them outside the map
+    ratio = map_values[REG_RATIO / 4];
+    for (int with_data = 1; with_data >= 0; with_data--) begin
+      ratio = ratio ^ 32'hFF;
+      if (with_data) partner = "data";
+      else partner = "address";
+      u_axil.read_beside_write(12'h044, REG_RATIO, ratio, with_data, data, read_response, write_response);
+      check_answers({"unmapped read taken with a RATIO write's ", partner}, data, read_response, write_response,
+                    32'd0, RESP_SLVERR, RESP_OKAY);
+      expect_read(REG_RATIO, ratio, RESP_OKAY, "RATIO written beside an unmapped read");
+      u_axil.read_beside_write(REG_RATIO, 12'hFFC, ~ratio, with_data, data, read_response, write_response);
+      check_answers({"RATIO read taken with an unmapped write's ", partner}, data, read_response, write_response,
+                    ratio, RESP_OKAY, RESP_SLVERR);
+      expect_read(REG_RATIO, ratio, RESP_OKAY, "RATIO after an unmapped write beside its read");
+      progress({"read and write taken with the write's ", partner, " checked, each of them unmapped in turn"});
+    end
+
+    // present unmapped accesses in the first cycle after a register reset, after mapped ones
+    u_axil.write(REG_RATIO, ratio);
+    u_axil.read(REG_RATIO, data);
+    pulse_register_reset();
+    release_cycle = u_axil.cycle;
+    fork
+      u_axil.write_access(12'hFFC, 32'hFFFF_FFFF, 4'hF, write_response);
+      u_axil.read_access(12'h044, data, read_response);
+    join
+    check_answers("unmapped accesses after the register reset", data, read_response, write_response, 32'd0,
+                  RESP_SLVERR, RESP_SLVERR);
+    expect_read(REG_RATIO, RATIO_RESET, RESP_OKAY, "RATIO after the register reset");
+    progress($sformatf("unmapped read and write from the first cycle after rst_axil_n checked, taken %0d cycles on",
+                       u_axil.read_accept_cycle - release_cycle));
+
+    // present mapped ones after unmapped ones
+    u_axil.write(12'h044, 32'hFFFF_FFFF);
+    u_axil.read(12'h044, data);
+    pulse_register_reset();
+    fork
+      u_axil.write_access(REG_RATIO, ratio, 4'hF, write_response);
+      u_axil.read_access(REG_ID, data, read_response);
+    join
+    check_answers("mapped accesses after the register reset", data, read_response, write_response, id_value(),
+                  RESP_OKAY, RESP_OKAY);
+    expect_read(REG_RATIO, ratio, RESP_OKAY, "RATIO written in the first cycle after the register reset");
+    progress("mapped read and write presented in the first cycle after rst_axil_n checked");
+
+    // access the registers while rst_core_n alone is low
+    u_clocks.after_core_edge(0.25);
+    rst_core_n = 1'b0;
+    fork
+      u_axil.write_access(12'h044, 32'hFFFF_FFFF, 4'hF, write_response);
+      u_axil.read_access(12'hFFC, data, read_response);
+    join
+    check_answers("unmapped accesses in the core reset", data, read_response, write_response, 32'd0, RESP_SLVERR,
+                  RESP_SLVERR);
+    expect_read(REG_ID, id_value(), RESP_OKAY, "ID in the core reset");
+    expect_read(REG_RATIO, ratio, RESP_OKAY, "RATIO in the core reset");
+    expect_read(REG_KP_DROPPED_RANGE, 32'd0, RESP_OKAY, "KP_DROPPED_RANGE in the core reset");
+    u_clocks.after_core_edge(0.25);
+    rst_core_n = 1'b1;
+    progress("unmapped and mapped accesses checked while rst_core_n alone was low");
+
+    // Select IDCODE by TRST alone. The pulse sits between a falling and a rising TCK edge, so
+    // that no falling edge in Test-Logic-Reset selects the IDCODE instead.
+    u_jtag.load_ir(IR_BYPASS, captured);
+    u_jtag.scan_dr(9, 64'h0A5, shifted);
+    if (shifted[8:0] != 9'h14A) fail($sformatf("BYPASS shifted %h out of 0A5 before the TAP reset", shifted[8:0]));
+    u_jtag.pulse_reset();
+    u_jtag.scan_dr(32, 64'd0, shifted);
+    check_idcode(shifted[31:0], "after jtag_trst_n");
+    progress($sformatf("IDCODE %h after jtag_trst_n", shifted[31:0]));
+
+    // select IDCODE by Test-Logic-Reset, entered with TMS high
+    u_jtag.load_ir(IR_BYPASS, captured);
+    u_jtag.scan_dr(9, 64'h0A5, shifted);
+    if (shifted[8:0] != 9'h14A) fail($sformatf("BYPASS shifted %h out of 0A5 before Test-Logic-Reset", shifted[8:0]));
+    u_jtag.reset_by_tms();
+    u_jtag.scan_dr(32, 64'd0, shifted);
+    check_idcode(shifted[31:0], "after Test-Logic-Reset by TMS");
+    progress($sformatf("IDCODE %h after Test-Logic-Reset by TMS", shifted[31:0]));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     progress({"test ", test_name});
+
+    // take the revision under test, release 2.0's by default
+    void'($value$plusargs("revision=%d", revision));
+    void'($value$plusargs("idcode_version=%d", idcode_version));
+    if (revision < 0 || revision > 15 || idcode_version < 0 || idcode_version > 15) begin
+      fail($sformatf("revision %0d or IDCODE version %0d does not fit in four bits", revision, idcode_version));
+      $finish;
+    end
+    progress($sformatf("expecting ID %h and IDCODE %h", id_value(), idcode_value()));
     case (test_name)
       "workload": test_workload();
       "partial": test_case(30);
@@ -1620,11 +1847,18 @@ module smu_tb;
       "reset_pix": test_reset_pix();
       "reset_axil_tap": test_reset_axil_tap();
       "bist": test_bist();
+      "register_errors": begin
+        start_up();
+        test_register_errors();
+      end
       default: begin
         if (file_present({"tests/cases/", case_name, "/params.hex"})) test_case(0);
         else fail({"unknown test ", test_name});
       end
     endcase
+
+    // The sign-off takes twelve runs at most, so these cases also follow another run.
+    if (test_name != "register_errors" && $test$plusargs("register_errors")) test_register_errors();
     finish_run();
   end
 

@@ -8,6 +8,8 @@ module smu_tb_jtag (
   output logic clock_request
 );
 
+  localparam int TCK_PERIOD_PS = 40000;
+
   // TCK runs while steps are taken and for a few cycles after
   bit stepping = 1'b0;
   int quiet_cycles = 0;
@@ -97,26 +99,30 @@ module smu_tb_jtag (
     step(1'b0, 1'b0, unused);
   endtask
 
-  // Release the TAP reset just after a falling edge with TMS already low, so that the
-  // very next rising edge leaves Test-Logic-Reset, and load an instruction from there.
-  task automatic release_and_load_ir(logic [3:0] code, output logic [3:0] captured);
-    logic [63:0] shifted;
-    bit unused;
+  // Release the TAP reset between a falling and the next rising edge.
+  task automatic release_reset();
+    stepping = 1'b1;
+    @(negedge tck);
+    #(TCK_PERIOD_PS / 4 * 1ps);
+    trst_n = 1'b1;
+    @(posedge tck);
+    stepping = 1'b0;
+  endtask
+
+  // Pulse the TAP reset between a falling and the next rising edge, with TMS already low, so
+  // that no edge falls in Test-Logic-Reset and the rising edge goes to Run-Test/Idle. The
+  // instruction is then the one that the reset alone has selected.
+  task automatic pulse_reset();
     stepping = 1'b1;
     @(negedge tck);
     tms = 1'b0;
     tdi = 1'b0;
-    #5ns;
+    #(TCK_PERIOD_PS / 8 * 1ps);
+    trst_n = 1'b0;
+    #(TCK_PERIOD_PS / 4 * 1ps);
     trst_n = 1'b1;
     @(posedge tck);
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    shift(4, {60'd0, code}, shifted);
-    captured = shifted[3:0];
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    stepping = 1'b0;
   endtask
 
 endmodule

@@ -47,6 +47,15 @@ package smu_tb_pkg;
   localparam logic [11:0] REG_OVERRUNS = 12'h03C;
   localparam logic [11:0] REG_FRAMES = 12'h040;
 
+  // responses
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Word addresses above FRAMES, byte offsets 0x044 to 0xFFC, are answered with SLVERR.
+  function automatic logic [1:0] map_response(logic [11:0] address);
+    return (address[11:2] > REG_FRAMES[11:2]) ? RESP_SLVERR : RESP_OKAY;
+  endfunction
+
   // STATUS bits
   localparam int STATUS_OVERRUN = 0;
   localparam int STATUS_DROP = 1;
@@ -56,8 +65,6 @@ package smu_tb_pkg;
   localparam int STATUS_TEST_HOLD = 10;
 
   // reset values
-  localparam logic [31:0] ID_VALUE = 32'h534D_5530;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0534_D001;
   localparam logic [31:0] DISP_WINDOW_RESET = 32'h007F_0000;
   localparam logic [31:0] RATIO_RESET = 32'h0000_00CC;
   localparam logic [31:0] FRAME_HEIGHT_RESET = 32'h0000_0050;
@@ -84,6 +91,65 @@ package smu_tb_pkg;
     failures++;
     $display("BENCH FAIL: %0.3f ns: %s", $realtime / 1ns, reason);
     $error("%s", reason);
+  endfunction
+
+  // ID and IDCODE fields that no revision changes
+  localparam logic [27:0] ID_FIXED = 28'h534_D553;
+  localparam logic [15:0] IDCODE_PART = 16'h534D;
+  localparam logic [10:0] IDCODE_MANUFACTURER = 11'h000;
+
+  // Revision digit of ID and version of the IDCODE, from +revision and +idcode_version.
+  int revision = 2;
+  int idcode_version = 2;
+
+  function automatic logic [31:0] id_value();
+    return {ID_FIXED, 4'(revision)};
+  endfunction
+
+  function automatic logic [31:0] idcode_value();
+    return {4'(idcode_version), IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
+  endfunction
+
+  function automatic string join_reasons(string first, string second);
+    if (first == "") return second;
+    if (second == "") return first;
+    return {first, ", ", second};
+  endfunction
+
+  // Name each field of ID that differs.
+  function automatic string id_error(logic [31:0] value);
+    string reason;
+    reason = "";
+    if (value[31:4] !== ID_FIXED) reason = $sformatf("fixed field %h, expected %h", value[31:4], ID_FIXED);
+    if (value[3:0] !== 4'(revision))
+      reason = join_reasons(reason, $sformatf("revision %0d, expected %0d", value[3:0], revision));
+    return reason;
+  endfunction
+
+  // Name each field of the IDCODE that differs.
+  function automatic string idcode_error(logic [31:0] value);
+    string reason;
+    reason = "";
+    if (value[31:28] !== 4'(idcode_version))
+      reason = $sformatf("version %0d, expected %0d", value[31:28], idcode_version);
+    if (value[27:12] !== IDCODE_PART)
+      reason = join_reasons(reason, $sformatf("part number %h, expected %h", value[27:12], IDCODE_PART));
+    if (value[11:1] !== IDCODE_MANUFACTURER)
+      reason = join_reasons(reason, $sformatf("manufacturer %h, expected %h", value[11:1], IDCODE_MANUFACTURER));
+    if (value[0] !== 1'b1) reason = join_reasons(reason, "bit 0 low");
+    return reason;
+  endfunction
+
+  function automatic void check_id(logic [31:0] value, string when);
+    string reason;
+    reason = id_error(value);
+    if (reason != "") fail($sformatf("ID reads %h %s: %s", value, when, reason));
+  endfunction
+
+  function automatic void check_idcode(logic [31:0] value, string when);
+    string reason;
+    reason = idcode_error(value);
+    if (reason != "") fail($sformatf("IDCODE reads %h %s: %s", value, when, reason));
   endfunction
 
   // how an output record is compared

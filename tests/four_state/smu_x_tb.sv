@@ -63,6 +63,10 @@ module smu_x_tb;
   bit checking = 1'b0;
   string x_input;
 
+  // revision under test, release 2.0's unless +revision and +idcode_version say otherwise
+  int revision = 2;
+  int idcode_version = 2;
+
   smu u_dut (.*);
 
   // clocks, clk_axil at half the core rate with aligned rising edges
@@ -183,6 +187,8 @@ module smu_x_tb;
     if (!$value$plusargs("x_input=%s", x_input)) begin
       x_input = "";
     end
+    void'($value$plusargs("revision=%d", revision));
+    void'($value$plusargs("idcode_version=%d", idcode_version));
 
     // every input known, every reset asserted
     rst_core_n = 1'b0;
@@ -244,14 +250,14 @@ module smu_x_tb;
 
     // registers and TAP
     axil_read(12'h000, data);
-    compare("ID", data, 32'h534D5530);
+    compare("ID", data, {28'h534_D553, 4'(revision)});
     axil_read(12'h014, data);
     compare("STATUS", data & 32'h0000_0007, 32'h0);
     axil_write(12'h00C, 32'h0000_0055);
     axil_read(12'h00C, data);
     compare("RATIO", data, 32'h0000_0055);
     read_idcode(data);
-    compare("IDCODE", data, 32'h0534D001);
+    compare("IDCODE", data, {4'(idcode_version), 16'h534D, 11'h000, 1'b1});
 
     repeat (20) @(posedge clk_core);
     if (errors == 0) begin
