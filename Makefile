@@ -71,7 +71,8 @@ signoff-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Everything that runs on each landing.
-ci: test signoff-function-smu_partition signoff-function-smu entry-rule ci-flow equiv-partition spare-cells-bad \
+ci: test signoff-function-smu_partition signoff-function-smu entry-rule \
+    bench-revision-bad partition-hold partition-hold-bad ci-flow equiv-partition spare-cells-bad \
     check-floorplan check-floorplan-bad early
 	@echo "ci: all checks passed"
 

@@ -96,3 +96,57 @@ mutant-probe-bad: $(MUTANT_PROBE)/window_ratio/0/log.txt $(MUTANT_PROBE)/window_
 	@! $(PYTHON) tests/mutant_probe/compare.py $(MUTANT_PROBE) --runs window_ratio --mutants $(MUTANT_PROBE_CAUGHT) \
 	  --bench-may-fail
 	@echo "mutant-probe-bad: mutant $(MUTANT_PROBE_CAUGHT) reaches the ports, as it should"
+
+# BIST hold at the partition's pins
+
+PARTITION_HOLD := $(CHECKS)/partition_hold
+PARTITION_HOLD_BENCH := $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RULE_BENCH)) \
+  tests/partition_hold/smu_partition_hold.sv
+PARTITION_HOLD_PLUSARGS := $(SIM_TIMESCALE) +test=bist +fault=-ab $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS))
+PARTITION_HOLD_LATE := res_busy fell one cycle into the BIST hold
+PARTITION_HOLD_EARLY := u_partition_2.u_partition_hold: res_busy fell in the first cycle of the BIST hold
+
+.PHONY: partition-hold partition-hold-bad
+
+# The bist run with the hold rules bound to every partition. Its first request must find
+# a scan or result write pending in some partition, or the late fall of res_busy goes unseen.
+partition-hold:
+	@echo "partition-hold: bist run with the hold rules bound to each partition"
+	@$(call simulate_bench,$(PARTITION_HOLD)/rtl,smu_tb,$(TOP_RTL) $(PARTITION_HOLD_BENCH),$(PARTITION_HOLD_PLUSARGS)) \
+	  > /dev/null || { echo "partition-hold: FAIL, see $(PARTITION_HOLD)/rtl/log.txt"; exit 1; }
+	@grep '^partition_hold: ' $(PARTITION_HOLD)/rtl/log.txt | sort | uniq -c
+	@grep -q '$(PARTITION_HOLD_LATE)' $(PARTITION_HOLD)/rtl/log.txt || \
+	  { echo "partition-hold: FAIL, no BIST request met a partition with a scan or result write pending"; exit 1; }
+	@echo "partition-hold: passed"
+
+# Partition 2's res_busy with the hold term put back must fail the rule.
+partition-hold-bad:
+	@echo "partition-hold-bad: partition 2's res_busy falling at the hold's first edge must fail"
+	@! $(call simulate_bench,$(PARTITION_HOLD)/bad,smu_tb,$(TOP_RTL) $(PARTITION_HOLD_BENCH) \
+	  tests/partition_hold/smu_partition_hold_bad.sv,$(PARTITION_HOLD_PLUSARGS)) > /dev/null
+	grep -q '$(PARTITION_HOLD_EARLY)' $(PARTITION_HOLD)/bad/log.txt
+	@echo "partition-hold-bad: failed as it should"
+
+# Revision from the command line, seen to fail
+
+REVISION_BAD := $(CHECKS)/revision_bad
+REVISION_BAD_PLUSARGS := +revision=1 +idcode_version=1
+REVISION_BAD_BENCH := $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RULE_BENCH))
+
+.PHONY: bench-revision-bad
+
+# The bench and the four-state test, told to expect revision 1 and IDCODE version 1, must
+# fail on release 2.0's ID and IDCODE with the field that differs named.
+bench-revision-bad:
+	@echo "bench-revision-bad: register_errors expecting revision 1 must fail"
+	@! $(call simulate_bench,$(REVISION_BAD)/bench,smu_tb,$(TOP_RTL) $(REVISION_BAD_BENCH),\
+	  $(SIM_TIMESCALE) +test=register_errors $(REVISION_BAD_PLUSARGS)) > /dev/null
+	grep -q 'ID reads 534d5532 after reset: revision 2, expected 1' $(REVISION_BAD)/bench/log.txt
+	grep -q 'IDCODE reads 2534d001 after reset: version 2, expected 1' $(REVISION_BAD)/bench/log.txt
+	grep -q 'ID: read of 000 returned 534d5532, expected 534d5531' $(REVISION_BAD)/bench/log.txt
+	grep -q 'IDCODE reads 2534d001 after jtag_trst_n: version 2, expected 1' $(REVISION_BAD)/bench/log.txt
+	@echo "bench-revision-bad: four-state test expecting revision 1 must fail"
+	@! $(call simulate,$(REVISION_BAD)/four_state,smu_x_tb,$(TOP_RTL) $(FOUR_STATE_TB),$(REVISION_BAD_PLUSARGS)) > /dev/null
+	grep -q 'four_state: ID read 534d5532, expected 534d5531' $(REVISION_BAD)/four_state/log.txt
+	grep -q 'four_state: IDCODE read 2534d001, expected 1534d001' $(REVISION_BAD)/four_state/log.txt
+	@echo "bench-revision-bad: failed as it should"

@@ -1450,10 +1450,12 @@ module smu_tb;
     start_frames(2);
     u_jtag.load_ir(IR_BIST_CTRL, captured);
     u_jtag.prepare_dr_bit(1'b1);
+    u_pixels.wait_position(0, 0, 64);
+    offer_scan_band();
     u_keypoints.gap_cycles = 8;
-    send_in_background(0, record_total - 1, 0);
+    send_in_background(first_record_after(0), record_total - 1, 0);
 
-    // request the BIST while band 1 arrives
+    // request the BIST while band 1 arrives and band 0 is scanned
     while (!u_keypoints.band_transfers.exists(key(0, 1)) || u_keypoints.band_transfers[key(0, 1)] < 6)
       @(posedge clk_core);
     request_row = line_slot;
@@ -1524,6 +1526,25 @@ module smu_tb;
     settle();
     check_case_counters(1);
     check_status(1 << STATUS_IN_SYNC, 32'h0707, "after the next frame");
+  endtask
+
+  // Fill band 0 with two groups of lefts and 256 rights inside every left's window. Each
+  // partition then scans 64 rights a group, four words each, and is still busy with band 0
+  // when a BIST request made as band 1 arrives reaches it, so its res_busy falls inside the hold.
+  task automatic offer_scan_band();
+    bit taken;
+    int taken_count;
+    taken_count = 0;
+    for (int i = 0; i < 2 * smu_pkg::COMPARATORS; i++) begin
+      u_keypoints.offer({10'd0, 1'b0, 10'd1, 11'(700 + i), {8{32'(i * 32'h9E37_79B9)}}}, 64, taken);
+      taken_count += taken;
+    end
+    for (int i = 0; i < 256; i++) begin
+      u_keypoints.offer({10'd0, 1'b1, 10'd2, 11'(580 + i * 120 / 256), {8{32'(i * 32'h85EB_CA6B)}}}, 64, taken);
+      taken_count += taken;
+    end
+    if (taken_count != 2 * smu_pkg::COMPARATORS + 256) fail($sformatf("%0d records of the scan band taken", taken_count));
+    progress($sformatf("band 0 filled with %0d lefts and 256 rights", 2 * smu_pkg::COMPARATORS));
   endtask
 
   // Request the BIST and wait for kp_ready to fall as the hold begins.
