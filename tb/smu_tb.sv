@@ -1535,7 +1535,7 @@ module smu_tb;
     bit taken;
     int taken_count;
     taken_count = 0;
-    for (int i = 0; i < 2 * smu_pkg::COMPARATORS; i++) begin
+    for (int i = 0; i < 2 * comparators; i++) begin
       u_keypoints.offer({10'd0, 1'b0, 10'd1, 11'(700 + i), {8{32'(i * 32'h9E37_79B9)}}}, 64, taken);
       taken_count += taken;
     end
@@ -1543,8 +1543,8 @@ module smu_tb;
       u_keypoints.offer({10'd0, 1'b1, 10'd2, 11'(580 + i * 120 / 256), {8{32'(i * 32'h85EB_CA6B)}}}, 64, taken);
       taken_count += taken;
     end
-    if (taken_count != 2 * smu_pkg::COMPARATORS + 256) fail($sformatf("%0d records of the scan band taken", taken_count));
-    progress($sformatf("band 0 filled with %0d lefts and 256 rights", 2 * smu_pkg::COMPARATORS));
+    if (taken_count != 2 * comparators + 256) fail($sformatf("%0d records of the scan band taken", taken_count));
+    progress($sformatf("band 0 filled with %0d lefts and 256 rights", 2 * comparators));
   endtask
 
   // Request the BIST and wait for kp_ready to fall as the hold begins.
