@@ -37,17 +37,17 @@ smu_eco,timed_endpoints,44135
 smu_eco,wire_length_um,5.78355e+06
 smu_partition,bench_band_cycles,9595
 smu_partition,bench_comparators,8
-smu_partition,bench_window_from_ns,270023
-smu_partition,bench_window_to_ns,403356
-smu_partition,cell_area_um2,461438
+smu_partition,bench_window_from_ns,270074
+smu_partition,bench_window_to_ns,403408
+smu_partition,cell_area_um2,464477
 smu_partition,core_area_um2,1.31651e+06
 smu_partition,die_area_um2,1.35546e+06
 smu_partition,excepted_endpoints,0
 smu_partition,exceptions,2
-smu_partition,hold_slack_ns,0.063365
+smu_partition,hold_slack_ns,0.074333
 smu_partition,period_ns,8.547
-smu_partition,power_mw,13.3907
-smu_partition,setup_slack_ns,1.26774
-smu_partition,synth_cells,14400
-smu_partition,timed_endpoints,22840
-smu_partition,wire_length_um,1.90182e+06
+smu_partition,power_mw,13.4057
+smu_partition,setup_slack_ns,1.11983
+smu_partition,synth_cells,14431
+smu_partition,timed_endpoints,22864
+smu_partition,wire_length_um,1.8744e+06
