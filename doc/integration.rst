@@ -285,25 +285,27 @@ Scan chains
 ~~~~~~~~~~~
 
 The block has 16 chains of muxed scan flops, each within one clock domain.
-Every flop but the TAP's 57 is on a chain, 27,537 in all in release 1.1.
-The lengths below are release 1.1's, traced in run 14's final layouts, and
-a shift of its longest chain takes 2,310 cycles, or 92.4 us at 25 MHz.
+Every flop but the TAP's 57 is on a chain, spare flops included, 27,349 in
+all in release 2.0. The lengths below are release 2.0's, traced in run 31's
+final layouts, and a shift of its longest chain takes 2,283 cycles, or
+91.3 us at 25 MHz.
 
-============== ====================== ====================== ========== ========== =====
-chains         inputs                 outputs                clock      flops      run
-============== ====================== ====================== ========== ========== =====
-0 to 7         ``scan_in[2p+1:2p]``   ``scan_out[2p+1:2p]``  clk_core   2,310 each 14
-               for partition p        for partition p
-8, 9, 11, 12   ``scan_in[n]``         ``scan_out[n]``        clk_core   1,288      14
-10, 13         ``scan_in[n]``         ``scan_out[n]``        clk_core   1,289      14
-14             ``scan_in[14]``        ``scan_out[14]``       clk_axil   101        14
-15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,226      14
-============== ====================== ====================== ========== ========== =====
+============== ====================== ====================== ========== ================= =====
+chains         inputs                 outputs                clock      flops             run
+============== ====================== ====================== ========== ================= =====
+0 to 7         ``scan_in[2p+1:2p]``   ``scan_out[2p+1:2p]``  clk_core   2,283 on 2p,      31
+               for partition p        for partition p                   2,280 on 2p+1
+8 to 13        ``scan_in[n]``         ``scan_out[n]``        clk_core   1,294, 1,295,     31
+                                                                        1,292, 1,295,
+                                                                        1,293, 1,294
+14             ``scan_in[14]``        ``scan_out[14]``       clk_axil   103               31
+15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,231             31
+============== ====================== ====================== ========== ================= =====
 
-Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``. In
-release 1.2 chain 14 holds 102 flops, because the read response register
-joins it between two register-file flops. Release 2.0 is a new layout whose
-chains also hold the spare flops, so its chain lengths differ from these. A
+Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``. Release
+1.1's chains held 2,310 flops each in the partitions, 1,288 or 1,289 on
+chains 8 to 13, 101 on chain 14 and 1,226 on chain 15 (run 14), and release
+1.2's chain 14 held 102, because its read response register joins it. A
 test program tells the layouts apart by the IDCODE version, which the
 interface description lists by release.
 

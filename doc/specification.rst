@@ -117,7 +117,7 @@ synthesis gave the top 40,667 cells with 9,114 registers and the partition
 15,118 cells with 4,620 registers (run 14). A later change to ``rtl/``
 needs a reason from a sign-off report, a design review or a failing test,
 and the commit that makes it names that reason. Release 2.0 changes the RTL
-of both levels once more, at commit 76e8e83, for the reasons given under
+of both levels once more, at commit 160290d, for the reasons given under
 Revisions.
 
 Clocks and resets
@@ -1069,7 +1069,7 @@ built to the insertion delay of ``clk_core`` at the top's registers, at both
 corners. Otherwise a register write captured on ``clk_core`` misses hold by
 the difference between the two delays.
 
-The tree builder gives the 101 registers of ``clk_axil`` a shorter tree than
+The tree builder gives the 102 registers of ``clk_axil`` a shorter tree than
 the 7,700 sinks of ``clk_core``, so a chain of ``sg13g2_buf_4`` beside the
 ``clk_axil`` port makes up the difference. The chain is set in the
 post-route ECO from the routed arrivals. The ECO measures the mean arrival

@@ -2,7 +2,7 @@ Run 30: scan spare flops and the partition's reset tree
 =======================================================
 
 Run 30 changes the layout flow of both levels for release 2.0, on the RTL
-of commit 76e8e83. The spare flop of every cluster becomes a scan flop on a
+of commit 160290d. The spare flop of every cluster becomes a scan flop on a
 clock leaf and a chain, the partition's reset gets a planned tree like the
 top's, and the ECO's map learns to move a spare scan flop between domains.
 Both levels were first laid out with release 1.1's flow on the same RTL,

@@ -2,7 +2,7 @@ Run 31: both levels of release 2.0 laid out
 ===========================================
 
 Run 31 lays out the partition and then the top of release 2.0, on the RTL
-of commit 76e8e83 and with run 30's flow, which adds the partition's
+of commit 160290d and with run 30's flow, which adds the partition's
 planned reset tree and the spare scan flops. Each level was built once from RTL to GDS
 and views at ``THREADS=8`` (``make gds-partition views-partition gds-top
 views-top``), about six minutes in all. The reference is the same RTL laid
