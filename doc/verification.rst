@@ -97,7 +97,13 @@ testbench checks that:
   ``m_axis_tready`` low,
 * no transfer is accepted on a port while the logic behind it is in reset,
 * the counters and ``STATUS`` read back at the end equal the case's figures
-  or the run's own count.
+  or the run's own count,
+* every register access is answered OKAY inside the register map (byte
+  offsets 0x000 to 0x040) and SLVERR outside it (0x044 to 0xFFC), and bit 0
+  of ``s_axil_bresp`` and ``s_axil_rresp`` is low in every ``clk_axil``
+  cycle,
+* ``ID`` and the IDCODE read after reset carry the revision under test (see
+  Revision under test).
 
 The sign-off's testbench may not reach inside the design, so the rule that
 no partition reads an entry of its entry SRAM while a write to that entry is
@@ -117,7 +123,10 @@ partial             partial        The partial-load results, and the activity
                                    for the partial power ratio.
 idle                idle           Clocks and pixel streams running with no
                                    records. No output and no keypoint or
-                                   match count, and the idle activity.
+                                   match count, and the idle activity. The
+                                   design files add ``+register_errors``,
+                                   which runs the register error cases after
+                                   the run's own checks.
 backpressure        partial        A sink that holds ``m_axis_tready`` low in
                                    random stretches, then long enough to
                                    overrun a band: overrun flags,
@@ -148,23 +157,28 @@ window_ratio        window_ratio   Window and ratio writes during matching,
                                    cycle, unmapped addresses, a clear in the
                                    cycle of an event, ``FRAME_HEIGHT``
                                    writes of 0 and above 80).
-reset_core          none           A long and a 4 ns ``rst_core_n`` pulse in
-                                   mid-line, ``kp_valid`` offered in the first
-                                   cycle after release, discarding until the
-                                   next start of frame, registers kept, then a
+reset_core          none           A ``rst_core_n`` pulse of three eighths of
+                                   a core period in mid-line, ``kp_valid``
+                                   offered in the first cycle after release,
+                                   discarding until the next start of frame,
+                                   registers kept, then a clean frame.
+reset_pix           none           A ``rst_pix_n`` pulse of 0.12 pixel
+                                   periods in mid-line, flush of the bands in
+                                   flight, a second pulse while the matcher
+                                   waits for the next start of frame,
+                                   ``RESYNC``, ``LINES_DISCARDED``, then a
                                    clean frame.
-reset_pix           none           A long and a short ``rst_pix_n`` pulse in
-                                   mid-line, flush of the bands in flight,
-                                   a second pulse while the matcher waits
-                                   for the next start of frame, ``RESYNC``,
-                                   ``LINES_DISCARDED``, then a clean frame.
-reset_axil_tap      none           ``rst_axil_n`` in mid-band (registers and
-                                   ``irq`` back to reset, matching goes on
-                                   with the band's copy), an access in the
-                                   first cycle after release, then
-                                   ``jtag_trst_n`` and IDCODE shifted from the
-                                   first TCK edge after release.
-bist                none           A BIST request through the TAP in mid-band:
+reset_axil_tap      none           A ``rst_axil_n`` pulse of half a core
+                                   period in mid-band (registers and ``irq``
+                                   back to reset, matching goes on with the
+                                   band's copy), an access in the first cycle
+                                   after release, then a ``jtag_trst_n`` pulse
+                                   with the TAP in Shift-DR and IDCODE loaded
+                                   from the first TCK edge after release.
+bist                none           Band 0 filled with 16 lefts and 256 rights
+                                   inside their windows, and a BIST request
+                                   through the TAP while band 1 arrives and
+                                   every partition scans band 0's rights:
                                    the test hold, all 20 macros done without
                                    a fail in ``BIST_STATUS`` within 5,300
                                    cycles of the request, then runs with a
@@ -189,6 +203,89 @@ simulation and the mutants repeat them many times.
 The workload run prints ``FIGURE band_cycles`` and
 ``FIGURE comparators``. The sign-off goal scales the largest band_cycles to six
 comparators (measured cycles x C / 6) and holds it to the limit of 13,000.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The testbench takes the core period from ``+period_ns``, which the sign-off
+command adds to every run, and rounds it to whole picoseconds. The other
+clocks follow it, so that the bench judges a faster speed grade unchanged:
+
+============ ====================== ==========================================
+clock        period                 phase
+============ ====================== ==========================================
+``clk_core`` ``+period_ns``         first rising edge at 2 ns
+``clk_axil`` two core periods       rising edges on core rising edges
+``clk_pix``  three core periods     first rising edge at 10.621 ns, a start
+                                    that no period ties to the core edges
+``jtag_tck`` 40 ns                  runs only while the TAP is stepped
+============ ====================== ==========================================
+
+``jtag_tck`` keeps its own 40 ns period at every core period, because that
+is the test clock's constraint and the TAP is not timed against
+``clk_core``. Band times, the band-overrun check and every wait that counts
+transfers are counted in the clocks that set them (core cycles, pixel times
+and line slots), never in nanoseconds. Only the watchdog's limits are times,
+and they are derived from the pixel period.
+
+Every reset release and every short reset pulse is placed at a fixed
+fraction of the period of the clock whose edges it sits between, clear of
+both edges of that clock, and never as a count of whole clocks (review row
+R30 of the Cornerstone-SMU design review):
+
+======================== ============ =========================================
+reset                    clock        placement, as a fraction of its period
+======================== ============ =========================================
+``rst_pix_n`` release    ``clk_pix``  0.25 after a rising edge, two pixel
+                                      clocks into the run
+``rst_core_n`` release   ``clk_core`` 0.25 after the next rising edge
+``rst_axil_n`` release   ``clk_axil`` 0.125 after the next rising edge
+``jtag_trst_n`` release  ``jtag_tck`` 0.25 after a falling edge
+``rst_core_n`` pulse     ``clk_core`` from 0.25 to 0.625 (reset_core), and
+                                      asserted and released at 0.25 around
+                                      the accesses of register_errors
+``rst_pix_n`` pulse      ``clk_pix``  from 0.2 to 0.32, shorter than a core
+                                      period (reset_pix)
+``rst_axil_n`` pulse     ``clk_axil`` from 0.125 to 0.375, half a core period
+                                      (reset_axil_tap, register_errors)
+``jtag_trst_n`` pulse    ``jtag_tck`` from 0.125 to 0.375 after a falling
+                                      edge, TMS low (reset_axil_tap,
+                                      register_errors)
+``jtag_trst_n`` pulse    ``clk_core`` from 0.25 to 0.75 after the core edge
+                                      that ends a BIST request (bist)
+======================== ============ =========================================
+
+A TRST pulse that ends a BIST request sits between core edges, because the
+cycle of the hold in which it acts is counted on the core clock. The other
+TRST pulses sit between a falling and the next rising TCK edge, so that no
+falling edge finds the TAP in Test-Logic-Reset and the instruction after
+the pulse is the one that TRST alone selected.
+
+Revision under test
+~~~~~~~~~~~~~~~~~~~
+
+The testbench and the four-state test check the fields of ``ID`` and of the
+IDCODE that no revision changes exactly, and take the revision from the
+command line (review row R27 of the Cornerstone-SMU design review):
+
+==================== =========== =============================================
+field                bits        expected
+==================== =========== =============================================
+``ID`` fixed field   31:4        0x534D553
+``ID`` revision      3:0         ``+revision=N``, 2 by default
+IDCODE version       31:28       ``+idcode_version=N``, 2 by default
+IDCODE part number   27:12       0x534D
+IDCODE manufacturer  11:1        0x000
+IDCODE bit 0         0           1
+==================== =========== =============================================
+
+The defaults are release 2.0's, which reads ``ID`` as 0x534D5532 and the
+IDCODE as 0x2534D001. A failing read names each field that differs, for
+example ``ID reads 534d5531 after reset: revision 1, expected 2``.
+``make bench-revision-bad`` runs register_errors and the four-state test on
+the RTL with ``+revision=1 +idcode_version=1`` and passes only when both
+fail with the messages of the revision and version fields. It runs in
+``make ci``.
 
 Project scripts
 ---------------
@@ -246,6 +343,16 @@ mutant probe           Each survivor of the top's mutant check made on the
                        the twelve runs and four stress runs. No output port
                        and no register that a read returns may differ. A
                        mutant that the testbench catches must fail it.
+partition hold         The bist run with a checker bound to each
+                       partition's pins: ``res_busy`` stays high one cycle
+                       into a BIST hold that meets a scan or result write
+                       and no longer, and the valid, busy and data outputs
+                       after the hold keep the partition's rule. Partition
+                       2's ``res_busy`` with the hold term forced back must
+                       fail it.
+revision bad input     register_errors and the four-state test, told to
+                       expect revision 1 and IDCODE version 1, must fail on
+                       the revision and version fields.
 partition-edge check   The merged GDS of the top, flat along every
                        partition edge, holds no shape under a layer's
                        minimum area. A generated bad GDS must fail.
@@ -406,24 +513,17 @@ comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
 the comparison must fail on it. The probe runs outside CI, in about eight
 minutes with ``-j 2``.
 
-Release 1.2 cases
------------------
+Register error cases
+--------------------
 
-Release 1.2 is a metal-only ECO that answers an access outside the register
-map with SLVERR and raises the revision in ``ID`` (0x534D5531) and in the
-IDCODE (0x1534D001, version field 1). Its RTL and testbench changes are
-patches, ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-sources``
-applies to a copy in the build folder, so ``rtl/`` and ``tb/`` stay as
-release 1.1 was signed off. ``signoff/smu_eco.toml`` reads the patched copy
-through ``designs/smu_eco.json``.
-
-The patched testbench expects the new ID and IDCODE in every run and checks
-the response of every access against the register map: OKAY (2'b00) at byte
-offsets 0x000 to 0x040 and SLVERR (2'b10) from 0x044 to 0xFFC. The unmapped
-accesses that release 1.1's runs already make (0x044, 0x100 and 0xFFC) now
-expect SLVERR. Bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` must be low in
-every ``clk_axil`` cycle. The rest of a response is checked only with its
-valid, because the interface gives it no value otherwise.
+An access outside the register map is answered with SLVERR, which release
+1.2 brought as a metal-only ECO and release 2.0 carries in its RTL. The
+testbench checks the response of every access against the register map:
+OKAY (2'b00) at byte offsets 0x000 to 0x040 and SLVERR (2'b10) from 0x044 to
+0xFFC. The unmapped accesses that the other runs make (0x044, 0x100 and
+0xFFC) expect SLVERR. Bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` must be
+low in every ``clk_axil`` cycle. The rest of a response is checked only with
+its valid, because the interface gives it no value otherwise.
 
 The new cases form the run ``register_errors``. The sign-off command takes
 twelve runs at most, so the design file runs them after the idle run's own
@@ -433,8 +533,8 @@ them alone after the usual start-up, in about 20 us of simulated time.
 =================== ============================================================
 case                what it checks
 =================== ============================================================
-ID                  ``ID`` reads 0x534D5531 with OKAY, before and after a write
-                    to it.
+ID                  ``ID`` reads the revision under test with OKAY, before and
+                    after a write to it.
 mapped registers    All 17 mapped registers answer a read with OKAY. Writes to
                     ``COMPARATORS`` (read-only), ``STATUS`` and ``FRAMES``
                     (cleared by a write) answer OKAY.
@@ -462,54 +562,20 @@ register reset      An unmapped read and write presented in the first
 core reset          An unmapped read and write while ``rst_core_n`` alone is
                     low answer SLVERR, and ``ID`` and ``RATIO`` read back with
                     OKAY.
-IDCODE              The data register shifts out 0x1534D001 after
-                    ``jtag_trst_n``, asserted with TCK stopped and released so
-                    that no edge in Test-Logic-Reset selects the IDCODE, and
-                    after Test-Logic-Reset entered with TMS high. BYPASS is
-                    loaded and checked before each.
+IDCODE              The data register shifts out the IDCODE under test after
+                    a ``jtag_trst_n`` pulse between a falling and a rising
+                    TCK edge, so that no edge in Test-Logic-Reset selects the
+                    IDCODE, and after Test-Logic-Reset entered with TMS high.
+                    BYPASS is loaded and checked before each.
 =================== ============================================================
 
-``make eco-bench-bad`` runs ``+test=register_errors`` of the patched
-testbench on release 1.1's RTL in the simulator. It passes only when the
-run fails and each case has failed with its own message, 15 messages in
-all. On release 1.1's RTL the run ends with ``BENCH FAIL: 78 checks
-failed``, among them:
+These cases failed on release 1.1's RTL, each with its own message, when
+they were written for release 1.2 (runs/23_eco_change_and_tests.rst). On
+release 1.2's RTL the testbench fails only on the revision
+(runs/29_release_2_0_function.rst).
 
-.. code-block:: text
-
-   unmapped, write order 0: write to 044 answered 00, expected 10
-   unmapped read taken with a RATIO write's data: read answered 00, expected 10
-   RATIO read taken with an unmapped write's address: write answered 00, expected 10
-   unmapped accesses after the register reset: read answered 00, expected 10
-   unmapped accesses in the core reset: write answered 00, expected 10
-   ID: read of 000 returned 534d5530, expected 534d5531
-   IDCODE reads 0534d001 after jtag_trst_n, expected 1534d001
-   IDCODE reads 0534d001 after Test-Logic-Reset by TMS, expected 1534d001
-
-The function checks of the patched copy
-(``signoff run signoff/smu_eco.toml --only lock,design,bench,mutants,coverage -j 4``)
-gave these figures:
-
-================== ========================================================
-check              result
-================== ========================================================
-bench              12 of 12 runs pass, 27 s together in Verilator
-coverage           99.5% of lines (2,077 of 2,087) and 99.1% of branches
-                   (895 of 903), none of the missed ones in ``smu_regs`` or
-                   ``smu_tap``
-mutants, all       26 of 30 caught, survivors 9, 15, 26 and 28
-mutants, control   17 of 20 caught (one proved equivalent), survivors 104,
-                   107 and 108
-================== ========================================================
-
-The seven survivors are the ones listed under Surviving mutants, with the
-same numbers and changes. No mutant of the draw lies in the changed logic
-(the response decode, the read response register, ``ID`` and the IDCODE).
-The three drawn in ``smu_regs`` and ``smu_tap`` (19, 25 and 102) are
-caught.
-
-Because the draw missed the changed logic, 16 edits of it were made by hand
-in a scratch copy of the patched RTL and each was run once with
+Because release 1.2's mutant draw missed the response logic, 16 edits of it
+were made by hand in a scratch copy of that RTL and each was run once with
 ``+test=register_errors`` in the simulator. Thirteen fail the run, among
 them the compare at 0x010 made inclusive, an address bit dropped from the
 decode, the read response loaded in every cycle, the write response taken
@@ -522,6 +588,40 @@ mutant there would survive. The third, a read response gated with
 ``s_axil_rvalid``, is a correct design. These edits were not kept, so the
 probe cannot be rerun; the four-state simulation, which would see an unknown
 response after reset, was not run on them.
+
+Release 2.0 cases
+-----------------
+
+Release 2.0 takes three proposals of the design review into its RTL: the
+pixel tracker's ``wr_camera``, ``wr_bank`` and ``wr_addr`` are loaded without
+a reset (R18), the partition's ``lbc_start_q`` is captured without a reset
+(R19), and the ``!hold`` term of the partition's ``res_busy`` is gone (R20).
+
+``res_busy`` now falls one cycle later when a BIST hold begins while the
+partition scans or has a result write pending. No port of the top shows
+this, because the top's test hold covers the partition's hold and the group
+control does not read ``res_busy`` in it. The testbench may not reach inside
+the design, so ``make partition-hold`` runs the bist run with a checker bound
+to each ``smu_partition`` that watches its pins:
+
+* at the edge after the one that takes ``bist_start``, ``res_busy`` must
+  still be high exactly when a scan or result write was pending before it,
+  and it must be low one edge later,
+* when the partition's hold ends, ``bist_done``, ``kw_credit``,
+  ``lrd_data_valid``, ``res_valid``, ``res_busy`` and ``ent_rd_data_valid``
+  are low, and ``res_data``, ``lrd_data``, ``lrd_x`` and ``ent_rd_data`` hold
+  the values that they had in the first cycle of the hold, which is the
+  partition's rule for the end of a BIST run.
+
+The bist run fills band 0 with 16 lefts and 256 rights inside their windows,
+so that every partition scans 64 rights a group when the first request
+arrives. The target fails unless at least one partition shows the late fall.
+``make partition-hold-bad`` puts the hold term back on partition 2's
+``res_busy`` by a force and must fail on it. Both targets run in ``make ci``.
+
+The registers of R18 and R19 reach no port, which is the review's finding,
+so they have no failing case. The four-state simulation checks that leaving
+them without a reset makes no output unknown after the resets have acted.
 
 How to run
 ----------
@@ -536,6 +636,7 @@ How to run
    make flat-timing flat-timing-bad clock-tree clock-tree-bad
    make power power-bad gated-flops gated-flops-bad
    make entry-rule-bad
+   make bench-revision-bad partition-hold partition-hold-bad
    make -j 2 mutant-probe mutant-probe-bad
    make signoff
 
@@ -548,7 +649,9 @@ For release 1.2:
    make eco-bench-bad
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
-alone in the simulator with its ``+test=NAME``. The bench check of the
+alone in the simulator with its ``+test=NAME``. To judge another speed grade,
+give the core period as ``+period_ns=N`` (for example ``+period_ns=7.692``),
+and ``make partition-hold PERIOD_NS=N`` for the partition's hold rules. The bench check of the
 sign-off command runs all twelve in Verilator, so keep the testbench running
 there too.
 
@@ -580,8 +683,11 @@ clock tree check                 passes on the final layout
 power ratios                     measured, both ratios missed (open)
 gated-flop count                 measured, missed (open)
 ``make signoff``                 written
-release 1.2 testbench            twelve runs pass on the patched copy, the
-                                 register error cases seen to fail on release
-                                 1.1's RTL by ``make eco-bench-bad``
-release 1.2 mutants, coverage    pass on the patched copy
+register error cases             in ``tb/``, after the idle run, pass on
+                                 release 2.0's RTL
+revision arguments               ``+revision`` and ``+idcode_version``, seen
+                                 to fail by ``make bench-revision-bad``, in CI
+core period                      twelve runs pass at 8.547 ns and 7.692 ns
+partition hold (R20)             ``make partition-hold`` passes, seen to fail
+                                 by ``make partition-hold-bad``, in CI
 ================================ =============================================
