@@ -394,11 +394,16 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant check draws 30 mutants over the top and 20 more in its
-control logic, and the testbench must catch 26 and 14 of them. Seven survive
-on this testbench, four of the whole draw and three of the control draw, and
-none of them can be seen at a port or in a register that a read returns. The
-numbers are those of run 18's draw. An edit elsewhere in the RTL can renumber
-the draw, so each change is given in full.
+control logic, and the testbench must catch 26 and 14 of them. On release
+2.0's RTL four survive, three of the whole draw and one of the control draw
+(27 of 30 and 19 of 20 caught, runs/29_release_2_0_function.rst), and none
+of them can be seen at a port or in a register that a read returns. They
+keep the numbers and changes of run 18's draw. Run 18's survivors 9, 107 and
+108 (the hold term of ``res_busy``, and the resets of ``wr_camera`` and
+``lbc_start_q``, review items R18 to R20) went with the logic that they
+changed, and the draw puts other mutants at those numbers, which the
+testbench catches. An edit elsewhere in the RTL can renumber the draw, so
+each change is given in full.
 
 .. list-table::
    :header-rows: 1
@@ -407,17 +412,6 @@ the draw, so each change is given in full.
    * - id
      - change
      - why no port or readable register shows it
-   * - 9
-     - ``!hold`` held at 1 in ``res_busy`` of partition 2
-       (``smu_partition``)
-     - ``res_busy`` then stays high one cycle longer when a BIST hold begins
-       while the partition scans or writes results, because the hold clears
-       ``scanning``, ``best_valid`` and the result queue at its first edge.
-       The partition's hold begins five cycles after the top's test hold and
-       ends inside it. In the test hold ``smu_group_ctrl`` is held in
-       ``GROUP_IDLE``, where ``busy_seen`` is not read. No run requests the
-       BIST during a scan. The stress run does, and only ``busy_seen`` and
-       ``settled`` change, for one cycle. Review item R20.
    * - 15
      - ``A_REN`` of right strip bank 1 held at 1 (``~write`` in
        ``smu_sram_512x64``)
@@ -458,22 +452,12 @@ the draw, so each change is given in full.
        window is reloaded before the next step 0 and the extra shift never
        reaches ``pair`` or ``sum``. The ``step_copy != 2'd2`` term only saves
        the toggling of that shift.
-   * - 107
-     - ``wr_camera`` of ``smu_pixel_track`` never reset
-     - The strip ring reads ``wr_camera`` only together with ``wr_valid``,
-       which is reset, and every cycle that sets ``wr_valid`` also loads
-       ``wr_camera``. Review item R18.
-   * - 108
-     - ``lbc_start_q`` of partition 1 never reset (``smu_partition``)
-     - The flop copies ``lbc_start``, which the top resets, on the free core
-       clock, so it is 0 from the first edge in reset. Only a core reset
-       pulse shorter than a period leaves a 1 in it. That 1 clears
-       comparators that the same reset has cleared already and opens the
-       partition's clock gate for one edge (stress run). Review item R19.
 
 The partition's draw, which the sign-off makes on the partition's RTL and
-judges with the same testbench through ``u_partition_0``, leaves five
-survivors after the entry bypass was removed (run 17):
+judges with the same testbench through ``u_partition_0``, leaves the same
+five survivors on release 2.0's RTL as after the entry bypass was removed
+(run 17), with 28 of 30 and 17 of 20 caught
+(runs/29_release_2_0_function.rst):
 
 ======= ====== ============================================== =========================================
 draw    id     change                                         why no run shows it
@@ -491,9 +475,12 @@ control 104    the BIST done and fail cleared a cycle into    the top freezes th
 ======= ====== ============================================== =========================================
 
 Number 91 breaks the partition's rule that ``ent_rd_data`` keeps its last
-value after a BIST run. Only a testbench of the partition alone could see
-it, by comparing ``ent_rd_data`` before and after a BIST run, and the
-project has none, so it stays a listed survivor.
+value after a BIST run. ``make partition-hold`` compares ``ent_rd_data``
+over every BIST hold at the partition's pins, and a force that loads it in
+every cycle of partition 0, as the mutant does, fails that check three times
+(runs/29_release_2_0_function.rst). The sign-off's mutant check runs only
+the sign-off's testbench, which may not watch the partition's pins, so 91
+stays a listed survivor there.
 
 ``make mutant-probe`` backs each reason with a simulation. The probe in
 ``tests/mutant_probe`` makes each survivor on the RTL, by a force on the
@@ -511,7 +498,8 @@ edges after the first. They break the testbench's own checks, so only the
 comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
 (``kw_valid_q`` of partition 3 stuck at 1), which the testbench catches, and
 the comparison must fail on it. The probe runs outside CI, in about eight
-minutes with ``-j 2``.
+minutes with ``-j 2``. It still makes run 18's seven survivors, among them
+9, 107 and 108, and was not rerun on release 2.0's RTL.
 
 Register error cases
 --------------------
@@ -669,13 +657,15 @@ entry rule                       asserted in all twelve runs on the RTL by
                                  ``make entry-rule``, in CI, seen to fail by
                                  ``make entry-rule-bad``
 mutants                          both levels pass
-mutant probe                     the top's seven survivors reach no port or
+mutant probe                     run 18's seven survivors reach no port or
                                  readable register, outside CI, seen to fail
-                                 by ``make mutant-probe-bad``
+                                 by ``make mutant-probe-bad``, not rerun on
+                                 release 2.0's RTL
 coverage                         both levels pass, in CI
 sign-off configuration           both levels written
 scan shift simulation            passes on the final netlists
-four-state simulation            passes on RTL and the final netlists
+four-state simulation            passes on release 2.0's RTL, not yet run on
+                                 its netlists, which are not built
 BIST on final netlists           passes, with its fault and bad-input runs
 floorplan check                  written, in CI
 flat timing                      passes on the final netlists

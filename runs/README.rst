@@ -124,6 +124,12 @@ run   command                                  result                           
       timing, clock tree and power on both     tops pass with setup +0.681 ns, hold +0.069
       tops, ``layout-digest``,                 and +0.070 ns, power 72.569 mW; the six
       ``layout-digest-eco``                    digests unchanged
+29    ``--only lock,design,bench,mutants,``    12 of 12 runs pass at 8.547 and 7.692 ns;      29_release_2_0_function
+      ``coverage`` at both levels, release     top 27 of 30 and 19 of 20 caught, 99.52% and
+      2.0                                      99.114%; partition 28 of 30 and 17 of 20,
+                                               99.645% and 99.567%
+29    new bench on release 1.2's RTL           fails only on the revision, and the R20 case   29_release_2_0_function
+                                               fails in all four partitions
 30    ``--only structure,crossings``,          both pass with the tied spare scan flops on    30_scan_spares_reset_tree
       ``smu_partition``                        chains 0 and 1
 30    ``make eco-spare-flop``,                 both moves give the chain lengths expected;    30_scan_spares_reset_tree
