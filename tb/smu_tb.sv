@@ -1685,7 +1685,7 @@ module smu_tb;
     end
   endtask
 
-  // SLVERR outside the register map and the new ID and IDCODE. Run alone, or after
+  // SLVERR outside the register map and the ID and IDCODE under test. Run alone, or after
   // another run with +register_errors, it needs no frame and no case.
   task automatic test_register_errors();
     logic [31:0] data;
