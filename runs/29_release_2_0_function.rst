@@ -217,10 +217,11 @@ What was not run
   ``partition-hold``, ``partition-hold-bad``) were run one by one and pass,
   and so do ``make entry-rule`` and the simulator parts of
   ``entry-rule-bad``. The Verilator part of ``entry-rule-bad`` was not run.
-  The ECO targets that ``make ci`` still lists (``signoff-function-smu_eco``
-  and ``eco-bench-bad``) can no longer run, because ``make eco-sources``
-  stops at the first hunk of the RTL patch, which release 2.0's RTL already
-  holds (``Hunk #1 FAILED at 37`` in ``smu_tap.sv``).
+  The ECO targets that ``make ci`` listed then (``signoff-function-smu_eco``
+  and ``eco-bench-bad``) could no longer run, because ``make eco-sources``
+  stopped at the first hunk of the RTL patch, which release 2.0's RTL already
+  holds (``Hunk #1 FAILED at 37`` in ``smu_tap.sv``). They leave the main
+  line with release 1.2's patches.
 * ``make partition-hold`` and the partition-level sign-off at 7.692 ns in
   Verilator. The partition's hold rules ran at 7.692 ns in the simulator.
 * The window of 2,300 to 2,308 cycles in which the bist run cuts a BIST
