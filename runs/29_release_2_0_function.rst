@@ -1,12 +1,12 @@
 Run 29: release 2.0's testbench, its new cases, mutants and coverage
 =====================================================================
 
-Release 2.0's RTL (commit 76e8e83) answers an access outside the register
+Release 2.0's RTL (commit 160290d) answers an access outside the register
 map with SLVERR, reads ``ID`` as 0x534D5532 and the IDCODE as 0x2534D001, and
 takes review items R18 to R20: the pixel tracker's write fields and the
 partition's ``lbc_start_q`` are loaded without a reset, and the ``!hold``
 term of the partition's ``res_busy`` is gone. Release 1.1's testbench, as
-commit 76e8e83 holds it, fails all twelve runs on this RTL in the simulator,
+commit 160290d holds it, fails all twelve runs on this RTL in the simulator,
 each first at its ``ID`` read and then at the unmapped accesses:
 
 .. code-block:: text
@@ -21,7 +21,7 @@ fixed fraction of its clock's period. The verification plan describes the
 cases (sections Clocks and resets, Revision under test, Register error cases
 and Release 2.0 cases).
 
-The simulator runs below used the testbench of commit 0da71e3, and so did the
+The simulator runs below used the testbench of commit 5e52681, and so did the
 sign-off runs unless a line says otherwise.
 
 New cases on release 1.2
@@ -137,7 +137,7 @@ together, with the same band figures:
 Mutants and coverage
 --------------------
 
-The function checks of both levels ran on commit 0da71e3:
+The function checks of both levels ran on commit 5e52681:
 
 .. code-block:: sh
 
@@ -202,7 +202,7 @@ The final commit takes the comparator count of the scan band from the
 ``COMPARATORS`` register instead of the RTL's package, which gives the same
 16 lefts. After it the twelve runs and ``make partition-hold`` passed again
 in the simulator, and ``signoff run signoff/smu.toml --only lock,design,bench
---out build/signoff_top_bench`` passed on commit a10d9eb (lock, design and
+--out build/signoff_top_bench`` passed on commit 71d1739, whose testbench is the same (lock, design and
 bench, 12 of 12 runs in 16.9 s of CPU time, ``FIGURE band_cycles`` 9,595).
 
 What was not run
