@@ -628,13 +628,8 @@ How to run
    make -j 2 mutant-probe mutant-probe-bad
    make signoff
 
-For release 1.2:
-
-.. code-block:: sh
-
-   make eco-sources
-   signoff run signoff/smu_eco.toml --only lock,design,bench,mutants,coverage -j 4
-   make eco-bench-bad
+Release 1.2's checks run from its own commit, with ``make eco-sources``
+and ``make eco-bench-bad`` there.
 
 ``make ci`` is the command that CI runs. While you work on one run, start it
 alone in the simulator with its ``+test=NAME``. To judge another speed grade,
