@@ -19,8 +19,10 @@ ports' drivers and loads but no clock, so every clock pin toggles as
 simulated and every clock tree has its own slews. The sign-off's figure at
 full load differs by the causes given in `Sign-off power`_. ``clk_core``
 runs at 117 MHz, ``clk_pix`` at 39 MHz and ``clk_axil`` at 58.5 MHz. Each
-figure names the run that made it. ``make power``, ``make power-units`` and
-``make gated-flops`` give them again on a new layout.
+figure names the run that made it. Release 2.0's figures are run 33's, and
+release 1.1's (run 32) are given beside them for comparison. ``make power``,
+``make power-units`` and ``make gated-flops`` give them again on a new
+layout.
 
 Workloads
 ---------
@@ -45,35 +47,61 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
+total                72.67      12.83        6.68      33
+standard cells       52.64      10.31        5.48      33
+clock network        24.85      5.77         3.55      33
+SRAM macros          20.03      2.52         1.20      33
 total                72.09      12.20        6.05      32
 standard cells       52.05      9.68         4.84      32
 clock network        24.42      5.12         2.89      32
 SRAM macros          20.03      2.53         1.20      32
-total                74.50      12.87        6.53      14
-standard cells       54.45      10.34        5.33      14
-clock network        26.01      5.67         3.33      14
-SRAM macros          20.05      2.53         1.20      14
 ==================== ========== ============ ========= =====
 
-Release 1.1 (run 32) gives partial load at 18.6% and idle at 9.3% of the
-full load's standard-cell power. Its standard cells include the spare cells,
-whose inputs are tied and which draw leakage only. Runs 21 and 27 read the
-same activity with the functional SDC's clocks, which set the free clock
-trees' toggle rates from the clocks' periods and gave every clock pin ideal
-edges. They gave 72.57 mW at full load, 12.37 mW at partial load and 6.17
-mW at idle, and release 1.2's top the same to 1 uW. The breakdown below is
-run 14's, on release 1.0's layouts and with the SDC's clocks.
+Release 2.0 (run 33) gives partial load at 19.6% and idle at 10.4% of the
+full load's standard-cell power, against 18.6% and 9.3% for release 1.1
+(run 32). The standard cells include the spare cells. The spare gates have
+tied inputs and draw leakage only, but every spare flop of release 2.0 is a
+scan flop on its domain's chain, clocked from the leaf of its nearest chain
+flop, and draws clock power whenever that leaf runs.
+
+Standard-cell power rose by about 0.6 mW in every workload, by 0.59 mW at
+full load and 0.63 mW at partial load and at idle. At idle the clock network
+rose by 0.66 mW and the other standard cells fell by 0.03 mW. By clock
+(see `Clock network`_), 0.39 mW of the idle rise is on the top's
+``clk_core``, 0.11 mW on ``clk_axil``, 0.05 mW on ``clk_pix`` and 0.10 mW in
+the partitions. The top's ``clk_core`` tree rose by 0.39 to 0.41 mW in each
+workload, and its gated part draws only 0.05 mW at idle (run 33), so nearly
+all of its rise lies above every gate. The partitions' trees and the
+``clk_axil`` tree draw almost nothing below a gate at idle.
+
+The figures do not tie this rise to the spare flops or to the partition's
+reset tree. Of the 91 spare flops, 89 sit behind a clock gate. The other two
+are on free leaves of the keypoint pin stage, whose 283 flops draw 2.5 uW
+each on average at idle (run 33). Run 30 put the clock power of all 91
+spares at 0.165 mW, with every clock toggling at its rate and no
+workload. The reset tree's
+buffers are not part of the clock network, and the partitions' cells off the
+clock network draw 0.10 mW at idle in all. Release 1.1's figures by unit and
+by tree depth are not in this guide, so the rise of the free trees was not
+traced to their cells.
+
+At idle the simulation leaves 15,304 pins unknown for part of the window,
+3.71% of the nets' time, where full and partial load leave 0.62% (run 33).
+Release 1.1's idle simulation left 1.23% (run 27). How the unknown time
+moves the idle figure was not measured.
+
+The breakdown below is run 33's, on release 2.0's routed netlists.
 
 By level, in mW as standard cells (of which clock network) and SRAM macros:
 
 =============== ======================== ======================== ======================== =====
 level           full load                partial load             idle                     run
 =============== ======================== ======================== ======================== =====
-top             17.285 (8.274), 5.999    6.537 (3.525), 2.304     4.752 (2.855), 1.197     14
-partition 0     9.297 (4.441), 3.520     0.949 (0.535), 0.056     0.145 (0.120), 0.001     14
-partition 1     9.304 (4.444), 3.523     0.955 (0.541), 0.056     0.145 (0.120), 0.001     14
-partition 2     9.280 (4.422), 3.500     0.952 (0.536), 0.055     0.145 (0.120), 0.001     14
-partition 3     9.285 (4.426), 3.509     0.946 (0.532), 0.055     0.145 (0.120), 0.001     14
+top             17.140 (8.276), 5.997    6.560 (3.631), 2.304     4.794 (2.972), 1.197     33
+partition 0     8.882 (4.150), 3.516     0.936 (0.533), 0.055     0.170 (0.145), 0.001     33
+partition 1     8.887 (4.153), 3.519     0.942 (0.538), 0.056     0.170 (0.145), 0.001     33
+partition 2     8.863 (4.132), 3.496     0.938 (0.533), 0.055     0.170 (0.145), 0.001     33
+partition 3     8.869 (4.136), 3.505     0.933 (0.530), 0.055     0.170 (0.145), 0.001     33
 =============== ======================== ======================== ======================== =====
 
 The top's SRAMs are the eight strip banks, which the pixel input writes in
@@ -83,24 +111,26 @@ Units
 -----
 
 Standard-cell power in mW. A unit includes the clock cells that serve it
-alone. The partition units add up all four partitions. The units add up to
-the totals above, with less than 0.01 mW in no unit.
+alone. The partition units add up all four partitions. A spare flop of the
+top counts in the unit of the flop that follows it on its chain, and a
+partition's spare flops count in its other logic. The units add up to the
+totals above, with less than 0.01 mW in no unit.
 
 The largest units at full load:
 
 ========================================== ========== ============ ======= =====
 unit                                       full load  partial load idle    run
 ========================================== ========== ============ ======= =====
-partition comparators                      19.73      1.55         0.01    14
-partition clock trees below the root gate  7.37       0.72         0.00    14
-band control                               4.10       0.65         0.18    14
-partition SRAM output capture              2.40       0.20         0.00    14
-matcher's ``clk_core`` tree below its gate 1.86       0.21         0.00    14
-SAD slices                                 1.59       0.37         0.01    14
-group control                              1.56       0.23         0.00    14
-match pass                                 1.39       0.16         0.00    14
-keypoint pin stage                         1.39       1.34         1.31    14
-partition scan                             1.34       0.10         0.00    14
+partition comparators                      18.53      1.43         0.01    33
+partition clock trees below the root gate  7.92       0.78         0.00    33
+band control                               3.98       0.62         0.15    33
+partition SRAM output capture              2.19       0.18         0.00    33
+matcher's ``clk_core`` tree below its gate 2.02       0.22         0.00    33
+SAD slices                                 1.63       0.39         0.03    33
+partition scan                             1.50       0.12         0.00    33
+group control                              1.35       0.20         0.00    33
+keypoint pin stage                         1.34       1.27         1.24    33
+match pass                                 1.30       0.15         0.00    33
 ========================================== ========== ============ ======= =====
 
 The largest units at idle:
@@ -108,22 +138,23 @@ The largest units at idle:
 ========================================== ========== ============ ======= =====
 unit                                       full load  partial load idle    run
 ========================================== ========== ============ ======= =====
-keypoint pin stage                         1.39       1.34         1.31    14
-top ``clk_core`` tree, free clock          1.12       1.12         1.12    14
-partition pin valids                       0.48       0.47         0.47    14
-strip ring                                 0.47       0.41         0.39    14
-registers on ``clk_axil``                  0.39       0.39         0.38    14
-pixel FIFOs, write side                    0.37       0.37         0.37    14
-pixel packers                              0.31       0.31         0.31    14
-band control                               4.10       0.65         0.18    14
-top ``clk_core`` buffers to partition pins 0.18       0.18         0.18    14
-pixel FIFOs, read side                     0.16       0.16         0.16    14
+keypoint pin stage                         1.34       1.27         1.24    33
+top ``clk_core`` tree, free clock          1.19       1.19         1.19    33
+partition pin valids                       0.57       0.54         0.54    33
+registers on ``clk_axil``                  0.42       0.42         0.42    33
+strip ring                                 0.47       0.41         0.39    33
+pixel FIFOs, write side                    0.35       0.36         0.36    33
+pixel packers                              0.34       0.34         0.34    33
+top ``clk_core`` buffers to partition pins 0.19       0.19         0.19    33
+pixel FIFOs, read side                     0.16       0.16         0.16    33
+band control                               3.98       0.62         0.15    33
 ========================================== ========== ============ ======= =====
 
-The keypoint pin stage's 281 flops run on the free clock and draw 0.71 mW
-of their 1.31 mW in the flops themselves. The stage stays on the free clock
-because a gate enabled from ``kp_valid`` does not meet the keypoint budget
-with margin (see the Cornerstone-SMU specification, section Clocking). The
+The keypoint pin stage's 283 flops, two of them spare flops on its leaves,
+run on the free clock and draw 0.70 mW of their 1.24 mW at idle in the flops
+themselves (run 33). The stage stays on the free clock because a gate
+enabled from ``kp_valid`` does not meet the keypoint budget with margin (see
+the Cornerstone-SMU specification, section Clocking). The
 free ``clk_core`` tree of the top feeds this stage, the strip banks, the
 root gates and the partitions' clock pins. Its buffers that serve the
 partitions' clock pins alone are counted as a unit of their own.
@@ -170,29 +201,30 @@ sign-off output.
 Clock network
 -------------
 
-At idle 3.18 of the 3.33 mW of the clock network are on free clocks, that
-is above every gate (run 14):
+At idle 3.39 of the 3.55 mW of the clock network are on free clocks, that
+is above every gate (run 33):
 
 =============== ============ ============ ============ =====
 clock           full load    partial load idle         run
 =============== ============ ============ ============ =====
+top clk_core    7.58         2.93         2.28         33
+top clk_pix     0.35         0.35         0.35         33
+top clk_axil    0.34         0.34         0.34         33
+top jtag_tck    0.00         0.00         0.00         33
+partitions      16.57        2.13         0.58         33
 top clk_core    7.17         2.54         1.89         32
 top clk_pix     0.30         0.30         0.30         32
 top clk_axil    0.23         0.23         0.23         32
 top jtag_tck    0.00         0.00         0.00         32
 partitions      16.72        2.05         0.48         32
-top clk_core    7.62         2.88         2.21         14
-top clk_pix     0.30         0.30         0.30         14
-top clk_axil    0.30         0.30         0.30         14
-top jtag_tck    0.05         0.05         0.05         14
-partitions      17.73        2.14         0.48         14
 =============== ============ ============ ============ =====
 
 Each row adds up the level's clock buffers, inverters and clock gates on
-that clock, in mW. The ``jtag_tck`` tree stands still in every workload,
-and run 14 charged it 0.05 mW at the SDC's 25 MHz. The partitions' free
-trees draw 0.48 mW at idle in all. They feed only each partition's root
-gate and its eight pin valid registers.
+that clock, in mW. The ``jtag_tck`` tree stands still in every workload.
+The partitions' free trees draw 0.58 mW at idle in all (0.48 mW in run 32).
+They feed only each partition's root gate and its eight pin valid
+registers. Run 30 found the clock 0.05 ns later at the partition's root
+gate, at the slow corner, with the reset tree and the spare flops in place.
 
 Idle power
 ~~~~~~~~~~
@@ -217,10 +249,10 @@ a share of full load.
 =================== ======= ========= ======== =====
 ratio               limit   measured  verdict  run
 =================== ======= ========= ======== =====
+partial / full load 40%     19.6%     pass     33
+idle / full load    15%     10.4%     pass     33
 partial / full load 40%     18.6%     pass     32
 idle / full load    15%     9.3%      pass     32
-partial / full load 40%     19.0%     pass     14
-idle / full load    15%     9.8%      pass     14
 =================== ======= ========= ======== =====
 
 Clock gating
@@ -229,23 +261,24 @@ Clock gating
 =============================== ======= ============================== =====
 figure                          limit   measured                       run
 =============================== ======= ============================== =====
+flops behind a clock gate       90%     26,862 of 27,406, 98.0%        33
 flops behind a clock gate       90%     26,765 of 27,388, 97.7%        21
-flops behind a clock gate       90%     27,045 of 27,594, 98.0%        14
 =============================== ======= ============================== =====
 
-In run 21 the 74 spare flops (38 at the top and 9 in each partition) count
-as flops that are not gated, because their clock pins are tied low and no
-gate stands in front of them. They lower the share by 0.3 points. The
-partitions' flops are fewer than in run 14 because the entry bypass's 70
-registers went with it.
+Each spare flop of release 2.0 takes the clock of the leaf beside it, behind
+the same gate where there is one. Of the 91 spare flops (39 at the top and
+13 in each partition), 89 are behind a gate and two are on free leaves of
+the keypoint pin stage. In release 1.1 (run 21) the 74 spare flops had their
+clock pins tied low and counted as flops that are not gated, which lowered
+the share by 0.3 points.
 
-Each partition's flops are counted four times. Of the 549 flops on a free
-clock, 403 are on ``clk_core`` (the keypoint pin stage, the band control's
-copy of the frame status, the FIFOs' read side, the synchronizers and the
-partitions' pin valid registers), 69 on ``clk_axil``, 57 in the TAP and 20
-on ``clk_pix``. Note that the share does not bound idle power, because a
-gate whose enable stays high, or the free tree above many small leaf gates,
-still toggles every cycle.
+Each partition's flops are counted four times. Of the 544 flops on a free
+clock in run 33, 405 are on ``clk_core`` (the keypoint pin stage with its two
+spare flops, the band control's copy of the frame status, the FIFOs' read
+side, the synchronizers and the partitions' pin valid registers), 62 on
+``clk_axil``, 57 in the TAP and 20 on ``clk_pix``. Note that the share does
+not bound idle power, because a gate whose enable stays high, or the free
+tree above many small leaf gates, still toggles every cycle.
 
 IR drop
 -------
@@ -289,7 +322,7 @@ Estimates
 No figure above is an estimate. The top's analysis takes each partition as
 one block at the partition's own sign-off power over the same window, and
 the partition's testbench position (``u_partition_0``) stands for all four,
-whose full-load powers lie within 0.4% of each other (run 14).
+whose full-load powers lie within 0.4% of each other (run 33).
 
 The power figures of the workloads come from the flat routed netlists and
 need no such view. No power figure is given at the slow or fast corner.
