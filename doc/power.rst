@@ -162,16 +162,42 @@ partitions' clock pins alone are counted as a unit of their own.
 Sign-off power
 --------------
 
-The sign-off gives the top 81.95 mW at full load, over the same band time,
-which is 9.87 mW above the figure of run 32. It counts each partition at
-13.39 mW, its own run's figure for one copy. Giving the flat script the
-sign-off's inputs one at a time, in the order of the table, brings it to the
-sign-off's figure (run 32):
+The sign-off gives release 2.0's top 82.60 mW at full load, over the same
+band time, which is 9.93 mW above the flat figure of 72.67 mW (run 33). It
+counts each partition at 13.41 mW, its own run's figure for one copy.
+``make power-compare`` sets the sign-off's power by instance against the
+flat run, by level and part, and splits the difference by kind (run 33):
+
+=========== ============== ======== ======= ========== ======== =========
+level       part           sign-off flat    difference internal switching
+=========== ============== ======== ======= ========== ======== =========
+partitions  clock network  16.549   16.571  -0.022     +0.096   -0.118
+partitions  registers      12.828   8.678   +4.150     +4.167   -0.017
+partitions  logic          10.183   10.252  -0.069     +0.059   -0.128
+partitions  SRAMs          14.063   14.035  +0.028     +0.029   -0.001
+top         clock network  8.091    8.276   -0.185     +0.001   -0.186
+top         registers      13.336   7.322   +6.013     +6.013   0.000
+top         logic          1.539    1.542   -0.002     +0.005   -0.007
+top         SRAMs          5.997    5.997   0.000      0.000    0.000
+total                      82.586   72.673  +9.912     +10.370  -0.457
+=========== ============== ======== ======= ========== ======== =========
+
+The partitions are four copies of the partition's own sign-off run, whose
+instances add up to 13.406 mW, so the sign-off's total of 82.603 mW lies
+0.017 mW above the table's. The clock network is every instance with a
+clock on an output, as the sign-off lists them, in both columns. Leakage
+differs by less than 1 uW, and the fill and antenna cells, which the flat
+netlists lack, add 0.015 uW.
+
+Nearly all of the difference is internal power in the registers. Run 33
+made no run with the sign-off's inputs swapped in. Run 32 did so on release
+1.1, giving the flat script the sign-off's inputs one at a time, in the
+order of the table, until it reached the sign-off's figure:
 
 =============================== ========== ========= ========= ====== =======
 mW                              partitions top clock top other strips total
 =============================== ========== ========= ========= ====== =======
-these figures                   49.50      7.70      8.89      6.00   72.09
+flat script, release 1.1        49.50      7.70      8.89      6.00   72.09
 the sign-off's parasitics       -0.28      -0.19     -0.02     0.00   -0.49
 the sign-off's activity         +0.05      0.00      -0.01     0.00   +0.05
 the sign-off's timer            +4.30      0.00      +6.01     0.00   +10.31
@@ -181,22 +207,25 @@ the sign-off, by instance       53.56      7.51      14.88     6.00   81.95
 
 The top clock column is the top's clock network, and the top other column
 its registers and logic. The sign-off's port constraints and its copies of
-the SRAM Liberty change nothing here.
+the SRAM Liberty change nothing here. The same comparison by kind gave
+release 1.1 +10.34 mW of internal and -0.47 mW of switching power (run 32),
+against the timer's +10.31 mW and the -0.44 mW of the parasitics and the
+activity in the table. The internal column thus stands for the timer within
+a few hundredths of a milliwatt, and by the same reading nearly all of
+release 2.0's +10.37 mW is the timer's, 4.17 mW in the partitions' registers
+and 6.01 mW in the top's.
 
-Nearly all of the difference is internal power in the registers. The kit's
-flip-flops carry, on the clock pin, internal power tables under conditions
-and one table without a condition. The sign-off's timer adds the latter to
-the conditional table that holds, and the router's timer, which ``make
-power`` runs, takes the conditional table alone. A register's clock-pin
-power about doubles, 2.54 against 5.11 uW for an ``sg13g2_sdfrbpq_1`` at
-117 MHz. The two timers agree on switching power. The sign-off's own
-extraction gives 0.49 mW less switching power than the flow's SPEF, and the
-two simulations differ by 0.05 mW.
+The kit's flip-flops carry, on the clock pin, internal power tables under
+conditions and one table without a condition. The sign-off's timer adds the
+latter to the conditional table that holds, and the router's timer, which
+``make power`` runs, takes the conditional table alone. A register's
+clock-pin power about doubles, 2.54 against 5.11 uW for an
+``sg13g2_sdfrbpq_1`` at 117 MHz (run 32). The two timers agree on switching
+power. The sign-off's own extraction gives less switching power than the
+flow's SPEF.
 
-``make power-compare`` sets the sign-off's power by instance against the
-flat run, by level and part, with the sign-off's clock network in both
-columns. Set ``POWER_SIGNOFF`` to the folder that holds both levels'
-sign-off output.
+Set ``POWER_SIGNOFF`` to the folder that holds both levels' sign-off output
+before you run ``make power-compare``.
 
 Clock network
 -------------
