@@ -318,13 +318,17 @@ twelve taps to the partitions' pins and the top's cells, and 0.6% for each
 partition's grid, from its pins to its cells. Your own grid's drop up to the
 taps comes on top.
 
-The figures below are the sign-off's, on the layouts of release 1.1 (run
-21), over the full-load window that the workload prints (one band time from
-the start of row 8 of frame 0).
+The figures below are the sign-off's, on the layouts of release 2.0 (run
+33) and release 1.1 (run 21), over the full-load window that the workload
+prints (one band time from the start of row 8 of frame 0).
 
 =========== ====== ========= ==================== ====================== =====
 level       rail   limit     static drop          analysed at            run
 =========== ====== ========= ==================== ====================== =====
+top         VDD    1.0%      0.789%               full load              33
+top         VSS    1.0%      0.790%               full load              33
+partition   VDD    0.6%      0.021%               13.41 mW               33
+partition   VSS    0.6%      0.025%               13.41 mW               33
 top         VDD    1.0%      0.79%                full load              21
 top         VSS    1.0%      0.79%                full load              21
 partition   VDD    0.6%      0.022%               13.39 mW               21
@@ -336,7 +340,7 @@ at its twelve TopMetal2 taps and the partition's at its TopMetal1 pins. The
 power is that of the sign-off's own workload over the window. SRAM currents
 come from the macros' Liberty power. At the top the eight strip banks enter
 one by one, and each partition enters as one block at its own power over
-the same window, 13.39 mW with its three SRAMs. The worst drop lies at
+the same window, 13.41 mW with its three SRAMs in release 2.0. The worst drop lies at
 partition 1, in the middle rows, farthest from the taps on the north and
 south edges.
 
