@@ -31,6 +31,8 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 27    smu             sign-off   +0.716    0.00      +0.084    0          0         12,011,283  27_release_1_2
 31    smu_partition   GDS        +1.120    0.00      +0.074    0          0         1,355,458   31_release_2_0_layouts
 31    smu             GDS        +0.609    0.00      +0.084    0          0         12,011,283  31_release_2_0_layouts
+33    smu_partition   sign-off   +1.120    0.00      +0.074    0          0         1,355,458   33_release_2_0_signoff
+33    smu             sign-off   +0.609    0.00      +0.084    0          0         12,011,283  33_release_2_0_signoff
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -143,6 +145,12 @@ run   command                                  result                           
 32    ``make power power-compare``, release    full load 72.085 mW without the SDC's clocks;  32_power_gap
       1.1's layouts, power SDC                 the sign-off's 9.87 mW more is its timer's
                                                internal power, 10.31 mW, less 0.44 mW
+33    whole runs, ``--record``, both levels    SIGNOFF PASS, 29 checks (partition) and 30     33_release_2_0_signoff
+                                               (top); 13.41 and 82.60 mW, IR 0.025% and 0.79%
+33    ``--release``, both levels               partition SIGNOFF PASS, 30 checks, record 18   33_release_2_0_signoff
+                                               of 18; top 31 checks, record 20 of 20
+33    ``make signoff-scripts power-compare``   every script passes; flat 72.67 mW, the        33_release_2_0_signoff
+                                               sign-off 9.91 mW more
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
