@@ -497,9 +497,11 @@ request while partition 2 scans, a core reset pulse just after
 edges after the first. They break the testbench's own checks, so only the
 comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
 (``kw_valid_q`` of partition 3 stuck at 1), which the testbench catches, and
-the comparison must fail on it. The probe runs outside CI, in about eight
-minutes with ``-j 2``. It still makes run 18's seven survivors, among them
-9, 107 and 108, and was not rerun on release 2.0's RTL.
+the comparison must fail on it. The probe runs outside CI, in about two
+minutes with ``-j 4``. From release 2.0 it makes the top's four survivors
+(15, 26, 28 and 104) and the two stress runs on them, and passes (run 33).
+Its cases for run 18's survivors 9, 107 and 108, whose logic release 2.0
+removed, stay in its testbench and are no longer run.
 
 Register error cases
 --------------------

@@ -49,15 +49,15 @@ entry-rule-bad-verilator:
 	@! { grep -qx 'BENCH PASS' $(ENTRY_RULE)/verilator/log.txt && grep -qx 'bench exit 0' $(ENTRY_RULE)/verilator/log.txt; }
 	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/verilator/log.txt
 
-# Survivors of the top's mutant check
+# Survivors of the top's mutant check. Release 2.0 removed the logic of 9, 107 and 108
+# (review rows R18 to R20), and the sign-off's draw now catches them.
 
 MUTANT_PROBE := $(CHECKS)/mutant_probe
 MUTANT_PROBE_BENCH := $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RULE_BENCH)) \
   tests/mutant_probe/smu_mutant_probe.sv
-MUTANT_PROBE_SURVIVORS := 9 15 26 28 104 107 108
+MUTANT_PROBE_SURVIVORS := 15 26 28 104
 MUTANT_PROBE_CAUGHT := 97
-MUTANT_PROBE_STRESS := dense:idle:26 bist_in_scan:workload:9 reset_after_start:workload:108 \
-  double_pixel_reset:workload:28
+MUTANT_PROBE_STRESS := dense:idle:26 double_pixel_reset:workload:28
 
 .PHONY: mutant-probe mutant-probe-bad
 

@@ -125,6 +125,29 @@ each partition, 1,292 to 1,295 on chains 8 to 13, 103 on chain 14 and
 1,231 on chain 15). ``make power-units`` splits the 72.673 mW by unit, and
 the power guide gives its tables.
 
+Mutant probe
+------------
+
+The mutant probe now lists the top's four survivors of release 2.0 (15, 26,
+28 and control 104) and the two stress runs that bear on them. Mutants 9,
+107 and 108 of release 1.1's list sat in the logic that release 2.0 removed,
+and the sign-off's draw now catches them (run 29). ``make -j 4
+mutant-probe`` ran the twelve runs with each survivor and the stress runs on
+the RTL in 1 minute 41 seconds, and ``make mutant-probe-bad`` failed on the
+caught mutant 97 as it must:
+
+.. code-block:: text
+
+   mutant-probe: mutant 15: near nodes changed in 12 of 12 runs, far nodes in 0, 19310 port and register samples compared
+   mutant-probe: mutant 26: near nodes changed in 12 of 12 runs, far nodes in 0, 19310 port and register samples compared
+   mutant-probe: mutant 28: near nodes changed in 12 of 12 runs, far nodes in 0, 19310 port and register samples compared
+   mutant-probe: mutant 104: near nodes changed in 11 of 12 runs, far nodes in 0, 19310 port and register samples compared
+   mutant-probe: PASS, no mutant reaches a port or a readable register
+   mutant-probe-bad: mutant 97 reaches the ports, as it should
+
+The probe's own cases for mutants 9, 107 and 108 stay in its testbench and
+are no longer run. The partition's survivors are not in the probe.
+
 Digests
 -------
 
@@ -167,9 +190,6 @@ Not run
 * ``make signoff`` once end to end from a clean checkout of the release
   commit. It takes about three hours, and did not fit beside the whole and
   release runs above. Its steps ran here one by one on the same sources.
-* The mutant probe (``make mutant-probe``) was not run on release 2.0. The
-  top's survivors are release 1.1's, which run 18 showed to reach no port or
-  readable register.
 * The ECO stage's spare flop checks (``make eco-spare-flop``,
   ``eco-spare-flop-bad``, ``chain-moves-bad``) ran on run 31's layouts,
   whose digests these equal, and were not repeated.
