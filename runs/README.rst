@@ -154,4 +154,6 @@ run   command                                  result                           
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
-holds the figures of the last whole run of each level.
+holds the figures of the last whole run of each level. Its ``smu_eco`` rows
+are those of release 1.2's ECO configuration (run 26), which the main line no
+longer holds, so no run reads them.
