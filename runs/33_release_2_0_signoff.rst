@@ -184,6 +184,17 @@ so; its whole run ran them. A release run empties the folder of the whole
 run before it, so copies of both whole runs' reports were kept for this
 record and for ``make power-compare``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a fresh clone of commit c4b6ab9 with an empty home folder
+and ended ``ci: all checks passed`` after 19 minutes. It runs the lock,
+design, bench, mutant and coverage checks of both levels, the entry rule,
+``bench-revision-bad``, ``partition-hold`` and ``partition-hold-bad``, the
+partition's flow through global placement with its equivalence proof, and
+the floorplan, spare cell and early constraint checks. The commits after it
+change only the run table's notes and the README.
+
 Not run
 -------
 
