@@ -32,8 +32,14 @@ SIM_TIMESCALE := --timescale 1ns/1ps
 
 # Run the testbench up to the end of a power window and record its nets' activity: $(1) folder,
 # $(2) tops, $(3) sources, $(4) plusargs, $(5) start of the window in ps, $(6) scope of the record.
-# Without a start nothing is recorded. Registers without a reset start at random values instead of X.
-SIM_ACTIVITY_OPTIONS := $(SIM_TIMESCALE) -initreg random:1
+# Without a start nothing is recorded. Registers without a reset, and the clock gates' latches, start
+# at random values of one seed instead of X; SIM_REG_START=zero starts them at 0 instead. The SRAM
+# models' outputs start at X either way.
+SIM_REG_START ?= seed
+SIM_REG_START_seed := -initreg random:1
+SIM_REG_START_zero := -initreg 0
+SIM_ACTIVITY_OPTIONS := $(SIM_TIMESCALE) \
+  $(or $(SIM_REG_START_$(SIM_REG_START)),$(error SIM_REG_START is seed or zero, not '$(SIM_REG_START)'))
 simulate_activity = ( mkdir -p $(1) && cd $(1) && printf '%s\n' $(SIM_MODELS) $(abspath $(3)) > files.f && \
   { { poppy sim -f files.f $(addprefix --top ,$(2)) --threads $(SIM_THREADS) $(SIM_ACTIVITY_OPTIONS) $(4) \
       $(if $(5),--activity activity.saif --activity-scope $(6) --activity-from $(5)) 2>&1; \
