@@ -17,7 +17,8 @@ POWER_MIN_ANNOTATED := 90
 POWER_SIM_THREADS := 4
 GATED_FLOPS_LIMIT := 90
 
-.PHONY: power power-bad power-compare power-compare-bad power-units power-units-bad gated-flops gated-flops-bad
+.PHONY: power power-bad power-compare power-compare-bad power-units power-units-bad gated-flops gated-flops-bad \
+  power-unknown power-unknown-bad
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run)/,window.txt activity.saif pins.saif))
 
 # Find where the window opens on the RTL, whose clocks and bench match the netlists' cycle for cycle.
@@ -94,6 +95,25 @@ power-bad: $(POWER)/workload/power.txt $(POWER)/partial/power.txt $(POWER)/idle/
 	! $(call power_of,idle,$(POWER)/idle/pins.saif,$(POWER)/bad/clocks.txt,$(SMU_ROOT)/constraints/smu/func.sdc)
 	grep '^power: ' $(POWER)/bad/clocks.log
 	grep -q '^power: FAIL, idle: [1-9][0-9]* pins take their toggle rate from an SDC clock' $(POWER)/bad/clocks.log
+
+# The nets that each run leaves unknown, by level and by what drives them, and whether they toggle.
+POWER_UNKNOWN = $(PYTHON) scripts/power_unknown.py $(addprefix --netlist ,$(POWER_NETLISTS)) --top smu --scope smu_tb/dut
+
+power-unknown: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/activity.saif) scripts/power_unknown.py scripts/saif_pins.py \
+  scripts/verilog_netlist.py
+	@echo "power-unknown: the nets that each power run leaves unknown, by level and driver"
+	@rm -f $(POWER)/unknown.txt
+	@for run in $(POWER_RUNS); do \
+	  $(POWER_UNKNOWN) $(POWER)/$$run/activity.saif --run $$run >> $(POWER)/unknown.txt || exit 1; \
+	done; cat $(POWER)/unknown.txt
+
+# An activity file cut short must fail.
+power-unknown-bad: $(POWER)/idle/activity.saif scripts/power_unknown.py
+	@echo "power-unknown-bad: an activity file cut short must fail"
+	@mkdir -p $(POWER)/bad
+	head -c 100000 $< > $(POWER)/bad/cut.saif
+	! $(POWER_UNKNOWN) $(POWER)/bad/cut.saif --run cut 2>&1 | tee $(POWER)/bad/unknown.log
+	grep -q '^unknown: FAIL, .*not a complete SAIF file' $(POWER)/bad/unknown.log
 
 # ---------------------------------------------------------------- sign-off against the flat script
 

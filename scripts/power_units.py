@@ -345,6 +345,8 @@ def main():
     counts = collections.defaultdict(collections.Counter)
     tree = collections.defaultdict(float)
     tree_cells = collections.Counter()
+    by_type = collections.defaultdict(float)
+    by_type_cells = collections.Counter()
     free = collections.defaultdict(float)
     free_count = collections.Counter()
     levels = collections.defaultdict(float)
@@ -360,8 +362,10 @@ def main():
         if is_free:
             free_count[(scope, row)] += 1
         depth_key = (scope, cell.clock, cell.level, "gated" if cell.gate else "free")
+        type_key = (scope, cell.clock, "gated" if cell.gate else "free", cell.instance.cell)
         if cell.clock is not None:
             tree_cells[depth_key] += 1
+            by_type_cells[type_key] += 1
         for run_name, power, _ in runs:
             value = milliwatts(power[name])
             if cell.kind == "macro":
@@ -376,6 +380,9 @@ def main():
                 free[(scope, row, run_name)] += value
             if cell.clock is not None:
                 tree[(depth_key, run_name)] += value
+                by_type[(type_key, run_name, "total")] += value
+                by_type[(type_key, run_name, "internal")] += milliwatts(power[name][:1])
+                by_type[(type_key, run_name, "switching")] += milliwatts(power[name][1:2])
 
     # the cells must add up to the design's total, with little left in no unit
     lines = []
@@ -429,6 +436,17 @@ def main():
         scope, clock, depth, branch = key
         out.append(f"{scope:<11}{clock:<10}{depth:>6}  {branch:<8}{tree_cells[key]:>6}" +
                    "".join(f"{tree[(key, run_name)]:>12.3f}" for run_name in names))
+
+    out += ["", "Clock network by cell type: the buffers, inverters and clock gates of each level and clock, on a free "
+            f"or a gated clock at their input, with the internal and switching power of the {first} run and the "
+            "total of every run, mW", ""]
+    out.append(f"{'level':<11}{'clock':<10}{'branch':<8}{'cell':<18}{'cells':>6}{'internal':>10}{'switching':>10}" +
+               "".join(f"{run_name:>12}" for run_name in names))
+    for key in sorted(by_type_cells):
+        scope, clock, branch, cell_type = key
+        out.append(f"{scope:<11}{clock:<10}{branch:<8}{cell_type:<18}{by_type_cells[key]:>6}"
+                   f"{by_type[(key, first, 'internal')]:>10.3f}{by_type[(key, first, 'switching')]:>10.3f}" +
+                   "".join(f"{by_type[(key, run_name, 'total')]:>12.3f}" for run_name in names))
 
     out += ["", "Registers on a free clock, with no clock gate between them and their level's clock port, mW", ""]
     out.append(f"{'level':<11}{'unit':<{width}}{'flops':>6}" + "".join(f"{run_name:>12}" for run_name in names))
