@@ -12,11 +12,12 @@ ENTRY_RULE_JOBS ?= 4
 
 .PHONY: entry-rule entry-rule-bad entry-rule-bad-sim entry-rule-bad-keypoint entry-rule-bad-verilator
 
-# Every run of the testbench, with the rule bound to each partition's entry SRAM.
+# Every run of the testbench, with the rule bound to each partition's entry SRAM, in the bench's
+# time unit, so that the clocks run at their periods.
 entry-rule:
 	@for run in $(ENTRY_RULE_RUNS); do \
 	  echo "entry-rule: $$run"; \
-	  plusargs="+test=$$run"; [ $$run = bist ] && plusargs="$$plusargs +fault=-ab"; \
+	  plusargs="$(SIM_TIMESCALE) +test=$$run"; [ $$run = bist ] && plusargs="$$plusargs +fault=-ab"; \
 	  $(call simulate_bench,$(ENTRY_RULE)/$$run,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH),$$plusargs) > /dev/null || \
 	    { echo "entry-rule: FAIL in $$run, see $(ENTRY_RULE)/$$run/log.txt"; exit 1; }; \
 	done
@@ -29,13 +30,13 @@ entry-rule-bad: entry-rule-bad-sim entry-rule-bad-keypoint entry-rule-bad-verila
 
 entry-rule-bad-sim:
 	@echo "entry-rule-bad: RTL with a forced entry read, simulator"
-	@! $(call simulate_bench,$(ENTRY_RULE)/sim,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_BAD),+test=one_right)
+	@! $(call simulate_bench,$(ENTRY_RULE)/sim,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_BAD),$(SIM_TIMESCALE) +test=one_right)
 	grep -q '$(ENTRY_RULE_FAIL)' $(ENTRY_RULE)/sim/log.txt
 
 # A read of an entry whose keypoint word is pending must fail the rule as well.
 entry-rule-bad-keypoint:
 	@echo "entry-rule-bad: RTL with a forced read of a pending keypoint word, simulator"
-	@! $(call simulate_bench,$(ENTRY_RULE)/keypoint,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_KEYPOINT_BAD),+test=one_right)
+	@! $(call simulate_bench,$(ENTRY_RULE)/keypoint,smu_tb,$(TOP_RTL) $(ENTRY_RULE_BENCH) $(ENTRY_RULE_KEYPOINT_BAD),$(SIM_TIMESCALE) +test=one_right)
 	grep -q 'entry [0-9]* read with a keypoint entry write pending' $(ENTRY_RULE)/keypoint/log.txt
 
 entry-rule-bad-verilator:
