@@ -238,7 +238,8 @@ module smu_x_tb;
     $display("four_state: releasing resets at %t", $realtime);
     @(negedge jtag_tck) jtag_trst_n = 1'b1;
     @(negedge clk_pix) rst_pix_n = 1'b1;
-    @(negedge clk_axil) if (x_input != "rst_axil_n") rst_axil_n = 1'b1;
+    // clk_axil falls on a rising core edge, so the release waits a quarter core period, clear of both
+    @(negedge clk_axil) #(CORE_PERIOD / 4) if (x_input != "rst_axil_n") rst_axil_n = 1'b1;
     @(negedge clk_core) rst_core_n = 1'b1;
 
     // idle until the synchronizers are through, then watch the outputs
