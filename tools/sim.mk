@@ -33,10 +33,11 @@ SIM_TIMESCALE := --timescale 1ns/1ps
 # Run the testbench up to the end of a power window and record its nets' activity: $(1) folder,
 # $(2) tops, $(3) sources, $(4) plusargs, $(5) start of the window in ps, $(6) scope of the record.
 # Without a start nothing is recorded. Registers without a reset, and the clock gates' latches, start
-# at random values of one seed instead of X; SIM_REG_START=zero starts them at 0 instead. The SRAM
-# models' outputs start at X either way.
+# at random values of seed SIM_REG_SEED instead of X; SIM_REG_START=zero starts them at 0 instead. The
+# SRAM models' outputs start at X either way.
 SIM_REG_START ?= seed
-SIM_REG_START_seed := -initreg random:1
+SIM_REG_SEED ?= 1
+SIM_REG_START_seed := -initreg random:$(SIM_REG_SEED)
 SIM_REG_START_zero := -initreg 0
 SIM_ACTIVITY_OPTIONS := $(SIM_TIMESCALE) \
   $(or $(SIM_REG_START_$(SIM_REG_START)),$(error SIM_REG_START is seed or zero, not '$(SIM_REG_START)'))
