@@ -19,9 +19,10 @@ ports' drivers and loads but no clock, so every clock pin toggles as
 simulated and every clock tree has its own slews. The sign-off's figure at
 full load differs by the causes given in `Sign-off power`_. ``clk_core``
 runs at 117 MHz, ``clk_pix`` at 39 MHz and ``clk_axil`` at 58.5 MHz. Each
-figure names the run that made it. Release 2.0's figures are run 33's, and
-release 1.1's (run 32) are given beside them for comparison. ``make power``,
-``make power-units`` and ``make gated-flops`` give them again on a new
+figure names the run that made it. Release 2.0's figures are run 33's, with
+run 34's on unknown nets and clock cells by type, and release 1.1's (run 32)
+are given beside them for comparison. ``make power``, ``make power-units``,
+``make power-unknown`` and ``make gated-flops`` give them again on a new
 layout.
 
 Workloads
@@ -81,14 +82,47 @@ each on average at idle (run 33). Run 30 put the clock power of all 91
 spares at 0.165 mW, with every clock toggling at its rate and no
 workload. The reset tree's
 buffers are not part of the clock network, and the partitions' cells off the
-clock network draw 0.10 mW at idle in all. Release 1.1's figures by unit and
-by tree depth are not in this guide, so the rise of the free trees was not
-traced to their cells.
+clock network draw 0.10 mW at idle in all.
+
+The rise lies in the kind of cell that the clock tree step chose for the
+top's trees (run 34, from the cell figures of runs 32 and 33). With the same
+settings it built release 1.1's top trees of 659 buffers and 1,521
+inverters, and release 2.0's of 1,774 buffers and, on ``jtag_tck`` alone,
+6 inverters. Its log of release 2.0 says that it kept to one family of
+buffers so that the paths from a clock to its registers are alike, at 15%
+more latency (tool notes); what set this off was not traced. A buffer is two
+stages and an inverter one, so the same toggles cost more internal power: at
+idle the top's clock network draws 2.98 mW against 2.42 mW, of which
+internal power 1.59 mW against 1.06 mW and switching power 1.38 mW against
+1.36 mW. Above every gate the top's ``clk_core`` tree holds 171 buffers,
+20 of them ``sg13g2_buf_16`` and 56 ``sg13g2_buf_8``, where release 1.1's
+held 121 buffers (11 and 32 of these) and 14 inverters, and these draw
+2.21 mW against 1.84 mW. The partitions' trees keep their inverters; their
+free part holds one more ``sg13g2_buf_16`` each and draws 0.58 mW against
+0.48 mW in all four, root gates included. ``make power-units`` gives the
+clock network by cell type.
 
 At idle the simulation leaves 15,304 pins unknown for part of the window,
 3.71% of the nets' time, where full and partial load leave 0.62% (run 33).
-Release 1.1's idle simulation left 1.23% (run 27). How the unknown time
-moves the idle figure was not measured.
+Release 1.1's idle simulation left 1.23% (run 27). ``make power-unknown``
+counts the unknown nets by level and driver (run 34). At idle every one of
+them is unknown for the whole window and none toggles, so they add no
+switching power. In each level they start at the SRAM macros' outputs,
+which the kit's models hold at X until a macro is read, and run through the
+buffers and inverters behind them: 946 nets at the top and 237 in each
+partition. In one partition, 3,435 more nets are its read registers and the
+logic behind them. The simulation starts its unreset registers and clock
+gate latches from random values of one seed, and with seed 1 the gated
+clock of that partition's read registers passes one edge at 2 ns, before
+the resets are released, which loads the X of its SRAMs into them. Which
+partitions it hits depends on the seed and the netlist: seeds 2, 3 and 4
+(``SIM_REG_SEED``) hit two partitions, none and one, and release 1.1's
+netlists with seed 1 none. Started at 0 instead (``make power SIM_REG_START=zero``),
+the idle run leaves 1.32% of the nets' time unknown, the macros' outputs
+alone, and its standard-cell power is 5.474 mW against 5.475 mW, so the
+unknown time moves the idle figure by 0.001 mW. Full and partial load give
+52.632 and 10.307 mW against 52.641 and 10.310 mW, and the ratios stay
+19.6% and 10.4% (run 34).
 
 The breakdown below is run 33's, on release 2.0's routed netlists.
 

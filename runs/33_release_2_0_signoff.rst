@@ -201,6 +201,7 @@ Not run
 * ``make signoff`` once end to end from a clean checkout of the release
   commit. It takes about three hours, and did not fit beside the whole and
   release runs above. Its steps ran here one by one on the same sources.
+  Run 34 ran it later on a clean checkout of the release commit.
 * The ECO stage's spare flop checks (``make eco-spare-flop``,
   ``eco-spare-flop-bad``, ``chain-moves-bad``) ran on run 31's layouts,
   whose digests these equal, and were not repeated.

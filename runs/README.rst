@@ -33,6 +33,8 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 31    smu             GDS        +0.609    0.00      +0.084    0          0         12,011,283  31_release_2_0_layouts
 33    smu_partition   sign-off   +1.120    0.00      +0.074    0          0         1,355,458   33_release_2_0_signoff
 33    smu             sign-off   +0.609    0.00      +0.084    0          0         12,011,283  33_release_2_0_signoff
+34    smu_partition   sign-off   +1.120    0.00      +0.074    0          0         1,355,458   34_clean_checkout_signoff
+34    smu             sign-off   +0.609    0.00      +0.084    0          0         12,011,283  34_clean_checkout_signoff
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -151,6 +153,16 @@ run   command                                  result                           
                                                of 18; top 31 checks, record 20 of 20
 33    ``make signoff-scripts power-compare``   every script passes; flat 72.67 mW, the        33_release_2_0_signoff
                                                sign-off 9.91 mW more
+34    ``make signoff``, clean checkout of      SIGNOFF PASS, 28 checks (partition) and 29     34_clean_checkout_signoff
+      release 2.0                              (top), the lock not applicable; every script
+                                               passes; record, worst paths and digests as
+                                               run 33's
+34    ``make entry-rule``, ``four-state``      all pass in the testbench's time unit and      34_clean_checkout_signoff
+      after their fixes, with their bad        with the later ``rst_axil_n`` release; the
+      inputs                                   bad inputs fail
+34    ``make power-unknown`` at five starts,   no unknown net toggles at idle; a zero start   34_clean_checkout_signoff
+      ``power-units`` by cell type             moves idle by 0.001 mW; the top's trees hold
+                                               buffers alone, +0.53 mW internal at idle
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
