@@ -170,6 +170,15 @@ tree to one family of buffers for alike paths from a clock to its
 registers, at 15% more latency; the tool notes quote them. What in release
 2.0's input set this off was not traced, and no layout was built to try it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a fresh clone of commit a4c2952 with an empty home
+folder and ended ``ci: all checks passed`` after 13 minutes, the entry rule
+in the testbench's time unit and ``bench-revision-bad`` with the changed
+four-state test among its checks. The commit after it adds only this
+section.
+
 Not run
 -------
 
