@@ -119,12 +119,13 @@ module smu_partition_bist (
     .mem_dout(entry_b_dout)
   );
 
-  // Cut the engines' memory enables outside the run. An engine has no stop input and
-  // keeps running after a withdrawn request until the next start restarts it.
-  assign left_men = engine_men[0] && state == RUN;
-  assign right_men = engine_men[1] && state == RUN;
-  assign entry_a_men = engine_men[2] && state == RUN;
-  assign entry_b_men = engine_men[3] && state == RUN;
+  // Connect an engine to its macro only once its own start has reached it. An engine has
+  // no stop input, so one cut off by a withdrawn request keeps its old march, and it steps
+  // on as soon as the clock runs again, until its next start restarts it.
+  assign left_men = engine_men[0] && engine_started[0] && state == RUN;
+  assign right_men = engine_men[1] && engine_started[1] && state == RUN;
+  assign entry_a_men = engine_men[2] && engine_started[2] && state == RUN;
+  assign entry_b_men = engine_men[3] && engine_started[3] && state == RUN;
 
   // Count an engine's done only after its start pulse, because the level stays up from
   // the previous run until then.
