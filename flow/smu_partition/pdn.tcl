@@ -15,6 +15,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 40.0 -spacing 17.8 -offset 10
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Run the Metal5 straps midway between two rails, so that the rails' via stacks to
+# TopMetal1 pass beside them, and join them to TopMetal1 alone.
+add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 75.6 -spacing 36.0 -offset 17.01
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
 # The SRAMs' supplies run upright on Metal4, so Metal5 straps cross them.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_*} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.0 -spacing 4.0 -offset 2.0
