@@ -135,6 +135,11 @@ behind it is in reset. At power-up, hold all four resets low until the
 clocks run, and then release them in any order. Hold ``jtag_trst_n`` low
 whenever the TAP is not in use.
 
+``jtag_trst_n`` has no synchronizer, and its release is safe only because
+the TAP stays in Test-Logic-Reset while ``jtag_tms`` is high. Release it
+with ``jtag_tms`` high, which its IEEE 1149.1 pull-up holds when the pin is
+not driven, or with ``jtag_tck`` stopped.
+
 The matcher starts at the first start of frame after ``rst_core_n`` and
 ``rst_pix_n`` have both been released, so you can program the registers
 before the first frame and the order of release does not matter.
@@ -146,8 +151,9 @@ reset alone       what follows, and what the SoC does
                   discards records and pixels until the next start of frame.
                   Registers keep their values.
 ``rst_pix_n``     The bands in flight are flushed with the flush flag set,
-                  ``STATUS.RESYNC`` is set, and the block discards records
-                  and pixels until the next start of frame.
+                  ``STATUS.RESYNC`` is set if the matcher was in step, and
+                  the block discards records and pixels until the next
+                  start of frame.
 ``rst_axil_n``    The registers return to their reset values and ``irq``
                   falls, while matching goes on. Program the window, ratio,
                   frame height and interrupt enables again, because the

@@ -77,14 +77,19 @@ bits             field
 ================ ===========================================
 
 The SoC sends the records of band B (rows 4B to 4B+3) in raster order before
-the first pixel of row 4B+4 reaches the matcher. Which records are dropped
-and counted is in the specification, under Keypoints and bands.
+the first pixel of row 4B+4 reaches the matcher. A row reaches the matcher 5
+to 8 core cycles after the ``clk_pix`` edge that takes its eighth pixel at
+the pins, through the pixel FIFO's synchronizer and the row count. A record
+taken within that time may be judged on either side of the new row. Which
+records are dropped and counted is in the specification, under Keypoints and
+bands.
 
 Pixel streams
 -------------
 
 Each camera sends one 8-bit pixel in each ``clk_pix`` cycle in which its
-valid is high, in raster order. ``sof`` marks the first pixel of a frame and
+valid is high, in raster order. Valid may be low between two pixels of a
+line as well as between lines. ``sof`` marks the first pixel of a frame and
 ``eol`` the last pixel of a line. A line has 1280 pixels. A line that ends
 early writes zeros into the rest of its last 8-pixel word and leaves the
 columns after that word as they were. Pixels past column 1279 are ignored.
@@ -145,7 +150,9 @@ bits             field
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. The slave takes one write
+The registers are 32 bits wide at word addresses, and address bits 1:0 are
+ignored. Bits that the table does not list read as zero and ignore writes.
+The slave takes one write
 (address and data, in either order or together) and one read at a time. A read and a write accepted in the same
 cycle are both carried out, and the read returns the value from before the
 write. While ``rst_axil_n`` holds the slave in reset its ready outputs are low.
@@ -159,8 +166,8 @@ offset  name                 access reset       fields
 0x004   ``COMPARATORS``      RO     C           [3:0] comparators per partition
 0x008   ``DISP_WINDOW``      RW     0x007F0000  [10:0] DISP_MIN, [26:16] DISP_MAX
 0x00C   ``RATIO``            RW     0x000000CC  [7:0] RATIO, the ratio test's factor x 256
-0x010   ``FRAME_HEIGHT``     RW     0x00000050  [6:0] rows per frame / 12; writes of 0 or
-                                                above 80 are ignored
+0x010   ``FRAME_HEIGHT``     RW     0x00000050  [6:0] rows per frame / 12; a write whose
+                                                bits 6:0 are 0 or above 80 is ignored
 0x014   ``STATUS``           RW1C   0           [0] OVERRUN, [1] DROP, [2] RESYNC (sticky);
                                                 [8] MATCHING, [9] IN_SYNC, [10] TEST_HOLD
                                                 (read only)
@@ -202,19 +209,27 @@ cycle of its clear stays set. ``irq`` is high while any sticky STATUS bit and
 its enable are both set.
 
 The window and ratio are copied when a band's matching starts, and that copy
-serves the whole band. The frame height is copied at each start of frame.
+serves the whole band. The frame height is copied when the left camera's
+first eight pixels of a frame reach the matcher. A write answered before
+then is used, and one that lands within the latency given under Keypoint
+stream may or may not be.
 ``DROP`` is set by any dropped record, ``OVERRUN`` by any match sent with the
 overrun flag, and ``RESYNC`` when a frame is cut short or the row count is
 lost. ``MATCHING`` is high while a band is being matched or while matches are
-being refined and sent. ``IN_SYNC`` is high from a start of frame until a
+being refined and sent. ``LINES_DISCARDED`` counts a line when its last
+pixel is discarded. ``FRAMES`` counts once a frame, at the left camera's
+start of frame, or at the end of the frame before when the left camera has
+already begun the new one. ``IN_SYNC`` is high from a start of frame until a
 reset, a loss of the row count or a BIST request, and ``TEST_HOLD`` while
 the BIST request holds the matcher. The read-only bits follow their sources
 one core cycle late.
 
-The core side sees a pulse on ``rst_pix_n`` within a few core cycles, through
-the pixel FIFOs' reset synchronizers. A record accepted in that time joins the
-band in progress and is flushed with it. A record taken in the cycle in which
-the test hold begins is dropped and counted as late.
+The matcher sees the falling edge of ``rst_pix_n`` 3 to 5 core cycles after
+it, through the pixel FIFOs' reset synchronizers. A record taken within that
+time may be judged on either side of the edge. Judged before it, the record
+joins the band in progress and is flushed with it, and judged after it, the
+record is dropped as late. A record taken in the cycle in which the test
+hold begins is dropped and counted as late.
 
 Test access port
 ----------------
@@ -233,10 +248,12 @@ BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
 BYPASS      1111, others  1
 =========== ============= ======== ==============================================
 
-The BIST_CTRL value takes effect at Update-DR. A run of all 20 macros takes
-about 5,200 core cycles from that Update-DR to the all-done bit, and never
-more than 5,300. A request that arrives while bands are in flight abandons
-them.
+The BIST_CTRL value takes effect at Update-DR, and Capture-DR of BIST_CTRL
+takes the request in force. Loading 1 again during a run changes nothing. A
+run of all 20 macros takes about 5,200 core cycles from that Update-DR to
+the first Capture-DR of BIST_STATUS that shows the all-done bit, with
+``jtag_tck`` at 25 MHz, and never more than 5,300. A request that arrives
+while bands are in flight abandons them.
 
 Releases
 --------

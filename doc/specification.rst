@@ -157,7 +157,8 @@ reset             effect
                   are low. After release the matcher discards pixels and
                   records until the next start of frame (``in_sync`` low),
                   then starts again at band 0. Registers on ``clk_axil``
-                  keep their values.
+                  keep their values. A BIST run restarts from the beginning
+                  after the release while BIST_CTRL holds 1.
 ``rst_pix_n``     The pixel packers and both sides of both pixel FIFOs are
                   reset. The core side loses its row count, so it flushes
                   the bands in flight as for a frame cut short and then
@@ -184,7 +185,9 @@ are spread the same way, so each partition holds at most 64 of each camera.
 
 The frame height H is ``FRAME_HEIGHT`` x 12 rows (960 after reset). It can be
 lowered for a cropped sensor window and is lowered by the testbench to
-cross frame boundaries in short runs.
+cross frame boundaries in short runs. The range rule below takes the copy
+of H in force, which is 960 until the first start of frame and then the
+copy of the latest start of frame, also in the vertical blanking.
 
 A record is dropped and counted, and never closes or opens a band, when:
 
@@ -202,8 +205,10 @@ next start of frame the current pixel row counts as row 0 of the next frame,
 so that bands 0 to 2 are accepted in vertical blanking.
 
 An accepted record of a later band than the open one closes the open band and
-opens its own, in slot B mod 2. If that slot still holds band B-2, the record
-waits and ``kp_ready`` falls until the slot is released.
+opens its own, in slot B mod 2. A record of a later band whose slot still
+holds band B-2 closes the open band and waits in the skid buffer, with
+``kp_ready`` low, until the slot is released. It is judged and counted when
+it leaves, so it can still be dropped as late.
 
 Band B closes at the first of: an accepted record of a later band, the first
 pixel of row 4B+4 on either camera, or the end of the frame. A band with no
@@ -220,6 +225,10 @@ the flush flag set, without waiting for rows, before band 0 can use its slot.
 
 A flushed match is sent without SAD, so its subpixel and overrun flags are
 clear. Its border flag is still set when one of its windows leaves the image.
+If the frame is cut short while a band's SAD reads are under way, the match
+whose reads are under way when the next frame's first pixel is written
+leaves with the overrun flag instead of the flush flag and counts in
+``OVERRUNS``, and the rest of the band leaves with the flush flag.
 
 Each camera's rows are tracked on their own. The rows begun are the latest
 row begun on either camera, and the rows done are those completed on both.
@@ -250,6 +259,12 @@ A band whose SAD reads have not completed when the first pixel of row 4B+8 is
 written sends its remaining matches with integer disparity, the subpixel flag
 clear and the overrun flag set, and sets ``STATUS.OVERRUN``. Rows of the next
 frame count as rows H and up for the bands of the previous frame.
+
+A stall of the match stream holds its band's pass and with it the band's
+slot, so a record of band B+2 waits with ``kp_ready`` low, and it is dropped
+as late if its rows pass first. A stall longer than the schedule's slack
+therefore costs records of later bands, which are counted in
+``KP_DROPPED_LATE``.
 
 Matching
 --------
@@ -445,7 +460,8 @@ G = ceil(NL / C) groups. For each group g:
 Matching of a band has ended when every partition's ``res_busy`` is low
 after the last result write. The band's matching time, from its first
 ``lbc_start`` to that point, is kept in ``BAND_CYCLES_LAST`` and
-``BAND_CYCLES_MAX``.
+``BAND_CYCLES_MAX``. A band without left keypoints runs no group and leaves
+both registers unchanged.
 
 The top never reads an entry while a write to that entry is pending in its
 partition, as the rules at the partition require. A band is matched only
@@ -643,8 +659,8 @@ with their pins facing south into the logic. From west to east they are the
 entry SRAM, the right-descriptor SRAM with the comparator array below it,
 and the left-descriptor SRAM, whose reads and writes carry the most traffic
 to the pins. Every pin is on the east edge, which faces the spine. Each
-macro has a 10 um halo on every side, and the core keeps a 24 um margin to
-the outline.
+macro has a 10 um halo on every side, and the core keeps a 5.04 um margin
+to the outline.
 
 The width follows from the macro row:
 
@@ -654,8 +670,9 @@ item                                                         um
 two 512x64 macros, 2 x 784.48                                1,568.96
 one 256x32 two-port macro                                    702.83
 six halos, 6 x 10                                            60
-two core margins, 2 x 24                                     48
-width                                                        about 2,380
+two core margins, 2 x 5.04                                   10.08
+the rest, a strip east of the left-descriptor SRAM           38.13
+width                                                        2,380
 ============================================================ ===========
 
 The height follows from 52% utilization, which is the standard-cell area
@@ -675,7 +692,7 @@ two 512x64 macros with halos, 2 x 804.48 x 211.34            340,000
 256x32 macro with halo, 722.83 x 156.97                      113,500
 core area                                                    987,200
 core height over the 2,332 um core width                     423
-height with the margins                                      about 470
+height with the margins, 423 + 2 x 5.04                      about 433
 ============================================================ ===========
 
 At the first freeze, synthesis gave the partition 14,826 cells, and 52% of
