@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Run the Metal5 straps midway between two rails, so that the rails' via stacks to
 # TopMetal1 pass beside them, and join them to TopMetal1 alone.
-add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 75.6 -spacing 36.0 -offset 17.01
+add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 151.2 -spacing 73.8 -offset 17.01
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The SRAMs' supplies run upright on Metal4, so Metal5 straps cross them.
