@@ -84,6 +84,10 @@ repair_timing -hold -hold_margin $::env(SMU_ECO_HOLD_MARGIN) -skip_buffer_remova
 # Repair the loads of the buffers that timing repair added.
 repair_design -slew_margin $::env(SMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMU_ECO_CAP_MARGIN)
 
+# Repair hold once more, because a driver sized up for its load can speed up
+# a path that hold repair has just padded.
+repair_timing -hold -hold_margin $::env(SMU_ECO_HOLD_MARGIN) -skip_buffer_removal
+
 # Give each driver that still breaks a limit on its extracted wire the next
 # strength of its cell, since repair judges those wires by its own estimate.
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
