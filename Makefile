@@ -43,7 +43,7 @@ FLOW_FILES := $(filter-out flow/abstract.tcl flow/eco.tcl flow/eco_clock_chain.t
         cts-partition grt-partition route-partition eco-partition gds-partition views-partition read-partition \
         views-partition-read read-top cts-top grt-top route-top eco-top gds-top \
         synth-top floorplan-top place-top ci-flow equiv-partition early \
-        check-floorplan check-floorplan-bad clean-partition clean-top FORCE
+        check-floorplan check-floorplan-bad check-stage-bad clean-partition clean-top FORCE
 
 all: place-partition place-top
 
@@ -72,7 +72,7 @@ signoff-function-%:
 
 # Everything that runs on each landing.
 ci: test signoff-function-smu_partition signoff-function-smu entry-rule \
-    bench-revision-bad partition-hold partition-hold-bad ci-flow equiv-partition spare-cells-bad \
+    bench-revision-bad partition-hold partition-hold-bad ci-flow check-stage-bad equiv-partition spare-cells-bad \
     check-floorplan check-floorplan-bad early
 	@echo "ci: all checks passed"
 
@@ -483,6 +483,16 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: tests/cases/bad_floorplan/smu_partition.def must fail"
 	! $(CHECK_FLOORPLAN) --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --def tests/cases/bad_floorplan/smu_partition.def \
 	  --config $(PART_CONFIG) --limits signoff/smu_partition.limits.toml
+
+# The CI flow's layout with one output left unconstrained must fail the stage check.
+check-stage-bad: ci-flow
+	@echo "check-stage-bad: tests/cases/unconstrained_endpoint/func.sdc must fail"
+	SMU_DB=$(PART)/ci/orfs/results/ihp-sg13g2/smu_partition/base/3_3_place_gp.odb \
+	SMU_LIBS="$(PART_SLOW_LIBS)" SMU_SDC_FILE=$(SMU_ROOT)/tests/cases/unconstrained_endpoint/func.sdc \
+	$(PNR_RUN) -log $(PART)/ci/logs/check_bad.log flow/check_stage.tcl > /dev/null || true
+	@grep -E '^check:' $(PART)/ci/logs/check_bad.log
+	grep -q '^check: FAIL 1 unconstrained endpoint (1 listed): kw_credit$$' $(PART)/ci/logs/check_bad.log
+	grep -q '^check: [1-9][0-9]* failed' $(PART)/ci/logs/check_bad.log
 
 # The sign-off's early checks on the placed layout, or on the netlist of a level not yet placed.
 early: $(PART)/place/smu_partition.def $(TOP)/synth/smu.v

@@ -382,9 +382,18 @@ CI runs on every landing:
   from the first landing whose testbench passes and coverage from RTL freeze,
 * ``signoff run signoff/NAME.toml --early FILE`` on each level, with its
   placed DEF or else its synthesized netlist,
-* the flow of the partition through global placement, then an equivalence
-  proof of its last netlist against the RTL,
+* the flow of the partition through global placement, whose layout must
+  meet the functional constraints with no unconstrained endpoint, the
+  macro rules and the supply connections, then an equivalence proof of its
+  last netlist against the RTL,
 * the floorplan check.
+
+The timer prints nothing when every endpoint is constrained, so an empty
+report passes only over a netlist that has endpoints, and a report that
+cannot be read fails. The constraints in
+``tests/cases/unconstrained_endpoint`` leave ``kw_credit`` without an output
+delay and must fail the flow check with one unconstrained endpoint
+(``make check-stage-bad``).
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the project scripts. It runs outside CI.
@@ -665,6 +674,8 @@ four-state simulation            passes on release 2.0's RTL, not yet run on
                                  its netlists, which are not built
 BIST on final netlists           passes, with its fault and bad-input runs
 floorplan check                  written, in CI
+flow check after placement       in CI, seen to fail by
+                                 ``make check-stage-bad``
 flat timing                      passes on the final netlists
 clock tree check                 passes on the final layout
 power ratios                     measured, both ratios missed (open)

@@ -10,12 +10,29 @@ set failures 0
 read_sdc $::env(SMU_SDC_FILE)
 
 # every endpoint constrained
+# The timer prints nothing when none is left, so an empty report passes only
+# over a timing graph that has endpoints, and any other text fails.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
-if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
-  puts "check: FAIL $count unconstrained endpoints"
+set lines [split [string trim $text] "\n"]
+set endpoints [sta::endpoint_count]
+set header [lindex $lines 0]
+if {[regexp {^Warning: There is 1 unconstrained endpoint\.$} $header]} {
+  set count 1
+} elseif {![regexp {^Warning: There are (\d+) unconstrained endpoints\.$} $header -> count]} {
+  set count ""
+}
+set names [lmap line [lrange $lines 1 end] {string trim $line}]
+if {[string trim $text] eq "" && $endpoints > 0} {
+  puts "check: PASS every endpoint is constrained, none of $endpoints unconstrained"
+} elseif {[string trim $text] eq ""} {
+  puts "check: FAIL the timing graph has no endpoints"
+  incr failures
+} elseif {$count eq ""} {
+  puts "check: FAIL unreadable unconstrained endpoint report over $endpoints endpoints: [string range $header 0 80]"
   incr failures
 } else {
-  puts "check: PASS every endpoint is constrained"
+  puts "check: FAIL $count unconstrained [expr {$count == 1 ? "endpoint" : "endpoints"}] ([llength $names] listed): [lrange $names 0 4]"
+  incr failures
 }
 
 # macros fixed inside the core, on the grid, apart from each other
