@@ -481,8 +481,10 @@ reset-depth-bad:
 # A bad layout must fail the check.
 check-floorplan-bad:
 	@echo "check-floorplan-bad: tests/cases/bad_floorplan/smu_partition.def must fail"
+	@mkdir -p $(BUILD)/checks/floorplan
 	! $(CHECK_FLOORPLAN) --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --def tests/cases/bad_floorplan/smu_partition.def \
-	  --config $(PART_CONFIG) --limits signoff/smu_partition.limits.toml
+	  --config $(PART_CONFIG) --limits signoff/smu_partition.limits.toml | tee $(BUILD)/checks/floorplan/bad.log
+	grep -q '^check_floorplan: FAIL grid Metal5 over the logic' $(BUILD)/checks/floorplan/bad.log
 
 # The CI flow's layout with one output left unconstrained must fail the stage check.
 check-stage-bad: ci-flow

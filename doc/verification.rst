@@ -337,7 +337,20 @@ entry rule bad input   The one_right run on the RTL, with a read of a
 floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
-                       one clock domain, and routing layers.
+                       one clock domain, and routing layers. The special
+                       wiring of ``VDD`` and ``VSS`` must lie on exactly
+                       the layers of the level's ``SMU_GRID`` setting, with
+                       Metal1 rails and straps of both rails in their
+                       direction. Metal5 straps must cross each supply pin
+                       shape of the SRAMs on its own rail. In the
+                       partition, points every 50 um along the centre of
+                       each row, clear of the macros and their halos, must
+                       each have a Metal5 strap of both rails within 80 um.
+                       At the top, TopMetal2 carries six taps of each rail
+                       in from the die edges. A line of the special nets
+                       that cannot be read fails. The layout in
+                       ``tests/cases/bad_floorplan``, whose grid has no
+                       Metal5 over the logic, must fail.
 mutant probe           Each survivor of the top's mutant check made on the
                        RTL and simulated beside the unchanged design in
                        the twelve runs and four stress runs. No output port
@@ -673,7 +686,10 @@ scan shift simulation            passes on the final netlists
 four-state simulation            passes on release 2.0's RTL, not yet run on
                                  its netlists, which are not built
 BIST on final netlists           passes, with its fault and bad-input runs
-floorplan check                  written, in CI
+floorplan check                  written, in CI, seen to fail by
+                                 ``make check-floorplan-bad``. Release 2.0's
+                                 partition fails the Metal5 check over the
+                                 logic.
 flow check after placement       in CI, seen to fail by
                                  ``make check-stage-bad``
 flat timing                      passes on the final netlists

@@ -12,6 +12,12 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 NOT_LOGIC = ("sg13g2_fill", "sg13g2_decap")
 REPEATERS = {"sg13g2_buf": "X", "sg13g2_dlygate": "X", "sg13g2_inv": "Y"}
+SUPPLIES = ("VDD", "VSS")
+SAMPLE_STEP = 50.0
+SEGMENT = r"^(?:\+\s+(?:ROUTED|FIXED|COVER)|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\w+))?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+WIRE = re.compile(SEGMENT + r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)\s*(;)?$")
+VIA = re.compile(SEGMENT + r"([A-Za-z]\w*)\s*(;)?$")
+NET = re.compile(r"^-\s+(\S+)(?:\s+\(\s*\S+\s+\S+\s*\))*(?:\s+\+\s+USE\s+\w+)?\s*(;)?$")
 
 
 class Report:
@@ -47,6 +53,106 @@ def read_lefs(paths):
             block = bool(re.search(r"CLASS\s+BLOCK", body))
             masters[name] = (float(size.group(1)), float(size.group(2)), block)
     return masters
+
+
+def read_supply_pins(paths, wanted):
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in wanted):
+                continue
+            origin = re.search(r"ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body)
+            shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+            rects = []
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                use = re.search(r"USE\s+(POWER|GROUND)", pin.group(2))
+                if not use:
+                    continue
+                net = "VDD" if use.group(1) == "POWER" else "VSS"
+                for rect in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2)):
+                    low_x, low_y, high_x, high_y = (float(value) for value in rect)
+                    rects.append((pin.group(1), net, (low_x + shift[0], low_y + shift[1], high_x + shift[0], high_y + shift[1])))
+            pins[name] = rects
+    return pins
+
+
+def read_special_nets(text):
+    special = {"found": False, "nets": {}, "unparsed": []}
+    section = re.search(r"^SPECIALNETS (\d+) ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        return special
+    special["found"] = True
+    net = None
+    for line in section.group(2).splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        header = NET.match(line)
+        wire = WIRE.match(line)
+        via = VIA.match(line)
+        use = re.match(r"^\+\s+USE\s+\w+\s*(;)?$", line)
+        if header and net is None:
+            net = special["nets"].setdefault(header.group(1).replace("\\", ""), {"wires": [], "vias": 0})
+            ended = header.group(2)
+        elif use and net is not None:
+            ended = use.group(1)
+        elif wire and net is not None:
+            layer, width, shape = wire.group(1), int(wire.group(2)), wire.group(3)
+            x1, y1 = int(wire.group(4)), int(wire.group(5))
+            # A star repeats the coordinate of the first point.
+            x2 = x1 if wire.group(6) == "*" else int(wire.group(6))
+            y2 = y1 if wire.group(7) == "*" else int(wire.group(7))
+            net["wires"].append({"layer": layer, "width": width, "shape": shape,
+                                 "x": (min(x1, x2), max(x1, x2)), "y": (min(y1, y2), max(y1, y2))})
+            ended = wire.group(8)
+        elif via and net is not None:
+            net["vias"] += 1
+            ended = via.group(7)
+        else:
+            special["unparsed"].append(line)
+            continue
+        if ended:
+            net = None
+    if net is not None:
+        special["unparsed"].append("the last net has no closing semicolon")
+    if int(section.group(1)) != len(special["nets"]):
+        special["unparsed"].append(f"SPECIALNETS {section.group(1)} but {len(special['nets'])} nets")
+    return special
+
+
+def read_grid(setting):
+    grid = []
+    for item in setting.split():
+        fields = item.split(":")
+        if len(fields) < 2 or fields[0] not in LAYERS or fields[1] not in ("rails", "horizontal", "vertical"):
+            raise ValueError(f"{item}: wanted LAYER:rails, LAYER:horizontal or LAYER:vertical")
+        entry = {"layer": fields[0], "kind": fields[1]}
+        options = fields[2:]
+        if len(options) % 2 or (entry["kind"] == "rails" and options):
+            raise ValueError(f"{item}: options come in pairs and only on straps")
+        for key, value in zip(options[::2], options[1::2]):
+            if key == "logic" and re.fullmatch(r"\d+(\.\d+)?", value) and float(value) > 0:
+                entry["logic"] = float(value)
+            elif key == "macros" and value:
+                entry["macros"] = value
+            elif key == "taps" and value.isdigit() and int(value) > 0:
+                entry["taps"] = int(value)
+            else:
+                raise ValueError(f"{item}: cannot read {key}:{value}")
+        if any(other["layer"] == entry["layer"] for other in grid):
+            raise ValueError(f"{item}: {entry['layer']} given twice")
+        grid.append(entry)
+    if not grid:
+        raise ValueError("no layers given")
+    return grid
+
+
+def along(wire, kind):
+    if kind == "horizontal":
+        return wire["x"], wire["y"][0]
+    return wire["y"], wire["x"][0]
 
 
 def read_def(path):
@@ -102,6 +208,8 @@ def read_def(path):
             if match:
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
                 layout["nets"][match.group(1).replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in pins]
+
+    layout["special"] = read_special_nets(text)
     return layout
 
 
@@ -241,6 +349,99 @@ def main():
     report.check("signal pin layers", not high, f"{len(high)} signal pins above {top_layer} {high[:5]}")
     supply = {layer for pin in layout["pins"].values() if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]}
     report.check("supply pin layer", supply == {supply_layer}, f"supply pins on {sorted(supply)}, wanted {supply_layer}")
+
+    # power grid: layers, rails and straps from the special nets
+    special = layout["special"]
+    wires = {net: special["nets"].get(net, {"wires": []})["wires"] for net in SUPPLIES}
+    problems = special["unparsed"] + [f"no {net} net" for net in SUPPLIES if net not in special["nets"]]
+    if not special["found"]:
+        problems.insert(0, "no SPECIALNETS section")
+    report.check("grid special nets", not problems,
+                 ", ".join(f"{net} {len(wires[net])} wires and {special['nets'][net]['vias']} vias" for net in SUPPLIES if net in special["nets"])
+                 if not problems else f"{len(problems)} faults, {problems[:3]}")
+    try:
+        grid = read_grid(settings["SMU_GRID"])
+    except (KeyError, ValueError) as error:
+        report.check("grid setting", False, f"SMU_GRID not read: {error}")
+        grid = []
+    wanted = {entry["layer"] for entry in grid}
+    found = {wire["layer"] for net in SUPPLIES for wire in wires[net]}
+    report.check("grid layers", bool(grid) and found == wanted, f"{sorted(found)}, wanted {sorted(wanted)}")
+    for entry in grid:
+        layer, kind = entry["layer"], entry["kind"]
+        if kind == "rails":
+            counts = {net: sum(w["layer"] == layer and w["shape"] == "FOLLOWPIN" for w in wires[net]) for net in SUPPLIES}
+            report.check(f"grid rails {layer}", all(counts.values()), ", ".join(f"{net} {count}" for net, count in counts.items()) + " rails")
+            continue
+        straps = {net: [w for w in wires[net] if w["layer"] == layer and w["shape"] == "STRIPE"] for net in SUPPLIES}
+        flat = lambda w: w["y"][0] == w["y"][1] and w["x"][0] < w["x"][1]
+        upright = lambda w: w["x"][0] == w["x"][1] and w["y"][0] < w["y"][1]
+        aligned = flat if kind == "horizontal" else upright
+        # Taps cross the layer's direction, from the die edge in to the rail's outer strap.
+        if kind == "horizontal":
+            tap = lambda w: upright(w) and (w["y"][0] == die[1] or w["y"][1] == die[3])
+        else:
+            tap = lambda w: flat(w) and (w["x"][0] == die[0] or w["x"][1] == die[2])
+        taps = {net: sum(tap(w) for w in straps[net]) for net in SUPPLIES}
+        turned = [w for net in SUPPLIES for w in straps[net] if not aligned(w) and not tap(w)]
+        wanted_taps = entry.get("taps", 0)
+        report.check(f"grid straps {layer}", all(straps.values()) and not turned and all(count == wanted_taps for count in taps.values()),
+                     ", ".join(f"{net} {len(straps[net]) - taps[net]}" for net in SUPPLIES) + f" straps, {len(turned)} not {kind}"
+                     + (", " + ", ".join(f"{net} {taps[net]}" for net in SUPPLIES) + f" taps from the die edge, wanted {wanted_taps} each"
+                        if wanted_taps or any(taps.values()) else ""))
+
+        # sample points along the rows' centres, clear of the macros and their halos
+        if "logic" in entry:
+            reach = round(entry["logic"] * units)
+            step = round(SAMPLE_STEP * units)
+            exempt = settings.get("SMU_HALO_EXEMPT", "")
+            clear = []
+            for name, macro in macros.items():
+                rect = box(macro, masters, units)
+                margin = 0 if fnmatch.fnmatchcase(name, exempt) else halo
+                clear.append((rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin))
+            points = []
+            for row in layout["rows"]:
+                y = row[1] + row_height // 2
+                for x in range(row[0] + step // 2, row[2] + 1, step):
+                    if not any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in clear):
+                        points.append((x, y) if kind == "horizontal" else (y, x))
+            bare = {}
+            for net in SUPPLIES:
+                spans = [along(w, kind) for w in straps[net]]
+                bare[net] = [p for p in points if not any(low <= p[0] <= high and abs(p[1] - at) <= reach for (low, high), at in spans)]
+            shown = lambda p: f"({p[0] / units:.1f}, {p[1] / units:.1f})" if kind == "horizontal" else f"({p[1] / units:.1f}, {p[0] / units:.1f})"
+            report.check(f"grid {layer} over the logic", bool(points) and not any(bare.values()),
+                         f"{len(points)} points every {SAMPLE_STEP:g} um along the rows, "
+                         + ", ".join(f"{net} {len(bare[net])} without a strap within {entry['logic']:g} um" + (f" from {shown(bare[net][0])}" if bare[net] else "") for net in SUPPLIES))
+
+        # each supply pin of the macros crossed by a strap of its net
+        if "macros" in entry:
+            chosen = {n: m for n, m in macros.items() if fnmatch.fnmatchcase(m["master"], entry["macros"])}
+            pins = read_supply_pins(args.lef, [entry["macros"]])
+            crossed, missed = 0, []
+            for name, macro in sorted(chosen.items()):
+                if macro["orient"] not in ("N", "S", "FN", "FS"):
+                    missed.append(f"{name} turned {macro['orient']}")
+                    continue
+                width, height = (round(size * units) for size in masters[macro["master"]][:2])
+                for pin, net, rect in pins.get(macro["master"], []):
+                    low_x, low_y, high_x, high_y = (round(value * units) for value in rect)
+                    if macro["orient"] in ("S", "FN"):
+                        low_x, high_x = width - high_x, width - low_x
+                    if macro["orient"] in ("S", "FS"):
+                        low_y, high_y = height - high_y, height - low_y
+                    rect = (macro["x"] + low_x, macro["y"] + low_y, macro["x"] + high_x, macro["y"] + high_y)
+                    start, end = (rect[0], rect[2]) if kind == "horizontal" else (rect[1], rect[3])
+                    low, high = (rect[1], rect[3]) if kind == "horizontal" else (rect[0], rect[2])
+                    if any(span[0] <= start and span[1] >= end and low <= at <= high for span, at in (along(w, kind) for w in straps[net])):
+                        crossed += 1
+                    else:
+                        missed.append(f"{name}/{pin}")
+            empty = [name for name, macro in chosen.items() if not pins.get(macro["master"])]
+            report.check(f"grid {layer} across macro supply pins", bool(chosen) and not empty and not missed,
+                         f"{crossed} pin shapes of {len(chosen)} macros crossed, {len(missed)} not {missed[:3]}"
+                         + (f", no supply pins for {empty[:3]}" if empty else ""))
 
     # scan flops in, and each chain traced from scan_in to scan_out
     pairs = dict(item.split(":") for item in settings["SMU_SCAN_CELLS"].split())

@@ -29,8 +29,19 @@ def run_check(layout):
 def test_bad_partition_fails():
     result = run_check(ROOT / "tests" / "cases" / "bad_floorplan" / "smu_partition.def")
     print(result.stdout)
-    failed = [line.split(":")[1].split()[1] for line in result.stdout.splitlines() if " FAIL " in line]
+    results = {}
+    for line in result.stdout.splitlines():
+        if line.startswith("check_floorplan: PASS ") or line.startswith("check_floorplan: FAIL "):
+            verdict, name = line.split(":")[1].split(maxsplit=1)
+            results[name] = verdict
+    failed = [name.split()[0] for name, verdict in results.items() if verdict == "FAIL"]
     print("failed checks:", failed)
     assert result.returncode == 1
     for name in ["orientation", "halo", "utilization", "pin", "signal", "supply", "scan"]:
         assert name in failed, f"the bad layout should fail the {name} check"
+
+    # The grid has its rails, TopMetal1 straps and Metal5 over the SRAMs, but no Metal5 over the logic.
+    assert results.get("grid Metal5 over the logic") == "FAIL", "the bad grid should fail the Metal5 logic check"
+    for name in ["grid special nets", "grid layers", "grid rails Metal1", "grid straps Metal5",
+                 "grid Metal5 across macro supply pins", "grid straps TopMetal1"]:
+        assert results.get(name) == "PASS", f"the bad grid should pass the {name} check"

@@ -73,6 +73,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMU_ROOT)/flow/scan_stitch.tcl
 
 # power grid
 export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
+# The floorplan check holds the grid to these layers, with Metal5 only over the
+# banks and six TopMetal2 taps of each rail, three on each of two edges.
+export SMU_GRID = Metal1:rails Metal5:horizontal:macros:RM_IHPSG13_* TopMetal1:vertical TopMetal2:horizontal:taps:6
 export POST_PDN_TCL = $(SMU_LEVEL_DIR)/taps.tcl
 export SMU_TAPS = 3
 

@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMU_ROOT)/flow/scan_stitch.tcl
 
 # power grid
 export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
+# The floorplan check holds the grid to these layers. Each row outside the
+# macros must have a Metal5 strap of each rail within 80 um.
+export SMU_GRID = Metal1:rails Metal5:horizontal:logic:80:macros:RM_IHPSG13_* TopMetal1:vertical
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/pins.tcl

@@ -42,6 +42,28 @@ PINS 6 ;
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
         + PLACED ( 2379640 40000 ) N ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) ( * VDD! ) ( * VDDARRAY! ) + USE POWER
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 5280 11340 ) ( 2374560 11340 )
+      NEW Metal1 440 + SHAPE FOLLOWPIN ( 5280 461160 ) ( 2374560 461160 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 15280 357970 ) ( 718110 357970 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 15280 427970 ) ( 718110 427970 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 738110 373600 ) ( 1522590 373600 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 738110 443600 ) ( 1522590 443600 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 1542590 303600 ) ( 2327070 303600 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 1542590 373600 ) ( 2327070 373600 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 10780 7340 ) ( 10780 464940 )
+      NEW Metal1 0 + SHAPE STRIPE ( 10780 11340 ) via1_2_2200_440_1_5_410_410 ;
+    - VSS ( * VSS! ) + USE GROUND
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 5280 7560 ) ( 2374560 7560 )
+      NEW Metal1 440 + SHAPE FOLLOWPIN ( 5280 15120 ) ( 2374560 15120 )
+      NEW Metal1 440 + SHAPE FOLLOWPIN ( 5280 457380 ) ( 2374560 457380 )
+      NEW Metal1 440 + SHAPE FOLLOWPIN ( 5280 464940 ) ( 2374560 464940 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 15280 347970 ) ( 718110 347970 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 738110 293600 ) ( 1522590 293600 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 1542590 293600 ) ( 2327070 293600 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 30780 7340 ) ( * 464940 ) ;
+END SPECIALNETS
 NETS 4 ;
     - scan_in[0] ( PIN scan_in[0] ) ( lbc_scan_q SCD ) ;
     - lbc_scan_q_out ( lbc_scan_q Q ) ( res_valid_reg SCD ) ;
