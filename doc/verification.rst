@@ -337,7 +337,20 @@ entry rule bad input   The one_right run on the RTL, with a read of a
 floorplan check        In CI, on the placed design and the flow settings:
                        52% utilization of the partition, the macro halos,
                        pin sides, macro orientations, scan chains within
-                       one clock domain, and routing layers.
+                       one clock domain, and routing layers. The special
+                       wiring of ``VDD`` and ``VSS`` must lie on exactly
+                       the layers of the level's ``SMU_GRID`` setting, with
+                       Metal1 rails and straps of both rails in their
+                       direction. Metal5 straps must cross each supply pin
+                       shape of the SRAMs on its own rail. In the
+                       partition, points every 50 um along the centre of
+                       each row, clear of the macros and their halos, must
+                       each have a Metal5 strap of both rails within 80 um.
+                       At the top, TopMetal2 carries six taps of each rail
+                       in from the die edges. A line of the special nets
+                       that cannot be read fails. The layout in
+                       ``tests/cases/bad_floorplan``, whose grid has no
+                       Metal5 over the logic, must fail.
 mutant probe           Each survivor of the top's mutant check made on the
                        RTL and simulated beside the unchanged design in
                        the twelve runs and four stress runs. No output port
@@ -382,9 +395,18 @@ CI runs on every landing:
   from the first landing whose testbench passes and coverage from RTL freeze,
 * ``signoff run signoff/NAME.toml --early FILE`` on each level, with its
   placed DEF or else its synthesized netlist,
-* the flow of the partition through global placement, then an equivalence
-  proof of its last netlist against the RTL,
+* the flow of the partition through global placement, whose layout must
+  meet the functional constraints with no unconstrained endpoint, the
+  macro rules and the supply connections, then an equivalence proof of its
+  last netlist against the RTL,
 * the floorplan check.
+
+The timer prints nothing when every endpoint is constrained, so an empty
+report passes only over a netlist that has endpoints, and a report that
+cannot be read fails. The constraints in
+``tests/cases/unconstrained_endpoint`` leave ``kw_credit`` without an output
+delay and must fail the flow check with one unconstrained endpoint
+(``make check-stage-bad``).
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the project scripts. It runs outside CI.
@@ -664,7 +686,12 @@ scan shift simulation            passes on the final netlists
 four-state simulation            passes on release 2.0's RTL, not yet run on
                                  its netlists, which are not built
 BIST on final netlists           passes, with its fault and bad-input runs
-floorplan check                  written, in CI
+floorplan check                  written, in CI, seen to fail by
+                                 ``make check-floorplan-bad``. Release 2.0's
+                                 partition fails the Metal5 check over the
+                                 logic.
+flow check after placement       in CI, seen to fail by
+                                 ``make check-stage-bad``
 flat timing                      passes on the final netlists
 clock tree check                 passes on the final layout
 power ratios                     measured, both ratios missed (open)
