@@ -15,9 +15,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 40.0 -spacing 17.8 -offset 10
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Run the Metal5 straps midway between two rails, so that the rails' via stacks to
-# TopMetal1 pass beside them, and join them to TopMetal1 alone.
-add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 151.2 -spacing 73.8 -offset 17.01
+# Lay the Metal5 straps in pairs, one of each rail, midway between two rows'
+# rails so that the rails' stacks to TopMetal1 pass beside them, and join them
+# to TopMetal1 alone. The pairs keep clear of the rows just below the SRAMs,
+# where their pins draw the most wires.
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 105.84 -spacing 6.56 -offset 62.37
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The SRAMs' supplies run upright on Metal4, so Metal5 straps cross them.
