@@ -344,7 +344,8 @@ floorplan check        In CI, on the placed design and the flow settings:
                        direction. Metal5 straps must cross each supply pin
                        shape of the SRAMs on its own rail. In the
                        partition, points every 50 um along the centre of
-                       each row, clear of the macros and their halos, must
+                       each row, clear of the macros and their halos and
+                       of the last 40 um at either end of the row, must
                        each have a Metal5 strap of both rails within 80 um.
                        At the top, TopMetal2 carries six taps of each rail
                        in from the die edges. A line of the special nets

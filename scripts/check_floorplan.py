@@ -135,6 +135,8 @@ def read_grid(setting):
         for key, value in zip(options[::2], options[1::2]):
             if key == "logic" and re.fullmatch(r"\d+(\.\d+)?", value) and float(value) > 0:
                 entry["logic"] = float(value)
+            elif key == "ends" and re.fullmatch(r"\d+(\.\d+)?", value):
+                entry["ends"] = float(value)
             elif key == "macros" and value:
                 entry["macros"] = value
             elif key == "taps" and value.isdigit() and int(value) > 0:
@@ -400,10 +402,14 @@ def main():
                 rect = box(macro, masters, units)
                 margin = 0 if fnmatch.fnmatchcase(name, exempt) else halo
                 clear.append((rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin))
+            # Straps end at the outermost straps above them, so the rows' ends may go without.
+            ends = round(entry.get("ends", 0) * units)
             points = []
             for row in layout["rows"]:
                 y = row[1] + row_height // 2
                 for x in range(row[0] + step // 2, row[2] + 1, step):
+                    if x < core[0] + ends or x > core[2] - ends:
+                        continue
                     if not any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in clear):
                         points.append((x, y) if kind == "horizontal" else (y, x))
             bare = {}
@@ -412,7 +418,8 @@ def main():
                 bare[net] = [p for p in points if not any(low <= p[0] <= high and abs(p[1] - at) <= reach for (low, high), at in spans)]
             shown = lambda p: f"({p[0] / units:.1f}, {p[1] / units:.1f})" if kind == "horizontal" else f"({p[1] / units:.1f}, {p[0] / units:.1f})"
             report.check(f"grid {layer} over the logic", bool(points) and not any(bare.values()),
-                         f"{len(points)} points every {SAMPLE_STEP:g} um along the rows, "
+                         f"{len(points)} points every {SAMPLE_STEP:g} um along the rows"
+                         + (f" but their last {entry['ends']:g} um" if entry.get("ends") else "") + ", "
                          + ", ".join(f"{net} {len(bare[net])} without a strap within {entry['logic']:g} um" + (f" from {shown(bare[net][0])}" if bare[net] else "") for net in SUPPLIES))
 
         # each supply pin of the macros crossed by a strap of its net

@@ -55,8 +55,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMU_ROOT)/flow/scan_stitch.tcl
 # power grid
 export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
 # The floorplan check holds the grid to these layers. Each row outside the
-# macros must have a Metal5 strap of each rail within 80 um.
-export SMU_GRID = Metal1:rails Metal5:horizontal:logic:80:macros:RM_IHPSG13_* TopMetal1:vertical
+# macros must have a Metal5 strap of each rail within 80 um, but for its last
+# 40 um at either end, since a strap ends at the outermost TopMetal1 strap of
+# its rail, which lies within one TopMetal1 pitch of the core's edge.
+export SMU_GRID = Metal1:rails Metal5:horizontal:logic:80:ends:40:macros:RM_IHPSG13_* TopMetal1:vertical
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/pins.tcl
