@@ -950,7 +950,10 @@ Power grid
 A partition routes signals on Metal1 to Metal5. Its grid is made of the
 Metal1 rails of the rows, horizontal Metal5 straps and vertical TopMetal1
 straps, with Metal5 straps across the macros' Metal4 supply pins. Its
-TopMetal1 straps are its supply pins.
+TopMetal1 straps are its supply pins. The Metal5 straps over the logic are
+1 um wide and come in pairs, one of each rail, every 105.84 um. Each lies
+midway between two rows' rails and joins the TopMetal1 straps of its rail,
+and ends at the outermost of them.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 Horizontal TopMetal2 straps cross the whole die and join the partitions'
