@@ -137,17 +137,17 @@ REVISION_BAD_BENCH := $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RU
 .PHONY: bench-revision-bad
 
 # The bench and the four-state test, told to expect revision 1 and IDCODE version 1, must
-# fail on release 2.0's ID and IDCODE with the field that differs named.
+# fail on the current ID and IDCODE with the field that differs named.
 bench-revision-bad:
 	@echo "bench-revision-bad: register_errors expecting revision 1 must fail"
 	@! $(call simulate_bench,$(REVISION_BAD)/bench,smu_tb,$(TOP_RTL) $(REVISION_BAD_BENCH),\
 	  $(SIM_TIMESCALE) +test=register_errors $(REVISION_BAD_PLUSARGS)) > /dev/null
 	grep -q 'ID reads 534d5532 after reset: revision 2, expected 1' $(REVISION_BAD)/bench/log.txt
-	grep -q 'IDCODE reads 2534d001 after reset: version 2, expected 1' $(REVISION_BAD)/bench/log.txt
+	grep -q 'IDCODE reads 3534d001 after reset: version 3, expected 1' $(REVISION_BAD)/bench/log.txt
 	grep -q 'ID: read of 000 returned 534d5532, expected 534d5531' $(REVISION_BAD)/bench/log.txt
-	grep -q 'IDCODE reads 2534d001 after jtag_trst_n: version 2, expected 1' $(REVISION_BAD)/bench/log.txt
+	grep -q 'IDCODE reads 3534d001 after jtag_trst_n: version 3, expected 1' $(REVISION_BAD)/bench/log.txt
 	@echo "bench-revision-bad: four-state test expecting revision 1 must fail"
 	@! $(call simulate,$(REVISION_BAD)/four_state,smu_x_tb,$(TOP_RTL) $(FOUR_STATE_TB),$(REVISION_BAD_PLUSARGS)) > /dev/null
 	grep -q 'four_state: ID read 534d5532, expected 534d5531' $(REVISION_BAD)/four_state/log.txt
-	grep -q 'four_state: IDCODE read 2534d001, expected 1534d001' $(REVISION_BAD)/four_state/log.txt
+	grep -q 'four_state: IDCODE read 3534d001, expected 1534d001' $(REVISION_BAD)/four_state/log.txt
 	@echo "bench-revision-bad: failed as it should"

@@ -100,7 +100,7 @@ package smu_tb_pkg;
 
   // Revision digit of ID and version of the IDCODE, from +revision and +idcode_version.
   int revision = 2;
-  int idcode_version = 2;
+  int idcode_version = 3;
 
   function automatic logic [31:0] id_value();
     return {ID_FIXED, 4'(revision)};

@@ -37,7 +37,7 @@ module smu_tap (
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE     = 4'b0101;
 
-  localparam logic [31:0] IDCODE = 32'h2534_D001;
+  localparam logic [31:0] IDCODE = 32'h3534_D001;
 
   tap_state_t state;
   tap_state_t next_state;

@@ -63,9 +63,9 @@ module smu_x_tb;
   bit checking = 1'b0;
   string x_input;
 
-  // revision under test, release 2.0's unless +revision and +idcode_version say otherwise
+  // revision under test, the current release's unless +revision and +idcode_version say otherwise
   int revision = 2;
-  int idcode_version = 2;
+  int idcode_version = 3;
 
   smu u_dut (.*);
 
