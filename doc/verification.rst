@@ -185,11 +185,15 @@ bist                none           Band 0 filled with 16 lefts and 256 rights
                                    read fault on port A of one entry SRAM and
                                    on port B of all four, requests withdrawn
                                    by ``jtag_trst_n`` one and two cycles into
-                                   the hold, a run cut 2,304 cycles into its
-                                   hold and a new request that restarts every
-                                   engine where the cut left it and must pass,
-                                   then the end of the hold and a clean frame
-                                   after the next start of frame.
+                                   the hold, a run cut by ``jtag_trst_n``
+                                   2,304 cycles into its hold, before port B
+                                   of the entry SRAMs starts, and runs cut in
+                                   port B's march 3,700 cycles into their
+                                   holds by ``BIST_CTRL`` 0 and by
+                                   ``jtag_trst_n``. A new request after each
+                                   cut must pass with no fail bit. Then the
+                                   hold ends and a clean frame follows the
+                                   next start of frame.
 =================== ============== ============================================
 
 The workload, partial, drops and one_right runs also read ``IRQ_ENABLE`` in

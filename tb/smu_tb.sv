@@ -1499,7 +1499,8 @@ module smu_tb;
     reset_tap();
     progress($sformatf("BIST run ended by jtag_trst_n %0d cycles into the hold", CUT_CYCLES));
 
-    // The engines restart where the cut left them, and the run must still pass.
+    // The engines step on from where the cut left them, each kept off its macro until its own
+    // start reaches it, and the run must still pass.
     u_jtag.load_ir(IR_BIST_CTRL, captured);
     u_jtag.prepare_dr_bit(1'b1);
     request_cycle = core_cycle;
@@ -1508,6 +1509,10 @@ module smu_tb;
     hold_expected = 1'b1;
     progress("BIST requested again after the cut run");
     run_bist("-", request_cycle);
+
+    // runs ended in port B's march by BIST_CTRL and by a TAP reset
+    cut_in_port_b(1'b0);
+    cut_in_port_b(1'b1);
 
     // the rest of the frame is discarded
     wait_frames_ended(1);
@@ -1586,6 +1591,9 @@ module smu_tb;
   // A BIST run must report done within this many core cycles of its Update-DR.
   localparam int BIST_CYCLES = 5300;
 
+  // core cycles from request to done of the last full run
+  int full_run_cycles = 0;
+
   // Poll BIST_STATUS until the run ends, check it, and withdraw the request. Near the end
   // only the done bit is shifted, which sees the end within about 30 cycles.
   task automatic run_bist(byte fault, int request_cycle);
@@ -1622,6 +1630,7 @@ module smu_tb;
                      BIST_CYCLES));
     progress($sformatf("BIST ended within %0d core cycles of the request: done %h, fail %h",
                        done_cycle - request_cycle, status[20:1], status[40:21]));
+    full_run_cycles = done_cycle - request_cycle;
 
     // end the run and the hold
     u_jtag.load_ir(IR_BIST_CTRL, captured);
@@ -1630,6 +1639,58 @@ module smu_tb;
     u_jtag.update_paused_dr();
     repeat (16) @(posedge clk_core);
     check_status(0, 1 << STATUS_TEST_HOLD | 1 << STATUS_IN_SYNC, "after the BIST");
+  endtask
+
+  // Cut a run this many core cycles after kp_ready falls for its hold. Port A of the entry
+  // SRAMs starts 9 cycles into the hold, and its March C- of 256 words takes 2,560 cycles, so
+  // port B marches from cycle 2,573 to 5,134. The cut falls 1,100 cycles into port B's march
+  // and leaves its engine about 1,400 cycles of the march to step through after the next
+  // request wakes it, while port A marches the same macro again.
+  localparam int PORT_B_CUT_CYCLES = 3700;
+
+  // End a run in port B's march by loading BIST_CTRL with 0 or by pulsing jtag_trst_n, then
+  // run the BIST again.
+  task automatic cut_in_port_b(bit tap_reset);
+    logic [3:0] captured;
+    int request_cycle;
+    string cause;
+    cause = tap_reset ? "jtag_trst_n" : "BIST_CTRL 0";
+
+    // check the cut against a full run, whose second half is port B's march
+    if (full_run_cycles == 0) fail("no full BIST run to place the cut in port B's march");
+    else if (PORT_B_CUT_CYCLES < full_run_cycles / 2 || PORT_B_CUT_CYCLES > full_run_cycles)
+      fail($sformatf("cut at %0d cycles outside port B's march in a run of %0d cycles", PORT_B_CUT_CYCLES,
+                     full_run_cycles));
+
+    // start the run and cut it
+    request_bist_hold();
+    repeat (16) @(posedge clk_core);
+    hold_expected = 1'b1;
+    if (tap_reset) begin
+      while (core_cycle < hold_cycle + PORT_B_CUT_CYCLES) @(posedge clk_core);
+      hold_expected = 1'b0;
+      reset_tap();
+    end else begin
+      u_jtag.load_ir(IR_BIST_CTRL, captured);
+      u_jtag.prepare_dr_bit(1'b0);
+      while (core_cycle < hold_cycle + PORT_B_CUT_CYCLES) @(posedge clk_core);
+      hold_expected = 1'b0;
+      u_jtag.update_paused_dr();
+      repeat (16) @(posedge clk_core);
+      check_status(0, 1 << STATUS_TEST_HOLD | 1 << STATUS_IN_SYNC, "after BIST_CTRL 0 in a BIST run");
+    end
+    progress($sformatf("BIST run ended by %s %0d cycles into the hold, in port B's march", cause,
+                       PORT_B_CUT_CYCLES));
+
+    // request a new run, which must pass
+    u_jtag.load_ir(IR_BIST_CTRL, captured);
+    u_jtag.prepare_dr_bit(1'b1);
+    request_cycle = core_cycle;
+    u_jtag.update_paused_dr();
+    repeat (16) @(posedge clk_core);
+    hold_expected = 1'b1;
+    progress($sformatf("BIST requested again after the run ended by %s", cause));
+    run_bist("-", request_cycle);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1844,7 +1905,7 @@ module smu_tb;
     void'($value$plusargs("case=%s", case_name));
     progress({"test ", test_name});
 
-    // take the revision under test, release 2.0's by default
+    // take the revision under test, the current release's by default
     void'($value$plusargs("revision=%d", revision));
     void'($value$plusargs("idcode_version=%d", idcode_version));
     if (revision < 0 || revision > 15 || idcode_version < 0 || idcode_version > 15) begin
