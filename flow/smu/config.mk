@@ -57,6 +57,7 @@ export MACRO_PLACE_HALO = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
 # pins: the north edge is split at the spine
 export SMU_PIN_PLAN = east:m_axis_* north_west:pix_* north_west:clk_pix north_west:rst_pix_n north_east:*
 export PRE_IO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/pins.tcl
+export SMU_PIN_PLACES = $(SMU_LEVEL_DIR)/pin_places.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 

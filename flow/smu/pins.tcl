@@ -43,3 +43,9 @@ dict for {side names} $groups {
   set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
   puts "pins: [llength $names] pins on [dict get $regions $side]"
 }
+
+# Put every signal pin where release 2.0 has it, so that a new
+# layout keeps the block's footprint in the SoC. The pin placer leaves pins
+# placed this way where they are.
+source $::env(SMU_PIN_PLACES)
+puts "pins: pin places read from $::env(SMU_PIN_PLACES)"
