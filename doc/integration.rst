@@ -7,8 +7,8 @@ three macros in each of the four matching partitions, which are merged into
 the block. It takes keypoint records from the detector and the pixel streams
 of both cameras, and sends stereo matches on an AXI4-Stream. This guide gives
 what your SoC must provide around the block and what you receive with it.
-It covers release 2.0, a new layout on every layer, and the differences of
-earlier releases are listed under Release 2.0 and Release 1.2.
+It covers release 2.1, a new layout on every layer, and the differences of
+earlier releases are listed under Release 2.1, Release 2.0 and Release 1.2.
 The ports, records and registers are in the Cornerstone-SMU interface
 description, and the power figures in full in the Cornerstone-SMU power
 document.
@@ -398,6 +398,31 @@ The constraints take each port budget from the mean clock arrival through
 the sign-off command's SDC procedures (``sdc.tcl``), so read them where
 that file is installed, or put the arrivals of the Liberty view in their
 place.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout on every layer, built from changed RTL. The
+outline, the pins and their positions, the power taps, the clocks and the
+port budgets are those of release 2.0, so the block takes the same place in
+your floorplan, feeds from the same grid and meets the same budgets.
+
+============================== ============================================ ==========================================
+item                           release 2.0                                  release 2.1
+============================== ============================================ ==========================================
+a BIST run after a run ended   reports macros 10, 13, 16 and 19 as failed   reports every good macro as good
+during the entry SRAMs' port-B
+march
+``ID``                         0x534D5532                                   0x534D5532
+IDCODE                         0x2534D001                                   0x3534D001
+scan chains                    release 2.0's                                release 2.1's, under Scan chains
+============================== ============================================ ==========================================
+
+A driver runs unchanged, since ``ID`` is the same. A test program reads
+the IDCODE, whose version 3 stands for release 2.1's scan chains. On
+release 2.0, after a BIST run that was ended early (a time-out or a
+retest), the next run can report the entry SRAMs as failed, and only the
+run after it judges them.
 
 Release 2.0
 -----------

@@ -4,7 +4,7 @@ Cornerstone-SMU interface
 This page gives what you see at the ports and registers of ``smu``, fully
 enough to drive the block and check what it returns. The behaviour behind it
 (bands, matching, refinement) is in the Cornerstone-SMU specification. The
-page describes release 2.0. The values by which earlier releases differ are
+page describes release 2.1. The values by which earlier releases differ are
 under Releases.
 
 Ports
@@ -240,7 +240,7 @@ captures 0101. It has no boundary scan.
 =========== ============= ======== ==============================================
 instruction code          length   data register
 =========== ============= ======== ==============================================
-IDCODE      0001          32       0x2534D001, selected after reset
+IDCODE      0001          32       0x3534D001, selected after reset
 BIST_CTRL   1000          1        1 requests the BIST and the test hold, 0 ends them
 BIST_STATUS 1001          41       [0] all done, [20:1] done of macros 0 to 19,
                                    [40:21] fail of macros 0 to 19; zero until the
@@ -266,6 +266,7 @@ release       ``ID``         IDCODE         access outside the register map
 1.0, 1.1      0x534D5530     0x0534D001     OKAY, read data zero, write ignored
 1.2, 1.2.1    0x534D5531     0x1534D001     SLVERR, read data zero, write ignored
 2.0           0x534D5532     0x2534D001     SLVERR, read data zero, write ignored
+2.1           0x534D5532     0x3534D001     SLVERR, read data zero, write ignored
 ============= ============== ============== ======================================
 
 The low byte of ``ID`` is the revision digit in ASCII. The error response is
@@ -274,3 +275,9 @@ relies on SLVERR. The IDCODE's version field (bits 31:28) identifies the
 layout's scan chains, and a test program chooses its chain lengths by it. Every layout
 with other chains takes a new version. Release 1.2.1 keeps release 1.2's
 layout, and with it the version.
+
+Release 2.0 reports the four entry SRAMs (macros 10, 13, 16 and 19) as
+failed in a BIST run that follows a run ended during their port-B march,
+about 2,600 to 5,100 core cycles after its Update-DR, and a further run
+reports them as they are. Releases 1.0 to 1.2.1 have the same BIST
+controller in the partition and were not run this way.

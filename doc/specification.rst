@@ -896,25 +896,25 @@ the strip block.
 ============== ========= ========= ============= ===================== =====
 level          clusters  cells     share         farthest flop         run
 ============== ========= ========= ============= ===================== =====
-partition      13        156       1.1%          243 um                31
-top            39        468       1.2%          241 um                31
+partition      12        144       1.0%          237 um                35
+top            41        492       1.2%          246 um                35
 ============== ========= ========= ============= ===================== =====
 
-The shares are of the level's synthesized cells (14,434 and 40,502). The spare cells
+The shares are of the level's synthesized cells (14,458 and 40,559). The spare cells
 are counted apart from the function's cells in the level table, in
 ``make unit-cells`` (``make spare-cells``) and in the README, so that the
 function's counts stay comparable with release 1.0. Power, IR drop and the
 gated-flop count include them.
 
-In release 2.0 the spare flops join the clock domains and chains below
-(run 31):
+The spare flops join the clock domains and chains below (run 35). No
+cluster lies nearest a ``clk_axil`` flop, so chain 14 has no spare flop:
 
 ============== ================ =========================== ==================
 level          clock            chains                      spare flops
 ============== ================ =========================== ==================
-partition      ``clk_core``     0, 1                        13 (8 and 5)
-top            ``clk_core``     8 to 13                     33
-top            ``clk_axil``     14                          1
+partition      ``clk_core``     0, 1                        12 (7 and 5)
+top            ``clk_core``     8 to 13                     36
+top            ``clk_axil``     14                          0
 top            ``clk_pix``      15                          5
 ============== ================ =========================== ==================
 
@@ -1135,7 +1135,33 @@ release  masks                            change
                                           the dead logic of review rows R18 to R20
                                           removed, scan spare flops, a planned reset tree
                                           in the partition
+2.1      every layer                      the partition's BIST after an ended run,
+                                          Metal5 straps over the partition's logic, IDCODE
+                                          version 3
 ======== ================================ =================================================
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a new mask set on every layer with release 2.0's clocks,
+targets, locked limits, outlines and macro placement. It changes three
+things:
+
+* The partition's BIST controller connects each march engine to its macro
+  only once that engine's own start has reached it. An engine has no stop
+  input, so one cut off by an ended run keeps its old march and steps on
+  as soon as the clock runs again. Before, port B's engine of the entry
+  SRAM, cut off in its march, wrote the macro during the next run's port-A
+  march, and four good macros failed.
+* The partition's grid has the horizontal Metal5 straps over its logic that
+  Power grid describes.
+* The layout is new, so the partition's pins, the spare clusters and the
+  scan chains differ from release 2.0's, and the IDCODE is 0x3534D001
+  (version 3). ``ID`` stays 0x534D5532, because nothing that a driver sees
+  has changed.
+
+``rtl/`` and ``tb/`` hold release 2.1. Release 2.0 builds from its own
+commit and tag (``v2.0``).
 
 Release 2.0
 ~~~~~~~~~~~
@@ -1185,13 +1211,12 @@ the revision digit and the IDCODE version from it, so that the same bench
 judges a faster speed grade unchanged. The Cornerstone-SMU verification plan
 describes it.
 
-``rtl/`` and ``tb/`` hold release 2.0. Release 1.2's patches in ``eco/``,
-the ECO's sign-off configuration and design file, and their CI, sign-off and
-script targets leave the main line in one commit, so that nothing left reads
-the patched copy. Releases 1.0 to 1.2.1 build from their own commits and
-tags (``v1.0``, ``v1.1``, ``v1.2`` and ``v1.2.1``). The stage that makes a
-metal-only ECO stays in the flow, updated for scan spare flops, and first
-runs again at the next real fix.
+Release 1.2's patches in ``eco/``, the ECO's sign-off configuration and
+design file, and their CI, sign-off and script targets leave the main line
+in one commit, so that nothing left reads the patched copy. Releases 1.0 to
+1.2.1 build from their own commits and tags (``v1.0``, ``v1.1``, ``v1.2``
+and ``v1.2.1``). The stage that makes a metal-only ECO stays in the flow,
+updated for scan spare flops, and first runs again at the next real fix.
 
 Release 1.2.1 came before any change to the RTL. It corrects the extraction
 of release 1.2's top, whose database is read from a DEF, and with it the

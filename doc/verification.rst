@@ -277,14 +277,14 @@ field                bits        expected
 ==================== =========== =============================================
 ``ID`` fixed field   31:4        0x534D553
 ``ID`` revision      3:0         ``+revision=N``, 2 by default
-IDCODE version       31:28       ``+idcode_version=N``, 2 by default
+IDCODE version       31:28       ``+idcode_version=N``, 3 by default
 IDCODE part number   27:12       0x534D
 IDCODE manufacturer  11:1        0x000
 IDCODE bit 0         0           1
 ==================== =========== =============================================
 
-The defaults are release 2.0's, which reads ``ID`` as 0x534D5532 and the
-IDCODE as 0x2534D001. A failing read names each field that differs, for
+The defaults are release 2.1's, which reads ``ID`` as 0x534D5532 and the
+IDCODE as 0x3534D001. A failing read names each field that differs, for
 example ``ID reads 534d5531 after reset: revision 1, expected 2``.
 ``make bench-revision-bad`` runs register_errors and the four-state test on
 the RTL with ``+revision=1 +idcode_version=1`` and passes only when both
