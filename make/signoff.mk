@@ -93,9 +93,9 @@ PICTURE_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_DIR)/lef/$(SRAM_512).lef
 layout-pictures: scripts/layout_picture.py
 	$(call final_inputs,$(PART_DEF) $(TOP_DEF),layout-pictures)
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $(PART_DEF) --lef $(PICTURE_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef \
-	  --out doc/images/smu_partition_r20.png --title "smu_partition, release 2.0" --mark 'spare_*' --mark-label "spare cells"
+	  --out doc/images/smu_partition_r21.png --title "smu_partition, release 2.1" --mark 'spare_*' --mark-label "spare cells"
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_picture.py --def $(TOP_DEF) --lef $(PICTURE_LEFS) $(TOP_VIEWS)/smu_partition.lef \
-	  --out doc/images/smu_r20.png --title "smu, release 2.0" --mark 'spare_*' --mark-label "spare cells"
+	  --out doc/images/smu_r21.png --title "smu, release 2.1" --mark 'spare_*' --mark-label "spare cells"
 
 # A GDS cut short must fail.
 layout-digest-bad: scripts/layout_digest.py
