@@ -27,17 +27,17 @@ bist-final:
 
 # The testbench's two-port model, given as a source, replaces the kit's library model. The
 # first session must fail exactly the first partition's entry SRAM (port A), the second
-# exactly the entry SRAMs of all four partitions (port B), and the full run that follows a run
-# cut short by TRST must fail nothing.
+# exactly the entry SRAMs of all four partitions (port B), and the full runs that follow a run
+# cut short by TRST before port B and runs cut in port B's march must fail nothing.
 bist-final-fault:
 	@echo "bist-final-fault: stuck read bits on both ports of the entry SRAMs, both final netlists"
 	$(call final_inputs,$(BIST_NETLISTS),bist-final-fault)
 	$(call fault_macros,bist-final-fault)
 	@$(call simulate_bench,$(BIST)/fault,smu_tb,$(FAULT_MODEL) $(BIST_NETLISTS) $(BENCH_FILES),+test=bist +fault=ab)
-	@echo "bist-final-fault: expecting fail $(PORT_A_FAILS) in session 1, fail $(PORT_B_FAILS) in session 2, fail 00000 after the cut"
+	@echo "bist-final-fault: expecting fail $(PORT_A_FAILS) in session 1, fail $(PORT_B_FAILS) in session 2, fail 00000 after each of three cuts"
 	@reported=$$(sed -n -E 's/.*BIST ended .* (fail [0-9a-f]+)$$/\1/p' $(BIST)/fault/log.txt | paste -sd ' '); \
 	echo "bist-final-fault: reported $$reported"; \
-	test "$$reported" = "fail $(PORT_A_FAILS) fail $(PORT_B_FAILS) fail 00000"
+	test "$$reported" = "fail $(PORT_A_FAILS) fail $(PORT_B_FAILS) fail 00000 fail 00000 fail 00000"
 	@echo "bist-final-fault: pass"
 
 # A fault that the testbench is not told of must fail the BIST run.
