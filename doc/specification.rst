@@ -691,8 +691,8 @@ logic area at 52%                                            533,700
 two 512x64 macros with halos, 2 x 804.48 x 211.34            340,000
 256x32 macro with halo, 722.83 x 156.97                      113,500
 core area                                                    987,200
-core height over the 2,332 um core width                     423
-height with the margins, 423 + 2 x 5.04                      about 433
+core height over the 2,369.92 um core width                  417
+height with the margins, 417 + 2 x 5.04                      about 427
 ============================================================ ===========
 
 At the first freeze, synthesis gave the partition 14,826 cells, and 52% of
