@@ -39,15 +39,15 @@ smu_partition,bench_band_cycles,9595
 smu_partition,bench_comparators,8
 smu_partition,bench_window_from_ns,270074
 smu_partition,bench_window_to_ns,403408
-smu_partition,cell_area_um2,464477
+smu_partition,cell_area_um2,466364
 smu_partition,core_area_um2,1.31651e+06
 smu_partition,die_area_um2,1.35546e+06
 smu_partition,excepted_endpoints,0
 smu_partition,exceptions,2
-smu_partition,hold_slack_ns,0.074333
+smu_partition,hold_slack_ns,0.086587
 smu_partition,period_ns,8.547
-smu_partition,power_mw,13.4057
-smu_partition,setup_slack_ns,1.11983
-smu_partition,synth_cells,14431
-smu_partition,timed_endpoints,22864
-smu_partition,wire_length_um,1.8744e+06
+smu_partition,power_mw,13.7526
+smu_partition,setup_slack_ns,1.39524
+smu_partition,synth_cells,14455
+smu_partition,timed_endpoints,22862
+smu_partition,wire_length_um,1.92836e+06

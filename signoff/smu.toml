@@ -106,10 +106,10 @@ reason = "TRST resets the TAP asynchronously, and the tester holds TMS high whil
 # The SoC feeds each rail at its six TopMetal2 taps alone, three on each of the north and south edges.
 # Power and drops are those of the full-load run's steady band time, whose
 # ends the workload prints. Each partition enters at its own power over the
-# same window, 13.41 mW in its release 2.0 sign-off run (run 33).
+# same window, 13.75 mW in its release 2.1 sign-off run (run 36).
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
-macro_mw.smu_partition = 13.41
+macro_mw.smu_partition = 13.75
 sources.VDD = [["TopMetal2", 677.68, 2999.0], ["TopMetal2", 1997.68, 2999.0], ["TopMetal2", 3317.68, 2999.0], ["TopMetal2", 2637.68, 2.0], ["TopMetal2", 3157.68, 2.0], ["TopMetal2", 3677.68, 2.0]]
 sources.VSS = [["TopMetal2", 657.68, 2999.0], ["TopMetal2", 1977.68, 2999.0], ["TopMetal2", 3297.68, 2999.0], ["TopMetal2", 2657.68, 2.0], ["TopMetal2", 3177.68, 2.0], ["TopMetal2", 3697.68, 2.0]]
