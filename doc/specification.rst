@@ -896,8 +896,8 @@ the strip block.
 ============== ========= ========= ============= ===================== =====
 level          clusters  cells     share         farthest flop         run
 ============== ========= ========= ============= ===================== =====
-partition      12        144       1.0%          237 um                35
-top            41        492       1.2%          246 um                35
+partition      12        144       1.0%          237 um                36
+top            40        480       1.2%          250 um                36
 ============== ========= ========= ============= ===================== =====
 
 The shares are of the level's synthesized cells (14,458 and 40,559). The spare cells
@@ -906,14 +906,14 @@ are counted apart from the function's cells in the level table, in
 function's counts stay comparable with release 1.0. Power, IR drop and the
 gated-flop count include them.
 
-The spare flops join the clock domains and chains below (run 35). No
+The spare flops join the clock domains and chains below (run 36). No
 cluster lies nearest a ``clk_axil`` flop, so chain 14 has no spare flop:
 
 ============== ================ =========================== ==================
 level          clock            chains                      spare flops
 ============== ================ =========================== ==================
 partition      ``clk_core``     0, 1                        12 (7 and 5)
-top            ``clk_core``     8 to 13                     36
+top            ``clk_core``     8 to 13                     35
 top            ``clk_axil``     14                          0
 top            ``clk_pix``      15                          5
 ============== ================ =========================== ==================
