@@ -3,20 +3,20 @@ smu,bench_band_cycles,9595
 smu,bench_comparators,8
 smu,bench_window_from_ns,270074
 smu,bench_window_to_ns,403408
-smu,cell_area_um2,1.03654e+06
+smu,cell_area_um2,1.05881e+06
 smu,core_area_um2,1.19042e+07
 smu,die_area_um2,1.20113e+07
 smu,excepted_endpoints,2932
 smu,exceptions,22
-smu,hold_slack_ns,0.084247
+smu,hold_slack_ns,0.093414
 smu,matching_cycles_at_six,12793.3
 smu,max_delays_ns,8.547
 smu,period_ns,8.547
-smu,power_mw,82.603
-smu,setup_slack_ns,0.608931
-smu,synth_cells,40490
-smu,timed_endpoints,44205
-smu,wire_length_um,5.85603e+06
+smu,power_mw,84.57
+smu,setup_slack_ns,0.71153
+smu,synth_cells,40547
+smu,timed_endpoints,44207
+smu,wire_length_um,5.85836e+06
 smu_eco,bench_band_cycles,9595
 smu_eco,bench_comparators,8
 smu_eco,bench_window_from_ns,270023
