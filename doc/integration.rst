@@ -205,7 +205,7 @@ VDD    south  2,637.68, 3,157.68, 3,677.68     0 to 55.06
 VSS    south  2,657.68, 3,177.68, 3,697.68     0 to 25.06
 ====== ====== ================================ ==========================
 
-The currents below are estimates. They divide the total power of run 14 at
+The currents below are estimates. They divide the total power of run 36 at
 the typical corner by 1.20 V and share it evenly among a rail's six taps.
 How the current actually divides among the taps was not analysed, and no
 peak or slow-corner current is given.
@@ -214,19 +214,18 @@ peak or slow-corner current is given.
 figure                          rail        tap (even    run
                                             share)
 =============================== =========== ============ ===========
-full load, 74.50 mW             62.1 mA     10.3 mA      14
-1.25 times full load            77.6 mA     12.9 mA      14
-partial load, 12.87 mW          10.7 mA     1.8 mA       14
-idle, 6.53 mW                   5.4 mA      0.9 mA       14
+full load, 74.65 mW             62.2 mA     10.4 mA      36
+1.25 times full load            77.8 mA     13.0 mA      36
+partial load, 12.74 mW          10.6 mA     1.8 mA       36
+idle, 6.37 mW                   5.3 mA      0.9 mA       36
 =============================== =========== ============ ===========
 
 Inside the block the static drop from the taps to any cell stays within 2%
 at 1.25 times full-load power, which is 1.6% at full load, shared as 1.0%
 for the top's grid and 0.6% for the partitions'. Your own grid's drop up to
-the taps comes on top of this. The sign-off measured 0.69% on VDD and
-0.70% on VSS at the top, at its workload's 55.45 mW, and 0.021% in each
-partition (run 16); scaled to the 74.50 mW of full load the top's drop is
-about 0.94% (estimate).
+the taps comes on top of this. At full load the sign-off measured 0.81% on
+both rails at the top, with each partition at its own 13.75 mW, and 0.019%
+on VDD and 0.028% on VSS in the partition (run 36).
 
 Power figures
 ~~~~~~~~~~~~~
@@ -238,16 +237,16 @@ workload all four clocks run and both cameras stream pixels.
 ==================== =========== ============ ========= =====
 figure, mW           full load   partial load idle      run
 ==================== =========== ============ ========= =====
-total                74.50       12.87        6.53      14
-standard cells       54.45       10.34        5.33      14
-clock network        26.01       5.67         3.33      14
-SRAM macros          20.05       2.53         1.20      14
+total                74.65       12.74        6.37      36
+standard cells       54.60       10.22        5.17      36
+clock network        26.07       5.60         3.23      36
+SRAM macros          20.05       2.53         1.20      36
 ==================== =========== ============ ========= =====
 
 Full load is 256 left and 256 right records a band, partial load 64 and 64,
-and idle none. Idle draws 9.8% and partial load 19.0% of full load's
+and idle none. Idle draws 9.5% and partial load 18.7% of full load's
 standard-cell power (limits 15% and 40%), and 98.0% of the flops sit behind
-a clock gate.
+a clock gate (run 36).
 
 Test
 ----
@@ -291,28 +290,30 @@ Scan chains
 ~~~~~~~~~~~
 
 The block has 16 chains of muxed scan flops, each within one clock domain.
-Every flop but the TAP's 57 is on a chain, spare flops included, 27,349 in
-all in release 2.0. The lengths below are release 2.0's, traced in run 31's
-final layouts, and a shift of its longest chain takes 2,283 cycles, or
+Every flop but the TAP's 57 is on a chain, spare flops included, 27,346 in
+all in release 2.1. The lengths below are release 2.1's, traced in run 36's
+final layouts, and a shift of its longest chain takes 2,282 cycles, or
 91.3 us at 25 MHz.
 
 ============== ====================== ====================== ========== ================= =====
 chains         inputs                 outputs                clock      flops             run
 ============== ====================== ====================== ========== ================= =====
-0 to 7         ``scan_in[2p+1:2p]``   ``scan_out[2p+1:2p]``  clk_core   2,283 on 2p,      31
+0 to 7         ``scan_in[2p+1:2p]``   ``scan_out[2p+1:2p]``  clk_core   2,282 on 2p,      36
                for partition p        for partition p                   2,280 on 2p+1
-8 to 13        ``scan_in[n]``         ``scan_out[n]``        clk_core   1,294, 1,295,     31
-                                                                        1,292, 1,295,
+8 to 13        ``scan_in[n]``         ``scan_out[n]``        clk_core   1,293, 1,295,     36
+                                                                        1,293, 1,297,
                                                                         1,293, 1,294
-14             ``scan_in[14]``        ``scan_out[14]``       clk_axil   103               31
-15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,231             31
+14             ``scan_in[14]``        ``scan_out[14]``       clk_axil   102               36
+15             ``scan_in[15]``        ``scan_out[15]``       clk_pix    1,231             36
 ============== ====================== ====================== ========== ================= =====
 
 Chain n of chains 8 to 15 uses ``scan_in[n]`` and ``scan_out[n]``. Release
 1.1's chains held 2,310 flops each in the partitions, 1,288 or 1,289 on
 chains 8 to 13, 101 on chain 14 and 1,226 on chain 15 (run 14), and release
-1.2's chain 14 held 102, because its read response register joins it. A
-test program tells the layouts apart by the IDCODE version, which the
+1.2's chain 14 held 102, because its read response register joins it.
+Release 2.0's held 2,283 on the partitions' even chains, 1,294, 1,295,
+1,292, 1,295, 1,293 and 1,294 on chains 8 to 13, and 103 on chain 14,
+whose spare flop release 2.1 does not have (run 31). A test program tells the layouts apart by the IDCODE version, which the
 interface description lists by release.
 
 Spare cells
@@ -492,6 +493,15 @@ must allow for its extra flop.
 
 Sign-off status
 ---------------
+
+Release 2.1 is signed off at both levels. Its whole runs ended ``SIGNOFF
+PASS smu_partition: 29 passed`` and ``SIGNOFF PASS smu: 30 passed``, its
+release runs ``SIGNOFF PASS smu_partition: 30 passed`` and ``SIGNOFF PASS
+smu: 31 passed``, and every one of the project's scripts passed on
+its final layouts (run 36): top setup +0.712 ns and hold +0.093 ns,
+partition +1.395 ns and +0.087 ns, flat timing +0.760 ns and +0.079 ns,
+IR drop 0.81% at the top and 0.028% in the partition, no DRC marker, open,
+short or antenna fault. The README's Release 2.1 section gives the rest.
 
 The verdicts below are those of releases 1.1 and 1.2.
 

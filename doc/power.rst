@@ -19,11 +19,12 @@ ports' drivers and loads but no clock, so every clock pin toggles as
 simulated and every clock tree has its own slews. The sign-off's figure at
 full load differs by the causes given in `Sign-off power`_. ``clk_core``
 runs at 117 MHz, ``clk_pix`` at 39 MHz and ``clk_axil`` at 58.5 MHz. Each
-figure names the run that made it. Release 2.0's figures are run 33's, with
-run 34's on unknown nets and clock cells by type, and release 1.1's (run 32)
-are given beside them for comparison. ``make power``, ``make power-units``,
-``make power-unknown`` and ``make gated-flops`` give them again on a new
-layout.
+figure names the run that made it. Release 2.1's totals by workload are
+run 36's. The breakdowns after them are release 2.0's, run 33's, with run
+34's on unknown nets and clock cells by type, and were not made again for
+release 2.1; release 1.1's (run 32) are given beside them for comparison.
+``make power``, ``make power-units``, ``make power-unknown`` and ``make
+gated-flops`` give them again on a new layout.
 
 Workloads
 ---------
@@ -48,6 +49,10 @@ part of the standard cells.
 ==================== ========== ============ ========= =====
 figure, mW           full load  partial load idle      run
 ==================== ========== ============ ========= =====
+total                74.65      12.74        6.37      36
+standard cells       54.60      10.22        5.17      36
+clock network        26.07      5.60         3.23      36
+SRAM macros          20.05      2.53         1.20      36
 total                72.67      12.83        6.68      33
 standard cells       52.64      10.31        5.48      33
 clock network        24.85      5.77         3.55      33
@@ -57,6 +62,12 @@ standard cells       52.05      9.68         4.84      32
 clock network        24.42      5.12         2.89      32
 SRAM macros          20.03      2.53         1.20      32
 ==================== ========== ============ ========= =====
+
+Release 2.1 (run 36) gives partial load at 18.7% and idle at 9.5% of the
+full load's standard-cell power. Against release 2.0 its full load is
+1.98 mW higher, 1.22 mW of it in the clock network, and its idle 0.31 mW
+lower, on a new placement, clock tree and partition grid with the same
+function but for the BIST; the difference was not broken down further.
 
 Release 2.0 (run 33) gives partial load at 19.6% and idle at 10.4% of the
 full load's standard-cell power, against 18.6% and 9.3% for release 1.1
@@ -195,6 +206,12 @@ partitions' clock pins alone are counted as a unit of their own.
 
 Sign-off power
 --------------
+
+The sign-off gives release 2.1's top 84.57 mW at full load, 9.93 mW above
+the flat figure of 74.65 mW over the same band time, with each partition at
+its own run's 13.75 mW; 10.21 mW of the difference is the registers'
+internal power (``make power-compare``, run 36). The table below is release
+2.0's.
 
 The sign-off gives release 2.0's top 82.60 mW at full load, over the same
 band time, which is 9.93 mW above the flat figure of 72.67 mW (run 33). It
@@ -352,13 +369,18 @@ twelve taps to the partitions' pins and the top's cells, and 0.6% for each
 partition's grid, from its pins to its cells. Your own grid's drop up to the
 taps comes on top.
 
-The figures below are the sign-off's, on the layouts of release 2.0 (run
-33) and release 1.1 (run 21), over the full-load window that the workload
-prints (one band time from the start of row 8 of frame 0).
+The figures below are the sign-off's, on the layouts of release 2.1 (run
+36), release 2.0 (run 33) and release 1.1 (run 21), over the full-load
+window that the workload prints (one band time from the start of row 8 of
+frame 0).
 
 =========== ====== ========= ==================== ====================== =====
 level       rail   limit     static drop          analysed at            run
 =========== ====== ========= ==================== ====================== =====
+top         VDD    1.0%      0.811%               full load              36
+top         VSS    1.0%      0.813%               full load              36
+partition   VDD    0.6%      0.019%               13.75 mW               36
+partition   VSS    0.6%      0.028%               13.75 mW               36
 top         VDD    1.0%      0.789%               full load              33
 top         VSS    1.0%      0.790%               full load              33
 partition   VDD    0.6%      0.021%               13.41 mW               33
@@ -374,12 +396,12 @@ at its twelve TopMetal2 taps and the partition's at its TopMetal1 pins. The
 power is that of the sign-off's own workload over the window. SRAM currents
 come from the macros' Liberty power. At the top the eight strip banks enter
 one by one, and each partition enters as one block at its own power over
-the same window, 13.41 mW with its three SRAMs in release 2.0. The worst drop lies at
+the same window, 13.75 mW with its three SRAMs in release 2.1. The worst drop lies at
 partition 1, in the middle rows, farthest from the taps on the north and
 south edges.
 
-At 1.25 times full load the two levels' drops add to about (0.79 + 0.02) x
-1.25 = 1.0%, against the requirement's 2%. Only that scaling is
+At 1.25 times full load the two levels' drops add to about (0.81 + 0.03) x
+1.25 = 1.05%, against the requirement's 2%. Only that scaling is
 arithmetic. The top's TopMetal2 straps are 10 um wide, because at 5 um the
 drop at full load was 1.04% (run 20).
 

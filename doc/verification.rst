@@ -482,9 +482,10 @@ each change is given in full.
 
 The partition's draw, which the sign-off makes on the partition's RTL and
 judges with the same testbench through ``u_partition_0``, leaves the same
-five survivors on release 2.0's RTL as after the entry bypass was removed
-(run 17), with 28 of 30 and 17 of 20 caught
-(runs/29_release_2_0_function.rst):
+five survivors on release 2.1's RTL (run 36) as on release 2.0's (run 29)
+and after the entry bypass was removed (run 17), with 28 of 30 and 17 of 20
+caught. Two of them are numbered 96 and 103 in release 2.1's control draw,
+and were 97 and 104 in release 2.0's.
 
 ======= ====== ============================================== =========================================
 draw    id     change                                         why no run shows it
@@ -494,9 +495,9 @@ all     1      the hold term of the right SRAM's scan read    a read in the firs
 all     23     ``ent_rd_data`` never reset                    the top reads it only with its valid
 control 91     ``ent_rd_data`` loaded in every cycle, not     the top reads it only with its valid
                only with a read's response
-control 97     the window and right count captured every      the top holds them from a band's first
+control 96     the window and right count captured every      the top holds them from a band's first
                cycle                                          ``lbc_start`` to the end of its last scan
-control 104    the BIST done and fail cleared a cycle into    the top freezes the status when the last
+control 103    the BIST done and fail cleared a cycle into    the top freezes the status when the last
                the report                                     macro reports, and the four partitions
                                                               report last, in the same cycle
 ======= ====== ============================================== =========================================
@@ -526,7 +527,8 @@ comparison counts in them. ``make mutant-probe-bad`` runs mutant 97
 (``kw_valid_q`` of partition 3 stuck at 1), which the testbench catches, and
 the comparison must fail on it. The probe runs outside CI, in about two
 minutes with ``-j 4``. From release 2.0 it makes the top's four survivors
-(15, 26, 28 and 104) and the two stress runs on them, and passes (run 33).
+(15, 26, 28 and 104) and the two stress runs on them, and passes on
+release 2.0 (run 33) and release 2.1 (run 36).
 Its cases for run 18's survivors 9, 107 and 108, whose logic release 2.0
 removed, stay in its testbench and are no longer run.
 

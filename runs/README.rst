@@ -35,6 +35,10 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 33    smu             sign-off   +0.609    0.00      +0.084    0          0         12,011,283  33_release_2_0_signoff
 34    smu_partition   sign-off   +1.120    0.00      +0.074    0          0         1,355,458   34_clean_checkout_signoff
 34    smu             sign-off   +0.609    0.00      +0.084    0          0         12,011,283  34_clean_checkout_signoff
+35    smu_partition   GDS        +1.471    0.00      +0.101    0          0         1,355,458   35_bist_grid_layouts
+35    smu             GDS        +0.755    0.00      +0.099    0          0         12,011,283  35_bist_grid_layouts
+36    smu_partition   sign-off   +1.395    0.00      +0.087    0          0         1,355,458   36_release_2_1_signoff
+36    smu             sign-off   +0.712    0.00      +0.093    0          0         12,011,283  36_release_2_1_signoff
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -163,6 +167,20 @@ run   command                                  result                           
 34    ``make power-unknown`` at five starts,   no unknown net toggles at idle; a zero start   34_clean_checkout_signoff
       ``power-units`` by cell type             moves idle by 0.001 mW; the top's trees hold
                                                buffers alone, +0.53 mW internal at idle
+35    BIST case with cuts in port B's march,   fails 92400 on release 2.0's RTL, passes       35_bist_grid_layouts
+      before and after the engine fix          with the fix
+35    ``make check-stage-bad``                 one unconstrained endpoint fails with its      35_bist_grid_layouts
+                                               count
+35    partition Metal5 straps, judged at       1 um pairs every 105.84 um: 0 overflow,        35_bist_grid_layouts
+      global route                             Metal5 capacity -2.1%
+36    whole runs, ``--record``, both levels    SIGNOFF PASS, 29 checks (partition) and 30     36_release_2_1_signoff
+                                               (top); 13.75 and 84.57 mW, IR 0.028% and 0.81%
+36    ``--release``, both levels               partition SIGNOFF PASS, 30 checks, record 18   36_release_2_1_signoff
+                                               of 18; top 31 checks, record 20 of 20
+36    ``make signoff-scripts power-compare``   every script passes; flat 74.65 mW, the        36_release_2_1_signoff
+                                               sign-off 9.93 mW more
+36    bench at 7.692 ns, ECO stage tests       all twelve runs pass; spare-flop moves and     36_release_2_1_signoff
+                                               bad patches as expected on release 2.1
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
