@@ -227,6 +227,36 @@ module smu_tb;
   // The test hold must keep every record out.
   always @(posedge clk_core) if (hold_expected && kp_ready) fail("kp_ready high in the test hold");
 
+  // The keypoint input holds no record from a core reset until it takes one, and kp_ready
+  // falls only once its skid register fills (Cornerstone-SMU interface, Keypoint stream). Once
+  // high after a core reset, kp_ready must therefore stay high until a record is taken. The
+  // BIST run's test hold lowers it by design, so there the rule ends at the first request.
+  // +kp_empty_rule=0 turns the rule off, so that the workload's check of records taken in
+  // consecutive cycles can be seen to fail on its own.
+  bit kp_input_empty = 1'b1;
+  bit kp_ready_risen = 1'b0;
+  bit kp_ready_failed = 1'b0;
+  bit bist_requested = 1'b0;
+  int kp_empty_rule = 1;
+
+  initial void'($value$plusargs("kp_empty_rule=%d", kp_empty_rule));
+
+  always @(negedge rst_core_n) begin
+    kp_input_empty = 1'b1;
+    kp_ready_risen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && !bist_requested && kp_empty_rule != 0) begin
+      if (kp_ready_risen && kp_input_empty && kp_ready !== 1'b1 && !kp_ready_failed) begin
+        kp_ready_failed = 1'b1;
+        fail($sformatf("kp_ready fell in core cycle %0d with no record taken since the core reset", core_cycle));
+      end
+      if (kp_ready === 1'b1) kp_ready_risen = 1'b1;
+      if (kp_valid === 1'b1 && kp_ready === 1'b1) kp_input_empty = 1'b0;
+    end
+  end
+
   // core cycle in which kp_ready was last seen to fall
   int hold_cycle = -1;
   logic ready_before = 1'b0;
@@ -881,6 +911,18 @@ module smu_tb;
                          u_checker.band_output_cycle[entry]));
     end
     if (!bound_known) fail("a workload band sent no match, so its matching time is not bounded");
+
+    // Each band's records are offered back to back, as a detector may send them at one a
+    // cycle (Cornerstone-SMU integration guide, Keypoints and frames). kp_ready falls only
+    // while the skid register is full, so some records of every band are taken in the cycle
+    // after another.
+    foreach (u_keypoints.band_transfers[entry]) begin
+      if (u_keypoints.band_followers[entry] == 0)
+        fail($sformatf("frame %0d band %0d: none of its %0d records was taken in the cycle after another",
+                       entry / 1024, entry % 1024, u_keypoints.band_transfers[entry]));
+      progress($sformatf("band %0d: %0d records taken, %0d of them in the cycle after another", entry % 1024,
+                         u_keypoints.band_transfers[entry], u_keypoints.band_followers[entry]));
+    end
     if (band_cycles_max[31:16] != 0 || band_cycles_last[31:16] != 0) fail("BAND_CYCLES bits 31:16 set");
     if (band_cycles_max[15:0] == 0) fail("BAND_CYCLES_MAX is zero after the workload");
     if (band_cycles_last[15:0] > band_cycles_max[15:0]) fail("BAND_CYCLES_LAST above BAND_CYCLES_MAX");
@@ -1460,6 +1502,7 @@ module smu_tb;
       @(posedge clk_core);
     request_row = line_slot;
     request_cycle = core_cycle;
+    bist_requested = 1'b1;
     u_jtag.update_paused_dr();
     repeat (16) @(posedge clk_core);
     hold_expected = 1'b1;

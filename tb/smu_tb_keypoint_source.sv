@@ -47,6 +47,9 @@ module smu_tb_keypoint_source
   int transfers = 0;
   int band_first_cycle[int];
   int band_transfers[int];
+  // records of a band taken in the cycle after another record
+  int band_followers[int];
+  int last_transfer_cycle = -2;
 
   initial begin
     kp_valid = 1'b0;
@@ -82,11 +85,14 @@ module smu_tb_keypoint_source
         if (!band_first_cycle.exists(band_key(offered_frame, offered_band))) begin
           band_first_cycle[band_key(offered_frame, offered_band)] = core_cycle;
           band_transfers[band_key(offered_frame, offered_band)] = 0;
+          band_followers[band_key(offered_frame, offered_band)] = 0;
         end
         band_transfers[band_key(offered_frame, offered_band)]++;
+        if (core_cycle == last_transfer_cycle + 1) band_followers[band_key(offered_frame, offered_band)]++;
         gap_left = gap_cycles;
       end
       offering_job = 1'b0;
+      last_transfer_cycle = core_cycle;
       kp_valid <= 1'b0;
     end else if (kp_valid && offering_extra) begin
       extra_cycles--;
