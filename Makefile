@@ -72,7 +72,7 @@ signoff-function-%:
 
 # Everything that runs on each landing.
 ci: test signoff-function-smu_partition signoff-function-smu entry-rule \
-    bench-revision-bad partition-hold partition-hold-bad ci-flow check-stage-bad equiv-partition spare-cells-bad \
+    bench-revision-bad kp-ready-bad partition-hold partition-hold-bad ci-flow check-stage-bad equiv-partition spare-cells-bad \
     check-floorplan check-floorplan-bad early
 	@echo "ci: all checks passed"
 

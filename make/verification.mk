@@ -151,3 +151,32 @@ bench-revision-bad:
 	grep -q 'four_state: ID read 534d5532, expected 534d5531' $(REVISION_BAD)/four_state/log.txt
 	grep -q 'four_state: IDCODE read 3534d001, expected 1534d001' $(REVISION_BAD)/four_state/log.txt
 	@echo "bench-revision-bad: failed as it should"
+
+# Keypoint input with kp_ready's skid term widened, seen to fail
+
+KP_READY_BAD := $(CHECKS)/kp_ready_bad
+KP_READY_BAD_RTL := $(KP_READY_BAD)/smu_kp_input.sv
+KP_READY_BAD_SOURCES := $(filter-out rtl/top/smu_kp_input.sv,$(TOP_RTL)) $(KP_READY_BAD_RTL) \
+  $(filter-out tests/entry_rule/smu_entry_rule.sv,$(ENTRY_RULE_BENCH))
+KP_READY_GOOD_TERM := !(skid_valid_next && (kp_ready || capture_kept))
+KP_READY_BAD_TERM := !(skid_valid_next || (kp_ready || capture_kept))
+KP_READY_EMPTY_FAIL := kp_ready fell in core cycle [0-9]* with no record taken since the core reset
+KP_READY_RATE_FAIL := frame 0 band 1: none of its 512 records was taken in the cycle after another
+
+.PHONY: kp-ready-bad
+
+# The keypoint input with its ready flop computed as !(skid_valid_next || kp_ready || capture_kept)
+# lowers kp_ready in every other cycle and takes at most one record in two, with the same
+# records and results. The idle run must fail on the empty-input rule, and the workload, with
+# that rule off, on its check of records taken in consecutive cycles.
+kp-ready-bad:
+	@echo "kp-ready-bad: keypoint input with the skid term of kp_ready widened"
+	@mkdir -p $(KP_READY_BAD)
+	sed 's/$(KP_READY_GOOD_TERM)/$(KP_READY_BAD_TERM)/' rtl/top/smu_kp_input.sv > $(KP_READY_BAD_RTL)
+	grep -qF '$(KP_READY_BAD_TERM)' $(KP_READY_BAD_RTL)
+	@! $(call simulate_bench,$(KP_READY_BAD)/idle,smu_tb,$(KP_READY_BAD_SOURCES),$(SIM_TIMESCALE) +test=idle) > /dev/null
+	grep -q '$(KP_READY_EMPTY_FAIL)' $(KP_READY_BAD)/idle/log.txt
+	@! $(call simulate_bench,$(KP_READY_BAD)/workload,smu_tb,$(KP_READY_BAD_SOURCES),\
+	  $(SIM_TIMESCALE) +test=workload +kp_empty_rule=0) > /dev/null
+	grep -q '$(KP_READY_RATE_FAIL)' $(KP_READY_BAD)/workload/log.txt
+	@echo "kp-ready-bad: failed as it should"
