@@ -103,7 +103,12 @@ testbench checks that:
   of ``s_axil_bresp`` and ``s_axil_rresp`` is low in every ``clk_axil``
   cycle,
 * ``ID`` and the IDCODE read after reset carry the revision under test (see
-  Revision under test).
+  Revision under test),
+* ``kp_ready``, once high after a core reset, stays high until the first
+  record is taken. The keypoint input holds no record until then, and
+  ``kp_ready`` falls only once its skid register fills (Cornerstone-SMU
+  interface, Keypoint stream). In the bist run the rule ends at the first
+  BIST request, whose test hold lowers ``kp_ready``.
 
 The sign-off's testbench may not reach inside the design, so the rule that
 no partition reads an entry of its entry SRAM while a write to that entry is
@@ -116,8 +121,10 @@ record buffers, which the netlists flatten. CI runs it on every landing.
 run                 case           what it checks beyond that
 =================== ============== ============================================
 workload            workload       Full bands with the next band's records at
-                                   one a cycle. Prints ``BAND_CYCLES_MAX`` and
-                                   the comparator count as figures, and gives
+                                   one a cycle, and some records of every
+                                   band taken in the cycle after another.
+                                   Prints ``BAND_CYCLES_MAX`` and the
+                                   comparator count as figures, and gives
                                    the full-load activity for power.
 partial             partial        The partial-load results, and the activity
                                    for the partial power ratio.
@@ -290,6 +297,24 @@ example ``ID reads 534d5531 after reset: revision 1, expected 2``.
 the RTL with ``+revision=1 +idcode_version=1`` and passes only when both
 fail with the messages of the revision and version fields. It runs in
 ``make ci``.
+
+Keypoint input rate
+~~~~~~~~~~~~~~~~~~~
+
+The records and results of a run do not show how fast the keypoint input
+takes records, so two checks watch ``kp_ready`` itself. The rule above
+holds it high from a core reset to the first record taken, in all twelve
+runs. The workload offers each band's records back to back, as a detector
+may send them at one a cycle (Cornerstone-SMU integration guide, Keypoints
+and frames), and fails a band none of whose records was taken in the cycle
+after another; on the RTL 386 of each band's 512 are (run 37). ``+kp_empty_rule=0``
+turns the first rule off, so that the second can be seen to fail alone.
+``make kp-ready-bad`` computes the ready flop of ``smu_kp_input`` as
+``!(skid_valid_next || kp_ready || capture_kept)``, which lowers
+``kp_ready`` in every other cycle and takes at most one record in two with
+the same records and results, and passes only when the idle run fails on
+the first rule and the workload, with that rule off, on the second. It
+runs in ``make ci``.
 
 Project scripts
 ---------------
@@ -484,8 +509,10 @@ The partition's draw, which the sign-off makes on the partition's RTL and
 judges with the same testbench through ``u_partition_0``, leaves the same
 five survivors on release 2.1's RTL (run 36) as on release 2.0's (run 29)
 and after the entry bypass was removed (run 17), with 28 of 30 and 17 of 20
-caught. Two of them are numbered 96 and 103 in release 2.1's control draw,
-and were 97 and 104 in release 2.0's.
+caught. A mutant's number depends on how many drawn before it the check
+replaces, as set aside or proved: run 37's draw, on the same RTL, numbers
+two of the five 97 and 104, as release 2.0's did, and run 36's numbered
+them 96 and 103. The changes are the same.
 
 ======= ====== ============================================== =========================================
 draw    id     change                                         why no run shows it
@@ -495,9 +522,9 @@ all     1      the hold term of the right SRAM's scan read    a read in the firs
 all     23     ``ent_rd_data`` never reset                    the top reads it only with its valid
 control 91     ``ent_rd_data`` loaded in every cycle, not     the top reads it only with its valid
                only with a read's response
-control 96     the window and right count captured every      the top holds them from a band's first
+control 97     the window and right count captured every      the top holds them from a band's first
                cycle                                          ``lbc_start`` to the end of its last scan
-control 103    the BIST done and fail cleared a cycle into    the top freezes the status when the last
+control 104    the BIST done and fail cleared a cycle into    the top freezes the status when the last
                the report                                     macro reports, and the four partitions
                                                               report last, in the same cycle
 ======= ====== ============================================== =========================================
@@ -655,7 +682,7 @@ How to run
    make flat-timing flat-timing-bad clock-tree clock-tree-bad
    make power power-bad gated-flops gated-flops-bad
    make entry-rule-bad
-   make bench-revision-bad partition-hold partition-hold-bad
+   make bench-revision-bad kp-ready-bad partition-hold partition-hold-bad
    make -j 2 mutant-probe mutant-probe-bad
    make signoff
 
@@ -711,4 +738,8 @@ revision arguments               ``+revision`` and ``+idcode_version``, seen
 core period                      twelve runs pass at 8.547 ns and 7.692 ns
 partition hold (R20)             ``make partition-hold`` passes, seen to fail
                                  by ``make partition-hold-bad``, in CI
+keypoint input rate              ``kp_ready`` held high until the first
+                                 record in all twelve runs, consecutive takes
+                                 in each workload band, seen to fail by
+                                 ``make kp-ready-bad``, in CI
 ================================ =============================================

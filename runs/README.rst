@@ -39,6 +39,8 @@ run   level           stage      WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   
 35    smu             GDS        +0.755    0.00      +0.099    0          0         12,011,283  35_bist_grid_layouts
 36    smu_partition   sign-off   +1.395    0.00      +0.087    0          0         1,355,458   36_release_2_1_signoff
 36    smu             sign-off   +0.712    0.00      +0.093    0          0         12,011,283  36_release_2_1_signoff
+37    smu_partition   sign-off   +1.395    0.00      +0.087    0          0         1,355,458   37_kp_ready_checks
+37    smu             sign-off   +0.712    0.00      +0.093    0          0         12,011,283  37_kp_ready_checks
 ===== =============== ========== ========= ========= ========= ========== ========= =========== ======================
 
 Area is the die area. Overflow is global routing's, in tracks, and DRC counts
@@ -181,6 +183,11 @@ run   command                                  result                           
                                                sign-off 9.93 mW more
 36    bench at 7.692 ns, ECO stage tests       all twelve runs pass; spare-flop moves and     36_release_2_1_signoff
                                                bad patches as expected on release 2.1
+37    ``kp_ready`` rate checks, ``make         all twelve runs pass on the RTL and fail on a  37_kp_ready_checks
+      kp-ready-bad``                           ready flop low in every other cycle
+37    ``make signoff``, clean checkout of      SIGNOFF PASS, 28 checks (partition) and 29     37_kp_ready_checks
+      52583de                                  (top), the lock not applicable; every script
+                                               passes; record and digests as run 36's
 ===== ======================================== ============================================== ==================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
