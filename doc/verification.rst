@@ -710,29 +710,34 @@ entry rule                       asserted in all twelve runs on the RTL by
                                  ``make entry-rule``, in CI, seen to fail by
                                  ``make entry-rule-bad``
 mutants                          both levels pass
-mutant probe                     run 18's seven survivors reach no port or
-                                 readable register, outside CI, seen to fail
-                                 by ``make mutant-probe-bad``, not rerun on
-                                 release 2.0's RTL
+mutant probe                     the top's survivors 15, 26, 28 and 104
+                                 reach no port or readable register on
+                                 release 2.1's RTL (run 36), outside CI,
+                                 seen to fail by ``make mutant-probe-bad``
 coverage                         both levels pass, in CI
 sign-off configuration           both levels written
 scan shift simulation            passes on the final netlists
-four-state simulation            passes on release 2.0's RTL, not yet run on
-                                 its netlists, which are not built
+four-state simulation            passes on the RTL and on both final
+                                 netlists (run 36)
 BIST on final netlists           passes, with its fault and bad-input runs
 floorplan check                  written, in CI, seen to fail by
-                                 ``make check-floorplan-bad``. Release 2.0's
-                                 partition fails the Metal5 check over the
-                                 logic.
+                                 ``make check-floorplan-bad``. Both levels'
+                                 final layouts pass it, the grid rules
+                                 among them (runs 35 and 36).
 flow check after placement       in CI, seen to fail by
                                  ``make check-stage-bad``
 flat timing                      passes on the final netlists
 clock tree check                 passes on the final layout
-power ratios                     measured, both ratios missed (open)
-gated-flop count                 measured, missed (open)
-``make signoff``                 written
+power ratios                     partial load 18.7% and idle 9.5% of
+                                 full-load cell power, limits 40% and 15%
+                                 (run 36)
+gated-flop count                 26,861 of 27,403 flops, 98.0%, limit 90%
+                                 (run 36)
+``make signoff``                 both levels SIGNOFF PASS from a clean
+                                 checkout (run 37), and its steps one by
+                                 one (run 36)
 register error cases             in ``tb/``, after the idle run, pass on
-                                 release 2.0's RTL
+                                 release 2.1's RTL (run 37)
 revision arguments               ``+revision`` and ``+idcode_version``, seen
                                  to fail by ``make bench-revision-bad``, in CI
 core period                      twelve runs pass at 8.547 ns and 7.692 ns
